@@ -1,0 +1,586 @@
+Interface specification
+=======================
+
+jaleo-pdr takes routed PDUs of up to 64 bytes on one 64-bit stream, looks each one up in a
+512-entry routing table and sends a copy on every egress bus that the entry names. This
+document gives what you see at the ports and registers of the top level ``pdr_top`` and of
+the egress partition ``pdr_egress``, with every figure that a testbench needs. The
+specification gives the internal structure.
+
+Clocks and phases
+-----------------
+
+``clk_core`` runs at 140 MHz (7.142857 ns). The block divides it into ``clk_half`` (70 MHz)
+and ``clk_quarter`` (35 MHz) by passing one core edge in two or in four, so every divided
+rising edge is a ``clk_core`` rising edge. ``scan_clk`` replaces all three while
+``test_mode`` is high.
+
+The phase counter counts core cycles. ``clk_quarter`` rises on the core edge that ends phase
+3, and ``clk_half`` on the edges that end phases 1 and 3. The outputs ``half_phase`` and
+``quarter_phase`` are registered on ``clk_core`` and are high exactly in the core cycles that
+end with a rising edge of ``clk_half`` or ``clk_quarter``. A receiver that samples them on
+``clk_core`` knows which core edge carries each divided edge.
+
+``div_sync`` is sampled on ``clk_core``. Let S be the core edge at which it is first seen
+high. The divided clocks are then aligned so that ``clk_quarter`` and ``clk_half`` rise at
+core edge S+3, and every fourth edge after it (``clk_half`` also two edges after each). A
+re-phase never shortens a divided cycle. Where the edge at S+3 would come less than four core
+cycles after the previous ``clk_quarter`` edge, both divided clocks are withheld until S+7.
+Divided edges that the old phase would have placed at S+2 or later, and off the new grid,
+are withheld. A pulse that is already in phase changes nothing. ``div_sync`` held high for
+several cycles counts once, at its first edge.
+
+Resets
+------
+
+Each clock domain has an active-low reset pin: ``rst_core_n``, ``rst_half_n`` and
+``rst_quarter_n``. Each pin is sampled by its own domain's clock, so assertion as well as
+release is synchronous. A domain's logic enters reset a fixed number of its own cycles after
+the pin is sampled low (16 for ``clk_core``, 4 for ``clk_half``, 2 for ``clk_quarter``). In
+the meantime every domain that exchanges data with it has seen the reset coming, has stopped
+accepting transfers from it and has stopped its own transfers into it.
+
+Every reset pin must stay low for at least 12 ``clk_core`` cycles. A shorter pulse that is
+sampled at all still runs the whole sequence, but it is not tested.
+
+The phase counter runs in every reset. Table and payload SRAM contents are not cleared by
+any reset.
+
+.. list-table:: Effect of a reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Ingress and routing table
+     - Queues and egress links
+     - Registers
+   * - ``rst_core_n``
+     - ``ingress_ready`` falls when the reset is seen. Words of a PDU accepted before it are
+       lost. If the reset cut a PDU at the ingress (its header accepted and its last word
+       not), the top accepts and discards ingress words after the release up to and
+       including the first ``ingress_last``, and counts one PDU in ``INGRESS_CUT``. The
+       record of the cut is kept on ``clk_half``, so a reset of both domains together
+       discards nothing, and neither does a core reset between PDUs.
+     - Every queued PDU is lost. A PDU that was being sent on a link ends with one closing
+       beat that has ``egress_last`` and ``egress_abort`` high, and is counted in the bus's
+       ``CUT`` counter.
+     - Core-domain counters clear. AXI4-Lite holds ``AWREADY`` and ``ARREADY`` low for the
+       routing table and the partitions until the reset has ended.
+   * - ``rst_half_n``
+     - Traffic continues. The AXI4-Lite slave and every register return to reset values,
+       so ``CTRL.INGRESS_EN`` clears and ``ingress_ready`` falls at the next slot.
+     - Traffic already queued continues with reset scheduler settings.
+     - All registers return to reset values.
+   * - ``rst_quarter_n``
+     - Traffic continues.
+     - ``egress_valid`` is low during the reset. A PDU cut on a link ends, after the reset,
+       with one closing beat that has ``egress_last`` and ``egress_abort`` high, counted in
+       ``CUT``. PDUs that the scheduler would send meanwhile wait in their queues, subject
+       to their deadlines.
+     - Unchanged.
+
+Top-level ports
+---------------
+
+Every port is timed against ``clk_core`` unless the table gives another clock. Input and
+output delays are the specification's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 140 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 50 MHz
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - domain resets, active low
+   * - ``div_sync``
+     - in
+     - 1
+     - clk_core, 2.9 ns
+     - north
+     - divider re-phase pulse
+   * - ``ingress_data``
+     - in
+     - 64
+     - clk_core, 3.2 ns
+     - north
+     - PDU word
+   * - ``ingress_valid``, ``ingress_last``
+     - in
+     - 1
+     - clk_core, 3.2 ns
+     - north
+     - word valid, last word of the PDU
+   * - ``ingress_ready``
+     - out
+     - 1
+     - clk_core, 3.2 ns
+     - north
+     - word accepted when valid and ready are both high
+   * - ``net_time``
+     - in
+     - 48
+     - clk_core, 3.2 ns
+     - north
+     - network time in ns
+   * - ``s_axi_*``
+     - in/out
+     - AXI4-Lite
+     - clk_half, 7.9 ns
+     - west
+     - register port, 16-bit address, 32-bit data
+   * - ``half_phase``
+     - out
+     - 1
+     - clk_core, 3.2 ns
+     - west
+     - high in the core cycle that ends with a ``clk_half`` edge
+   * - ``egress_data``
+     - out
+     - 512
+     - clk_quarter, 14.3 ns
+     - south
+     - bus ``b`` at bits ``32b+31:32b``
+   * - ``egress_valid``, ``egress_last``, ``egress_abort``
+     - out
+     - 16
+     - clk_quarter, 14.3 ns
+     - south
+     - beat valid, last beat of the PDU, PDU cut by a reset
+   * - ``egress_ready``
+     - in
+     - 16
+     - clk_quarter, 14.3 ns
+     - south
+     - beat accepted when valid and ready are both high
+   * - ``quarter_phase``
+     - out
+     - 1
+     - clk_core, 3.2 ns
+     - south
+     - high in the core cycle that ends with a ``clk_quarter`` edge
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static, scan_clk
+     - east
+     - test mode, scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18
+     - scan_clk
+     - east
+     - chains 0 to 15 in the partitions (``4p`` to ``4p+3`` in partition ``p``), 16 and 17 in the top
+
+The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[15:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. It has no protection signals.
+
+Ingress stream
+--------------
+
+A PDU is one to eight 64-bit words, the last marked by ``ingress_last``. Word 0 is the
+header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:16
+     - creation time, network time in ns
+   * - 15:0
+     - PDU ID. Bits 8:0 index the routing table, and bits 15:9 are ignored.
+
+The length of a PDU counts whole words. A PDU of ``n`` words has a length of ``8n`` bytes.
+
+``ingress_ready`` is a register. It is high only while ``CTRL.INGRESS_EN`` is set, the core
+domain and every partition are out of reset and a new slot may start. It falls in the cycle
+after a word with ``ingress_last`` is accepted, and rises again eight cycles after the
+PDU's header was accepted, or in the cycle after the last word, whichever is later. A PDU
+therefore takes a slot of at least eight core cycles, however short it is. Gaps in
+``ingress_valid`` within a PDU are allowed and lengthen its slot.
+
+A word after the eighth of one PDU is discarded with the rest of that PDU up to its
+``ingress_last``, and the PDU counts in ``INGRESS_LONG``. Its first eight words are routed.
+
+Routing
+-------
+
+The routing entry is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid
+   * - 62:47
+     - rewrite field, written into the PDU-ID field of word 0
+   * - 46:36
+     - egress identifier (CAN arbitration, lowest wins)
+   * - 35:20
+     - deadline budget in units of 1,024 ns
+   * - 19:16
+     - priority, 0 to 15. Queue ``q = (priority x QUEUES_PER_BUS) / 16`` on each bus.
+   * - 15:0
+     - destination bitmap, bit ``b`` for egress bus ``b``
+
+A PDU whose entry has its valid bit clear, or a bitmap of zero, is dropped and counted in
+``INGRESS_INVALID``.
+
+The deadline is kept on the 1,024 ns grid. With ``T`` the header's creation time, the
+deadline is ``D = ceil(T / 1024) + budget`` (a 38-bit sum, modulo ``2^38``). A queued PDU is
+past its deadline once ``net_time[47:10]`` reaches ``D``. The partitions keep
+``D mod 2^18`` and compare modulo ``2^18``: a PDU is late while
+``(net_time[27:10] - D) mod 2^18`` is below ``2^17``. A late PDU at the head of a queue is
+dropped and counted in the bus's ``DEADLINE_DROPS``. A PDU that is already on its way to the
+link when it turns late is still sent.
+
+Egress links
+------------
+
+Each bus sends 32 bits a beat on ``clk_quarter``. A 64-bit word goes out as two beats, bits
+31:0 first. A PDU of ``n`` words takes ``2n`` beats, the last with ``egress_last`` high.
+``egress_valid`` may fall between beats. PDUs on one bus leave in the scheduler's order, and
+PDUs from one queue in arrival order.
+
+Word 0 of every PDU leaves rewritten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:50
+     - zero
+   * - 49:33
+     - remaining lifetime, ``(D - net_time[27:10]) mod 2^18``, in units of 1,024 ns,
+       sampled when word 0 is read from the payload store
+   * - 32:27
+     - length in bytes minus one
+   * - 26:16
+     - egress identifier
+   * - 15:0
+     - rewrite field of the routing entry
+
+A closing beat (``egress_last`` and ``egress_abort`` high) carries zero data and ends a PDU
+that a reset cut. It is the only beat with ``egress_abort`` high.
+
+Scheduling
+----------
+
+Each bus has ``QUEUES_PER_BUS`` queues. Among the queues that are eligible and whose head
+descriptor is present, the bus sends the head with the lowest egress identifier. Equal
+identifiers go to the lower queue number. A bus makes no choice while any non-empty queue of
+it waits for its head descriptor. A bus that is sending a PDU chooses the next one when the
+last word of the current PDU has been read from the payload store.
+
+In deficit round-robin mode (``CONFIG.MODE`` = 0), each queue has a deficit in bytes. A
+non-empty queue is eligible while its deficit is at least the head's length. Sending a PDU
+takes its length from the deficit. When no non-empty queue is eligible, every non-empty
+queue adds its quantum in the same cycle. An empty queue's deficit is zero.
+
+In time-slot mode (``CONFIG.MODE`` = 1), a slot counter steps through four slots, spending
+``SLOT_CYCLES`` core cycles in each. A non-empty queue is eligible while the current slot's
+mask has its bit set.
+
+Each bus holds at most ``CONFIG.CAP`` payload references (reset 16): PDUs queued or being
+sent on that bus. A copy that would exceed the cap is dropped at the enqueue and counted in
+``CAP_DROPS``. A PDU that finds no free payload slot is dropped for every bus of the
+partition and counted in ``SLOT_DROPS``. With the four caps of a partition summing to 64 or
+less, no PDU is dropped for want of a slot.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Lookup and table write in one slot
+     - The lookup reads the table in the first core cycle after its header; a committed write
+       uses one of the other seven. A lookup sees a write whose high word was accepted on
+       AXI4-Lite at least 12 core cycles before the header was accepted.
+   * - Enqueue, dequeue and deadline drop on one queue in one cycle
+     - All take effect. The scheduler's next choice sees the updated queue.
+   * - Enqueue and dequeue on one payload bank in one cycle
+     - The enqueue writes. The dequeue waits one cycle.
+   * - Descriptor write and head refill on the descriptor store
+     - The refill reads. A refill of a descriptor still waiting to be written takes it from
+       the write buffer.
+   * - AXI4-Lite write and read at once
+     - The write is served first.
+   * - AXI4-Lite write of a counter
+     - Ignored. Counters are read-only and wrap.
+   * - Reset against a transfer
+     - As the reset table above. No port accepts a transfer while the logic behind it is in
+       reset.
+   * - ``div_sync`` against divided edges
+     - As given under clocks and phases.
+
+Register map
+------------
+
+The AXI4-Lite port addresses bytes. Registers are 32 bits at word addresses, and
+``s_axi_wstrb`` is ignored. Every access gets ``OKAY``. Reads of unused addresses return
+zero, and writes to them are ignored.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5044_0000 + ``QUEUES_PER_BUS``
+     - design identifier
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 INGRESS_EN: accept ingress
+   * - 0x0008
+     - STATUS
+     - RO
+     -
+     - bit 0 core domain in reset
+   * - 0x0010
+     - INGRESS_PDUS
+     - RO
+     - 0
+     - PDUs accepted
+   * - 0x0014
+     - INGRESS_INVALID
+     - RO
+     - 0
+     - PDUs dropped for an invalid entry or an empty bitmap
+   * - 0x0018
+     - INGRESS_CUT
+     - RO
+     - 0
+     - PDUs discarded after a core reset
+   * - 0x001C
+     - INGRESS_LONG
+     - RO
+     - 0
+     - PDUs of more than eight words
+   * - 0x1000 + 8i
+     - TABLE_LO(i)
+     - RW
+     -
+     - bits 31:0 of entry ``i``, 0 to 511
+   * - 0x1004 + 8i
+     - TABLE_HI(i)
+     - RW
+     -
+     - bits 63:32 of entry ``i``
+   * - 0x2000 + 0x400p
+     - partition ``p``
+     -
+     -
+     - the partition map below
+
+Writing ``TABLE_LO(i)`` fills a staging register. Writing ``TABLE_HI(i)`` writes the staging
+register and the high word to entry ``i`` in one SRAM write. Reading ``TABLE_LO(i)`` reads
+the whole entry and keeps its high word. Reading ``TABLE_HI(i)`` returns the kept high word
+of the last ``TABLE_LO`` read, whatever ``i`` is.
+
+Counters count core-domain events, clear on a core reset and wrap at ``2^32``.
+
+.. list-table:: Partition registers, at offsets from the partition's base
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - PART_ID
+     - RO
+     - ``QUEUES_PER_BUS``
+     - queues per bus
+   * - 0x004
+     - ENQUEUED
+     - RO
+     - 0
+     - copies queued
+   * - 0x008
+     - SLOT_DROPS
+     - RO
+     - 0
+     - PDUs dropped for want of a payload slot
+   * - 0x100 + 0x40b
+     - CONFIG(b)
+     - RW
+     - 0x0000_1000
+     - bit 0 MODE, bits 14:8 CAP (0 to 64)
+   * - 0x104 + 0x40b
+     - SLOT_CYCLES(b)
+     - RW
+     - 64
+     - bits 15:0, core cycles in each time slot (0 counts as 1)
+   * - 0x108 + 0x40b
+     - SLOT_MASK01(b)
+     - RW
+     - 0xFFFF_FFFF
+     - queue masks of slots 0 (bits 15:0) and 1 (bits 31:16)
+   * - 0x10C + 0x40b
+     - SLOT_MASK23(b)
+     - RW
+     - 0xFFFF_FFFF
+     - queue masks of slots 2 and 3
+   * - 0x110 + 0x40b + 4k
+     - QUANTUM(b, k)
+     - RW
+     - 0x4040_4040
+     - quanta in bytes of queues ``4k`` to ``4k+3``, a byte each, ``k`` from 0 to 3
+   * - 0x120 + 0x40b
+     - SENT(b)
+     - RO
+     - 0
+     - PDUs sent whole
+   * - 0x124 + 0x40b
+     - DEADLINE_DROPS(b)
+     - RO
+     - 0
+     - heads dropped past their deadline
+   * - 0x128 + 0x40b
+     - CAP_DROPS(b)
+     - RO
+     - 0
+     - copies dropped at the reference cap
+   * - 0x12C + 0x40b
+     - CUT(b)
+     - RO
+     - 0
+     - PDUs ended by a closing beat. Counted on ``clk_quarter`` and cleared by a quarter
+       reset, not by a core reset.
+   * - 0x130 + 0x40b
+     - REFS(b)
+     - RO
+     - 0
+     - payload references held now
+
+Here ``b`` is the bus within the partition, 0 to 3, so bus ``4p+b`` of the top.
+Quanta of queues at or above ``QUEUES_PER_BUS`` are not stored and read as zero.
+
+Egress partition ports
+----------------------
+
+``pdr_egress`` has no parameter that differs between copies. The top drives each copy with
+its own four bits of the destination bitmap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``, ``clk_half``, ``clk_quarter``
+     - in
+     - 1
+     -
+     - the three clocks, already divided
+   * - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``
+     - in
+     - 1
+     - asynchronous
+     - the top's reset pins, buffered
+   * - ``bc_valid``, ``bc_first``, ``bc_last``
+     - in
+     - 1
+     - clk_core
+     - broadcast word valid, header word, last word
+   * - ``bc_data``
+     - in
+     - 64
+     - clk_core
+     - word, with the rewrite field already in bits 15:0 of the header
+   * - ``bc_dest``
+     - in
+     - 4
+     - clk_core
+     - this partition's bitmap bits, with the header
+   * - ``bc_prio``, ``bc_ident``, ``bc_deadline``
+     - in
+     - 4, 11, 18
+     - clk_core
+     - priority, identifier and ``D mod 2^18``, with the header
+   * - ``bc_ready``
+     - out
+     - 1
+     - clk_core
+     - low from when a core reset is seen until it ends
+   * - ``net_time_grid``
+     - in
+     - 18
+     - clk_core
+     - ``net_time[27:10]``, delayed as the broadcast
+   * - ``reg_valid``, ``reg_write``
+     - in
+     - 1
+     - clk_half
+     - register request for one half cycle, write or read
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 32
+     - clk_half
+     - word address within the partition map, write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - clk_half
+     - request done, two half cycles after ``reg_valid``, with read data
+   * - ``egress_data``, ``egress_valid``, ``egress_last``, ``egress_abort``
+     - out
+     - 128, 4, 4, 4
+     - clk_quarter
+     - the four links, bus ``b`` at bits ``32b+31:32b``
+   * - ``egress_ready``
+     - in
+     - 4
+     - clk_quarter
+     - link ready
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - the top's ``test_mode`` and ``scan_en``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan_clk
+     - chains ``4p`` to ``4p+3`` of the top
+
+Every partition sees every word of every routed PDU. A partition whose four bitmap bits are
+all zero ignores the PDU, as it ignores words that arrive without a header that it kept.

@@ -1,0 +1,35 @@
+// Reset sequencer of one clock domain
+module pdr_reset_ctrl #(
+  parameter int QUIESCE = 16
+) (
+  input  logic clk,
+  input  logic rst_n_pin,
+  input  logic test_mode,
+  output logic down,
+  output logic rst_n
+);
+
+  logic sync1;
+  logic sync2;
+  logic [QUIESCE-1:0] delay;
+  logic down_q;
+  logic rst_q;
+
+  // Sample the pin on this clock, so that assertion is synchronous too
+  always_ff @(posedge clk) begin
+    sync1 <= ~rst_n_pin;
+    sync2 <= sync1;
+  end
+
+  // Delay the domain's own reset so that every neighbour sees down first
+  always_ff @(posedge clk) begin
+    delay <= {delay[QUIESCE-2:0], sync2};
+    down_q <= sync2 | (|delay);
+    rst_q <= delay[QUIESCE-1];
+  end
+
+  // Hold the domain out of reset in test mode
+  assign down = down_q & ~test_mode;
+  assign rst_n = ~rst_q | test_mode;
+
+endmodule
