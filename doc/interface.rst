@@ -35,8 +35,9 @@ Resets
 
 Each clock domain has an active-low reset pin: ``rst_core_n``, ``rst_half_n`` and
 ``rst_quarter_n``. Each pin is sampled by its own domain's clock, so assertion as well as
-release is synchronous. A domain's logic enters reset a fixed number of its own cycles after
-the pin is sampled low (16 for ``clk_core``, 4 for ``clk_half``, 2 for ``clk_quarter``). In
+release is synchronous. Two of its own edges after the pin is first sampled low, a domain
+raises its reset notice, and its logic enters reset a fixed number of its own cycles later (16
+for ``clk_core``, 4 for ``clk_half``, 2 for ``clk_quarter``). In
 the meantime every domain that exchanges data with it has seen the reset coming, has stopped
 accepting transfers from it and has stopped its own transfers into it.
 
@@ -276,7 +277,7 @@ Word 0 of every PDU leaves rewritten:
    * - 63:50
      - zero
    * - 49:33
-     - remaining lifetime, ``(D - net_time[27:10]) mod 2^18``, in units of 1,024 ns,
+     - remaining lifetime, ``(D - net_time[27:10]) mod 2^17``, in units of 1,024 ns,
        sampled when word 0 is read from the payload store
    * - 32:27
      - length in bytes minus one
@@ -299,8 +300,9 @@ last word of the current PDU has been read from the payload store.
 
 In deficit round-robin mode (``CONFIG.MODE`` = 0), each queue has a deficit in bytes. A
 non-empty queue is eligible while its deficit is at least the head's length. Sending a PDU
-takes its length from the deficit. When no non-empty queue is eligible, every non-empty
-queue adds its quantum in the same cycle. An empty queue's deficit is zero.
+takes its length from the deficit. When every non-empty queue has its head present, none of
+those heads is late and none is eligible, every non-empty queue adds its quantum in the same
+cycle. An empty queue's deficit is zero.
 
 In time-slot mode (``CONFIG.MODE`` = 1), a slot counter steps through four slots, spending
 ``SLOT_CYCLES`` core cycles in each. A non-empty queue is eligible while the current slot's
@@ -308,9 +310,12 @@ mask has its bit set.
 
 Each bus holds at most ``CONFIG.CAP`` payload references (reset 16): PDUs queued or being
 sent on that bus. A copy that would exceed the cap is dropped at the enqueue and counted in
-``CAP_DROPS``. A PDU that finds no free payload slot is dropped for every bus of the
-partition and counted in ``SLOT_DROPS``. With the four caps of a partition summing to 64 or
-less, no PDU is dropped for want of a slot.
+``CAP_DROPS``. Because each queue always owns one empty descriptor entry, a bus can queue at
+most ``64 - QUEUES_PER_BUS`` copies, and a copy that finds no free entry is also dropped and
+counted in ``CAP_DROPS``. A cap above that number has no further effect. A PDU that finds
+no free payload slot is dropped for every bus of the partition and counted in
+``SLOT_DROPS``. With the four caps of a partition summing to 64 or less, no PDU is dropped
+for want of a slot.
 
 Requests that meet
 ------------------
@@ -441,7 +446,7 @@ Counters count core-domain events, clear on a core reset and wrap at ``2^32``.
      - CONFIG(b)
      - RW
      - 0x0000_1000
-     - bit 0 MODE, bits 14:8 CAP (0 to 64)
+     - bit 0 MODE, bits 14:8 CAP
    * - 0x104 + 0x40b
      - SLOT_CYCLES(b)
      - RW
@@ -476,7 +481,7 @@ Counters count core-domain events, clear on a core reset and wrap at ``2^32``.
      - CAP_DROPS(b)
      - RO
      - 0
-     - copies dropped at the reference cap
+     - copies dropped at the reference cap or for want of a descriptor entry
    * - 0x12C + 0x40b
      - CUT(b)
      - RO

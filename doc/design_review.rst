@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work against the customer requirements alone, by working
+concrete cases through it and recomputing its budgets. Each finding below is a fault shown by
+such a case. Findings R1 to R10 come from the review of the architecture and S1 to S5 from a
+second review of the plan. The table gives the failing case, its severity, the change made to the
+design and the testbench run (``+test=NAME``) or other check that covers it. A cover marked "not
+yet run" is planned or written but has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - One-word PDUs A and B are sent back to back. With a registered ``ingress_ready`` that is
+       already high, B is accepted in cycle 1 and waits inside the top until A's slot ends, so
+       it becomes eligible 14 cycles after its last word against the bound of 10.
+     - high
+     - The ``ingress_ready`` flop is fed from the ``ingress_valid`` and ``ingress_last`` pins,
+       so ready falls in the cycle after a last word and no PDU waits inside the top.
+     - ``+test=short`` (one-word PDU behind PDUs of one to eight words) and ``+test=workload``,
+       both reporting ``enqueue_latency_cycles`` (not yet run)
+   * - R2
+     - 64-byte PDUs sent round-robin to the four buses of one partition fill its queues within
+       about 600 cycles, because four links drain only half a word per core cycle. The ingress
+       then falls to 16 cycles per PDU or drops half.
+     - medium
+     - Eight cycles per PDU is specified only within the links' capacity, the sustained
+       workload is 64-byte unicast spread over all sixteen buses, and the excess is dropped at
+       the reference caps and counted.
+     - ``+test=workload`` (``cycles_per_pdu``) and ``+test=overload`` (drop counters against the
+       model) (not yet run)
+   * - R3
+     - Fixed descriptor rings of ``256 / (4 x QUEUES_PER_BUS)`` entries hold only 4 descriptors
+       at 16 queues, so a burst of seven PDUs to one queue overflows with 60 payload slots free.
+       At 7 queues a ring of 9.14 entries cannot be built.
+     - medium
+     - Each bus's 64 descriptor entries form linked lists with a pre-allocated tail entry and a
+       free list. An enqueue is one write and a refill one read, for any value from 4 to 16.
+     - ``+test=multicast`` (burst of 16 PDUs to one queue) (not yet run). The bench at 4 and 16
+       queues, outside the sign-off runs (not yet run).
+   * - R4
+     - With ``egress_ready[0]`` held low under uniform traffic, bus 0 holds all 64 payload slots
+       of partition 0 after about 8,200 cycles. Buses 1 to 3 then lose every PDU, or all sixteen
+       buses stop if the partition drops ``bc_ready``.
+     - high
+     - Each bus holds at most ``CONFIG.CAP`` payload references (reset 16). A copy past the cap
+       is dropped and counted, so a bus below its cap always finds a slot and ``bc_ready`` falls
+       only in a reset.
+     - ``+test=backpressure`` (other buses keep delivering, cap drops counted) (not yet run)
+   * - R5
+     - No reset clears the table SRAMs. A PDU with ID 5 accepted before software writes entry 5
+       leaves on whatever buses the power-up contents name, and the four-state simulation shows
+       unknown egress outputs.
+     - high
+     - ``CTRL.INGRESS_EN`` (reset 0) keeps ``ingress_ready`` low until software has loaded the
+       table, and an entry with its valid bit clear or an empty bitmap drops its PDU, counted in
+       ``INGRESS_INVALID``.
+     - ``+test=axi`` (PDUs offered before the enable, invalid entries) (not yet run). The
+       four-state simulation after reset (not yet run).
+   * - R6
+     - ``rst_core_n`` alone during a routing-table write lets the AXI4-Lite slave complete the
+       write with OKAY while the entry is lost. A core reset in the middle of a PDU on bus 3
+       clears only the FIFO's write side, so the link replays stale words or stops without
+       ``egress_last`` and the controller joins two PDUs.
+     - high
+     - Every domain that exchanges data with a domain in reset receives its ``down`` signal.
+       The AXI4-Lite slave holds ``AWREADY`` and ``ARREADY`` low for addresses whose logic is in
+       reset, and a PDU cut on a link ends with a closing beat, counted in ``CUT``.
+     - ``+test=reset`` (each reset alone in mid-traffic, an AXI4-Lite access during a core reset
+       and in the first cycle after each reset) (not yet run)
+   * - R7
+     - Entry 300's budget changes from 0x0FFF to 0x1000 across the 32-bit boundary. Between the
+       two AXI4-Lite writes, lookups of PDU 300 see 0x0000 or 0x1FFF, and the bitmap tears
+       against the identifier the same way.
+     - medium
+     - The low word fills a staging register and the high word commits the whole entry in one
+       SRAM write. A read of the low word captures the whole entry for the read of the high
+       word.
+     - ``+test=axi`` (an entry rewritten while its PDU ID streams, checked against the model)
+       (not yet run)
+   * - R8
+     - The descriptor kept bits 33:10 of a 48-bit sum, so a PDU could leave up to 1,023 ns late.
+       A head waiting 10 s behind a link held off read as 7.2 s early after the modulo wrap and
+       was sent late without being counted.
+     - medium
+     - The top rounds the creation time up to the 1,024 ns grid before adding the budget. Every
+       head is checked in every cycle, whatever its link or eligibility, so the 18-bit stored
+       deadline is exact within ``2^17`` units.
+     - ``+test=deadline`` (grid edge, remaining lifetime, wrap of the stored field, link held off
+       past the largest budget) (not yet run)
+   * - R9
+     - The descriptor SRAM reads in 5.3 ns, so a popped queue has no head for a cycle or more.
+       With queue 0 holding identifiers 0x010 and 0x011 and queue 1 holding 0x100, the bus sends
+       0x010, then 0x100 ahead of 0x011. A refill ahead of a pending multicast write to the same
+       entry reads a stale descriptor.
+     - high
+     - A bus makes no offer while any non-empty queue waits for its head. A refill of an entry
+       that is still in the write buffer takes the descriptor from the buffer (see S5).
+     - ``+test=sched`` (refilled head with the lowest identifier) and ``+test=multicast``
+       (multicast into a queue holding one descriptor), both against the model's order (not yet
+       run)
+   * - R10
+     - The entry had 17 bits of rewrite fields, but the payload slot holds exactly 64 bytes and
+       the 48-bit descriptor was full, so a queued PDU reached the dequeue without them.
+     - high
+     - The broadcast register writes the 16-bit rewrite field over the spent PDU ID in word 0,
+       and the dequeue builds the header from it, the descriptor's identifier and the remaining
+       lifetime. A 256x64 descriptor SRAM was not taken, because the requirements fix a 256x48.
+     - Every run, whose scoreboard checks each outgoing header against the model (not yet run)
+   * - S1
+     - An egress FIFO is empty with both pointers at 5 when ``rst_core_n`` alone falls just
+       before a ``clk_quarter`` edge. The pointer clears asynchronously, the quarter flops
+       capture a mix of old and new bits, and the link sends stale words before the
+       synchronized notice arrives. Table address flops clearing in the SRAM's setup window can
+       corrupt an entry that no reset restores.
+     - high
+     - Each domain samples its reset pin on its own clock, so assertion is synchronous. Its
+       neighbours see ``down`` and stop every transfer with it during a quiesce period of 16, 4
+       or 2 of its cycles before its logic resets. The minimum reset length is 12 core cycles.
+     - ``+test=reset_min`` (minimum-length resets alone and together, from a random start, in
+       each core cycle of a quarter period) and ``+test=reset`` (not yet run)
+   * - S2
+     - The AXI4-Lite interconnect divides its own 70 MHz clock, one core edge after the block's.
+       Its data arrives 7.14 + 7.9 = 15.04 ns after the block's edge, which captures at 14.29
+       ns, so handshakes are missed or doubled. The egress links fail the same way.
+     - high
+     - The ``half_phase`` and ``quarter_phase`` outputs mark the core cycles that end with a
+       divided edge, beside their interfaces, with a 3.2 ns output budget. The divided clocks
+       rise exactly three core edges after the edge that samples ``div_sync``.
+     - ``+test=div_sync`` (pulses in and out of phase, with the phase outputs checked against the
+       rule in every cycle) (not yet run)
+   * - S3
+     - Words 0 to 2 of a 64-byte PDU have been sent when ``rst_core_n`` alone is asserted. After
+       the reset, word 3 is taken as a header, its payload bits index the routing table, and
+       words 3 to 7 leave as a PDU on the wrong buses.
+     - high
+     - A PDU open at the ingress when a core reset closes it is recorded on ``clk_half``. After
+       the release the top discards words up to and including the first ``ingress_last`` and
+       counts the PDU in ``INGRESS_CUT``.
+     - ``+test=reset`` (core reset cutting an ingress PDU, and one between PDUs) and
+       ``+test=reset_min`` (not yet run)
+   * - S4
+     - The controller has accepted 15 of the 16 beats of a 64-byte PDU when a core reset clears
+       the FIFO. The closing ``egress_last`` lands on beat 16, so the length matches the header
+       and the PDU is forwarded as good with its last four bytes wrong.
+     - high
+     - Each link has ``egress_abort``, which is high only on the closing beat of a cut PDU. The
+       open-PDU flag is kept in both the core and the quarter domain, so either can close the
+       PDU when the other is reset.
+     - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
+       cut PDU. A cut exactly one beat before the end is not forced (not yet run).
+   * - S5
+     - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
+       queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle
+       12, so the refill of the queue that empties in cycle 7 reads in cycle 13 and B becomes
+       eligible in cycle 14 against the bound of 10.
+     - high
+     - A write buffer of eight entries holds descriptor writes, and a refill whose entry is
+       still in it takes the descriptor from the buffer. Refills take the SRAM port first
+       unless two writes are waiting.
+     - ``+test=short`` (B's queue empties while B's write may be pending, with the release swept
+       across B's arrival) (not yet run)
