@@ -55,17 +55,22 @@ any reset.
      - Queues and egress links
      - Registers
    * - ``rst_core_n``
-     - ``ingress_ready`` falls when the reset is seen. Words of a PDU accepted before it are
-       lost. If the reset cut a PDU at the ingress (its header accepted and its last word
+     - If the pin is first sampled low at core edge n, words are still accepted at edges n
+       to n+3, and ``ingress_ready`` is low from edge n+3 on. Words of a PDU accepted before
+       it are lost. If the reset cut a PDU at the ingress (its header accepted and its last word
        not), the top accepts and discards ingress words after the release up to and
        including the first ``ingress_last``, and counts one PDU in ``INGRESS_CUT``. The
        record of the cut is kept on ``clk_half``, so a reset of both domains together
-       discards nothing, and neither does a core reset between PDUs.
+       discards nothing, and neither does a core reset between PDUs. The discarded rest
+       opens no slot and needs ``CTRL.INGRESS_EN`` like a new PDU, and ``INGRESS_CUT`` counts
+       when its ``ingress_last`` is accepted.
      - Every queued PDU is lost. A PDU that was being sent on a link ends with one closing
        beat that has ``egress_last`` and ``egress_abort`` high, and is counted in the bus's
        ``CUT`` counter.
      - Core-domain counters clear. AXI4-Lite holds ``AWREADY`` and ``ARREADY`` low for the
-       routing table and the partitions until the reset has ended.
+       counters, the routing table and the partitions. The blocking and ``STATUS`` bit 0
+       follow the half domain's view of the core reset, so they end two ``clk_half`` cycles
+       after the core reset ends.
    * - ``rst_half_n``
      - Traffic continues. The AXI4-Lite slave and every register return to reset values,
        so ``CTRL.INGRESS_EN`` clears and ``ingress_ready`` falls at the next slot.
@@ -337,7 +342,8 @@ Requests that meet
      - The refill reads. A refill of a descriptor still waiting to be written takes it from
        the write buffer.
    * - AXI4-Lite write and read at once
-     - The write is served first.
+     - The write is served first, unless its address is blocked by a core reset and the
+       read's is not.
    * - AXI4-Lite write of a counter
      - Ignored. Counters are read-only and wrap.
    * - Reset against a transfer

@@ -1,0 +1,79 @@
+# Egress partition flow settings
+
+EGRESS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(EGRESS_DIR)/../..)
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Design
+export DESIGN_NAME = pdr_egress
+export DESIGN_NICKNAME = pdr_egress
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/pdr_egress_func.sdc
+export FUNC_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/flow/constraints/pdr_egress_shift.sdc
+
+# SRAM views and corners
+# The Liberty views are the project's copies with the output load limit in the library's unit.
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# ABC's area script maps for delay here, and the buffers that it adds are removed before placement.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(EGRESS_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7143
+export CLOCK_GATE_MIN_REGISTERS = 8
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The outline comes from the first synthesis (QUEUES_PER_BUS = 8). Its standard cells, with
+# scan flops and tie cells, take 706,200 um2 after the ABC buffers are removed. With 15% more
+# for the clock trees and timing repair, they need 1,504,000 um2 at 54%, and the SRAMs add
+# 257,200 um2. The core is 1,874 sites wide (899.52 um, a payload SRAM and the east channel)
+# and 518 rows tall (1,958.04 um).
+# The control region above the descriptor SRAM holds about 80% of the cells, the payload
+# channel about 17% and the link strip the rest.
+export DIE_AREA = 0 0 910.08 1973.16
+export CORE_AREA = 5.28 7.56 904.80 1965.60
+export CONTROL_HEIGHT = 1240
+export LINK_HEIGHT = 49.14
+export SRAM_KEEPOUT = 10
+export POST_FLOORPLAN_TCL = $(EGRESS_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(EGRESS_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(EGRESS_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macro and pin placement
+export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
+export TAPCELL_TCL = $(EGRESS_DIR)/rows.tcl
+export PIN_LAYER = Metal4
+
+# Power grid
+export PDN_TCL = $(EGRESS_DIR)/pdn.tcl
+
+# Placement
+# Timing-driven global placement is off because it fails on IHP with scan flops.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(EGRESS_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(EGRESS_DIR)/place.tcl
+export SCAN_CHAINS = 4
+export TNS_END_PERCENT = 100
+
+# Clock trees
+# The cells' fanout limit of 8 binds the trees too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03

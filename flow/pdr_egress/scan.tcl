@@ -1,0 +1,106 @@
+# Egress partition scan chains
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pair each synchronizer's first stage with its second
+# The second stage follows its first stage in the chain, so that no chain ends on a first
+# stage and the first stage drives nothing but its own second stage.
+set flops [scan_flops $block]
+array set follower {}
+foreach inst $flops {
+  if {![regexp {(stage1|sync1)} [$inst getName]]} {
+    continue
+  }
+  set stage2 ""
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
+      set stage2 [$load getInst]
+    }
+  }
+  if {$stage2 eq ""} {
+    utl::error FLW 120 "synchronizer stage [$inst getName] drives no second stage"
+  }
+  set follower([$inst getName]) $stage2
+  set followed([$stage2 getName]) 1
+}
+
+# Order the flops in bands from north to south
+# Each band is crossed in the opposite direction to the one before.
+set band [expr {round(20.0 * $micron)}]
+set ranked {}
+foreach inst $flops {
+  if {[info exists followed([$inst getName])]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set row [expr {-($y / $band)}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend ranked [list $row $along $inst]
+}
+set order {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+  set inst [lindex $entry 2]
+  lappend order $inst
+  if {[info exists follower([$inst getName])]} {
+    lappend order $follower([$inst getName])
+  }
+}
+
+# Cut the order into chains of equal length
+# A cut that would split a synchronizer pair moves one flop on.
+set chains $::env(SCAN_CHAINS)
+set total [llength $order]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chains}]
+  while {$end < $total && [info exists followed([[lindex $order $end] getName])]} {
+    incr end
+  }
+  set members [lrange $order $start [expr {$end - 1}]]
+  set start $end
+
+  # Feed the chain from its scan input
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $members {
+    set shift_in [$inst findITerm SCD]
+    if {[$shift_in getNet] ne "NULL"} {
+      $shift_in disconnect
+    }
+    $shift_in connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # Drive the scan output from the last flop
+  # The port's tie cell from synthesis goes, and the port joins the last flop's output net.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  foreach pin [$tied getITerms] {
+    set driver [$pin getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  if {[llength [$tied getITerms]] > 0} {
+    utl::error FLW 121 "scan_out\[$chain\] has loads inside the partition"
+  }
+  $port disconnect
+  odb::dbNet_destroy $tied
+  $port connect $previous
+  utl::info FLW 122 "scan chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}

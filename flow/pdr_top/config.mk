@@ -1,0 +1,87 @@
+# Top level flow settings
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOP_DIR)/../..)
+
+export DESIGN_NAME = pdr_top
+export DESIGN_NICKNAME = pdr_top
+export PLATFORM = ihp-sg13g2
+
+# Partition abstract
+# The flow of pdr_egress leaves one LEF and one Liberty view for each corner.
+PARTITION_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/pdr_egress/base
+export PARTITION_LEF = $(PARTITION_DIR)/pdr_egress.lef
+PARTITION_LIB = $(PARTITION_DIR)/pdr_egress
+
+# Table SRAMs
+# The flow reads the Makefile's copies of their Liberty, which give the read data its load
+# limit in pF.
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+
+# Views of the macros
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(VIEWS_DIR)/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_LIB)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(VIEWS_DIR)/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_LIB)_fast.lib
+export CORNERS = slow fast
+
+# Slang elaborates every module that it reads, the partition's units too, so Yosys also needs
+# the descriptor SRAM's view.
+export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis
+# The partition is a black box here: its RTL is left out, and its Liberty view stands for it.
+# A blackboxed module from slang carries the partition's generate variables as parameters,
+# which the Liberty cell lacks. The synthesis script is the partition's, which also gates
+# register banks that share an enable.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pdr_pkg.sv $(filter-out %/pdr_pkg.sv %/pdr_egress.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/pdr_egress/synth.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7143
+export REMOVE_ABC_BUFFERS = 1
+export FUNC_SDC = $(PROJECT_ROOT)/flow/constraints/pdr_top_func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/flow/constraints/pdr_top_shift.sdc
+export SDC_FILE = $(TOP_DIR)/flow.sdc
+
+# Outline
+# Four partitions in a row, three channels and a strip at each side set the width, and the
+# height follows from the 1.6:1 outline. The south strip holds the egress port buffers. Where
+# the partitions are too tall for that, the height is what the south strip, the partitions,
+# the broadcast band and the table SRAMs with their lookup channel need.
+export PARTITION_CHANNEL = 40
+export EDGE_STRIP = 20
+export SOUTH_STRIP = 30
+export BROADCAST_BAND = 100
+export LOOKUP_CHANNEL = 60
+export CORE_MARGIN = 10
+PARTITION_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PARTITION_LEF) 2>/dev/null)
+SRAM_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SRAM_DIR)/lef/$(SRAM).lef)
+DIE_WIDTH := $(shell echo $(PARTITION_SIZE) | awk '{ printf "%.2f", 4 * $$1 + 3 * $(PARTITION_CHANNEL) + 2 * ($(EDGE_STRIP) + $(CORE_MARGIN)) }')
+DIE_HEIGHT := $(shell echo $(DIE_WIDTH) $(PARTITION_SIZE) | awk '{ stack = 2 * $(CORE_MARGIN) + $(SOUTH_STRIP) + $$3 + $(BROADCAST_BAND) + 2 * $(SRAM_HEIGHT) + $(LOOKUP_CHANNEL); ratio = $$1 / 1.6; printf "%.2f", (stack > ratio) ? stack : ratio }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{ printf "%.2f %.2f", $$1 - $(CORE_MARGIN), $$2 - $(CORE_MARGIN) }')
+
+# Floorplan
+export MAKE_TRACKS = $(TOP_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export CLOCK_CLEARANCE = 40
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_replace.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement
+# Timing-driven global placement is off because it fails on IHP with scan flops, and
+# routability-driven placement is off because the top's own cells cover 3% of its core.
+# The chains are stitched by location once the flops are placed.
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/place.tcl
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TNS_END_PERCENT = 100

@@ -1,0 +1,268 @@
+// Queue state of one bus
+module pdr_bus_queues
+  import pdr_pkg::*;
+#(
+  parameter int QUEUE_BITS = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [17:0] now_grid,
+
+  // Enqueue
+  input  logic enqueue_valid,
+  input  logic [QUEUE_BITS-1:0] enqueue_queue,
+  input  descriptor_t enqueue_data,
+  output logic entry_available,
+  output logic write_valid,
+  output logic [5:0] write_entry,
+  output logic [5:0] write_next,
+
+  // Head refill
+  output logic refill_request,
+  output logic [QUEUE_BITS-1:0] refill_queue,
+  output logic [5:0] refill_entry,
+  input  logic refill_grant,
+  input  logic refill_load,
+  input  logic [QUEUE_BITS-1:0] refill_load_queue,
+  input  descriptor_t refill_data,
+
+  // Offer and take
+  input  logic offer_valid,
+  input  logic [QUEUE_BITS-1:0] offer_queue,
+  input  logic take,
+
+  // Deadline drop
+  output logic drop_valid,
+  output logic [5:0] drop_slot,
+
+  // Heads for the scheduler
+  output logic [QUEUES_PER_BUS-1:0][5:0] head_slot,
+  output logic [QUEUES_PER_BUS-1:0][5:0] head_length,
+  output logic [QUEUES_PER_BUS-1:0][10:0] head_ident,
+  output logic [QUEUES_PER_BUS-1:0][17:0] head_deadline,
+  output logic [QUEUES_PER_BUS-1:0] head_present,
+  output logic [QUEUES_PER_BUS-1:0] head_checked,
+  output logic [QUEUES_PER_BUS-1:0] head_late,
+  output logic [QUEUES_PER_BUS-1:0] queue_nonempty,
+  output logic [QUEUES_PER_BUS-1:0] queue_pop,
+  output logic [QUEUES_PER_BUS-1:0] queue_empty_next
+);
+
+  localparam int Q = QUEUES_PER_BUS;
+
+  // Queue registers
+  logic [Q-1:0][5:0] count;
+  logic [Q-1:0][5:0] head_entry;
+  logic [Q-1:0][5:0] tail_entry;
+  descriptor_t [Q-1:0] head;
+  logic [Q-1:0] present;
+  logic [Q-1:0] reading;
+  logic [Q-1:0] checked;
+  logic [Q-1:0] late_seen;
+  logic [63:0] free;
+
+  // Events of this cycle
+  logic [Q-1:0] enqueue;
+  logic [Q-1:0] take_pop;
+  logic [Q-1:0] droppable;
+  logic [Q-1:0] drop;
+  logic [Q-1:0] pop;
+  logic [Q-1:0] need;
+  logic [Q-1:0][5:0] count_next;
+  logic [Q-1:0][17:0] overdue;
+  logic [5:0] spare;
+  logic take_any;
+  logic [5:0] take_entry;
+  logic [5:0] drop_entry;
+  logic [63:0] taken_mask;
+  logic [63:0] freed_mask;
+  descriptor_t new_data;
+
+  // Take the lowest free entry as the new tail
+  always_comb begin
+    spare = 6'd0;
+    for (int e = 63; e >= 0; e--) begin
+      if (free[e]) begin
+        spare = 6'(e);
+      end
+    end
+  end
+
+  assign entry_available = |free;
+
+  always_comb begin
+    new_data = enqueue_data;
+    new_data.next = spare;
+  end
+
+  // Decode this cycle's enqueue and take
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      enqueue[q] = enqueue_valid & (enqueue_queue == QUEUE_BITS'(q));
+      take_pop[q] = take & offer_valid & (offer_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  // Check every head against the network time
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      overdue[q] = now_grid - head[q].deadline;
+      head_late[q] = present[q] & ~overdue[q][17];
+    end
+  end
+
+  // Drop the lowest head that was late a cycle ago and is not on offer.
+  // The scheduler uses the undelayed check, so a late head is never chosen.
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      droppable[q] = late_seen[q] & ~(offer_valid & (offer_queue == QUEUE_BITS'(q)));
+    end
+  end
+
+  always_comb begin
+    drop = '0;
+    for (int q = Q - 1; q >= 0; q--) begin
+      if (droppable[q]) begin
+        drop = '0;
+        drop[q] = 1'b1;
+      end
+    end
+  end
+
+  assign drop_valid = |droppable;
+
+  always_comb begin
+    drop_slot = 6'd0;
+    for (int q = 0; q < Q; q++) begin
+      drop_slot = drop_slot | (head[q].slot & {6{drop[q]}});
+    end
+  end
+
+  assign pop = take_pop | drop;
+
+  // Select the new count and emptiness from values ready before the pops
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      if (enqueue[q] && !pop[q]) begin
+        count_next[q] = count[q] + 6'd1;
+      end else if (!enqueue[q] && pop[q]) begin
+        count_next[q] = count[q] - 6'd1;
+      end else begin
+        count_next[q] = count[q];
+      end
+      if (enqueue[q]) begin
+        queue_empty_next[q] = 1'b0;
+      end else if (pop[q]) begin
+        queue_empty_next[q] = count[q] == 6'd1;
+      end else begin
+        queue_empty_next[q] = count[q] == 6'd0;
+      end
+    end
+  end
+
+  // Write the tail entry of a queue that holds descriptors
+  assign write_valid = enqueue_valid & (count[enqueue_queue] != 6'd0);
+  assign write_entry = tail_entry[enqueue_queue];
+  assign write_next = spare;
+
+  // Ask for the lowest queue whose head is missing
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      need[q] = (count[q] != 6'd0) & ~present[q] & ~reading[q];
+    end
+  end
+
+  always_comb begin
+    refill_request = |need;
+    refill_queue = '0;
+    refill_entry = head_entry[0];
+    for (int q = Q - 1; q >= 0; q--) begin
+      if (need[q]) begin
+        refill_queue = QUEUE_BITS'(q);
+        refill_entry = head_entry[q];
+      end
+    end
+  end
+
+  // Free the entries of the taken and the dropped head
+  assign take_any = take & offer_valid;
+  assign take_entry = head_entry[offer_queue];
+
+  always_comb begin
+    drop_entry = 6'd0;
+    for (int q = 0; q < Q; q++) begin
+      drop_entry = drop_entry | (head_entry[q] & {6{drop[q]}});
+    end
+  end
+
+  always_comb begin
+    taken_mask = '0;
+    freed_mask = '0;
+    taken_mask[spare] = enqueue_valid;
+    freed_mask[take_entry] = take_any;
+    freed_mask[drop_entry] = freed_mask[drop_entry] | drop_valid;
+  end
+
+  // Update queue state; queue q starts empty with entry q as its tail
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      head <= '0;
+      present <= '0;
+      reading <= '0;
+      checked <= '0;
+      late_seen <= '0;
+      for (int q = 0; q < Q; q++) begin
+        head_entry[q] <= 6'(q);
+        tail_entry[q] <= 6'(q);
+      end
+      free <= {{(64 - Q){1'b1}}, {Q{1'b0}}};
+    end else begin
+      free <= (free & ~taken_mask) | freed_mask;
+      for (int q = 0; q < Q; q++) begin
+        count[q] <= count_next[q];
+        checked[q] <= present[q] & ~pop[q];
+        late_seen[q] <= head_late[q] & ~pop[q];
+        if (enqueue[q]) begin
+          tail_entry[q] <= spare;
+        end
+        if (pop[q]) begin
+          head_entry[q] <= head[q].next;
+        end
+
+        // Load the head from the enqueue or from the store
+        if (enqueue[q] && (count[q] == 6'd0)) begin
+          head[q] <= new_data;
+          present[q] <= 1'b1;
+        end else if (refill_load && (refill_load_queue == QUEUE_BITS'(q))) begin
+          head[q] <= refill_data;
+          present[q] <= 1'b1;
+        end else if (pop[q]) begin
+          present[q] <= 1'b0;
+        end
+
+        if (refill_grant && (refill_queue == QUEUE_BITS'(q))) begin
+          reading[q] <= 1'b1;
+        end else if (refill_load && (refill_load_queue == QUEUE_BITS'(q))) begin
+          reading[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Heads for the scheduler
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      head_slot[q] = head[q].slot;
+      head_length[q] = head[q].length;
+      head_ident[q] = head[q].ident;
+      head_deadline[q] = head[q].deadline;
+      queue_nonempty[q] = count[q] != 6'd0;
+    end
+  end
+
+  assign head_present = present;
+  assign head_checked = checked;
+  assign queue_pop = pop;
+
+endmodule

@@ -1,0 +1,259 @@
+// Descriptor store and pending write buffer
+module pdr_desc_store
+  import pdr_pkg::*;
+#(
+  parameter int QUEUE_BITS = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Tail writes, at most one per bus, all of one PDU
+  input  logic [3:0] write_valid,
+  input  logic [3:0][5:0] write_entry,
+  input  logic [3:0][5:0] write_next,
+  input  descriptor_t write_data,
+
+  // Head refills, one request per bus
+  input  logic [3:0] refill_request,
+  input  logic [3:0][QUEUE_BITS-1:0] refill_queue,
+  input  logic [3:0][5:0] refill_entry,
+  output logic [3:0] refill_grant,
+
+  // Head loads from the buffer or from the SRAM
+  output logic [3:0] refill_load,
+  output logic [QUEUE_BITS-1:0] refill_load_queue,
+  output descriptor_t refill_data
+);
+
+  localparam int DEPTH = 8;
+
+  // Write buffer, a ring of eight entries
+  logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0][1:0] buffer_bus;
+  logic [DEPTH-1:0][5:0] buffer_entry;
+  descriptor_t [DEPTH-1:0] buffer_data;
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
+  logic [3:0] occupancy;
+
+  // Granted refill, served from the buffer or the SRAM
+  logic [1:0] last_bus;
+  logic select_valid;
+  logic [1:0] select_bus;
+  logic pending_valid;
+  logic [1:0] pending_bus;
+  logic [QUEUE_BITS-1:0] pending_queue;
+  logic [5:0] pending_entry;
+  logic pending_done;
+  logic [3:0][DEPTH-1:0] bus_hit;
+  logic [DEPTH-1:0] pending_hit;
+  logic [DEPTH-1:0] hit;
+  logic hit_any;
+  logic forward;
+  descriptor_t forward_data;
+
+  // Port use
+  logic priority_write;
+  logic read_issue;
+  logic write_issue;
+  logic advance;
+
+  // Push placement
+  logic [3:0][2:0] push_offset;
+  logic [2:0] push_count;
+  logic [DEPTH-1:0] push_here;
+  logic [DEPTH-1:0][1:0] push_bus;
+
+  // Read pipeline
+  logic pin_valid;
+  logic [1:0] pin_bus;
+  logic [QUEUE_BITS-1:0] pin_queue;
+  logic data_valid;
+  logic [1:0] data_bus;
+  logic [QUEUE_BITS-1:0] data_queue;
+  descriptor_t data_reg;
+
+  // SRAM port
+  logic sram_enable;
+  logic sram_write;
+  logic [7:0] sram_address;
+  logic [47:0] sram_read_data;
+
+  // Pick the next requesting bus after the last one granted
+  always_comb begin
+    select_valid = 1'b0;
+    select_bus = last_bus;
+    for (int step = 4; step >= 1; step--) begin
+      if (refill_request[2'(last_bus + 2'(step))]) begin
+        select_valid = 1'b1;
+        select_bus = 2'(last_bus + 2'(step));
+      end
+    end
+  end
+
+  // Grant one request whenever the pending refill is free or finishing
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      refill_grant[b] = select_valid & (~pending_valid | pending_done) & (select_bus == 2'(b));
+    end
+  end
+
+  // Look every request up in the buffer before the grant
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        bus_hit[b][i] = live[i] & (buffer_bus[i] == 2'(b)) & (buffer_entry[i] == refill_entry[b]);
+      end
+    end
+  end
+
+  // Keep the granted request with its hits; an entry written over loses its hit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_bus <= 2'd0;
+      pending_valid <= 1'b0;
+      pending_bus <= 2'd0;
+      pending_queue <= '0;
+      pending_entry <= 6'd0;
+      pending_hit <= '0;
+    end else if (!pending_valid || pending_done) begin
+      pending_valid <= select_valid;
+      pending_hit <= bus_hit[select_bus] & ~push_here;
+      if (select_valid) begin
+        last_bus <= select_bus;
+        pending_bus <= select_bus;
+        pending_queue <= refill_queue[select_bus];
+        pending_entry <= refill_entry[select_bus];
+      end
+    end else begin
+      pending_hit <= pending_hit & ~push_here;
+    end
+  end
+
+  // A hit entry that has since been written to the SRAM is read from there
+  assign hit = pending_hit & live;
+
+  // Forward only when no read data lands, since both use the load bus
+  assign hit_any = |hit;
+  assign forward = pending_valid & hit_any & ~data_valid;
+
+  // Take the hit entry; at most one entry per address is live
+  always_comb begin
+    forward_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      forward_data = forward_data | (buffer_data[i] & {48{hit[i]}});
+    end
+  end
+
+  // Share the port: refills read first until two writes are pending
+  assign priority_write = live[read_pointer] & (occupancy >= 4'd2);
+  assign read_issue = pending_valid & ~hit_any & ~priority_write;
+  assign write_issue = live[read_pointer] & ~read_issue;
+  assign advance = (occupancy != 4'd0) & (~live[read_pointer] | write_issue);
+  assign pending_done = forward | read_issue;
+
+  // Place this cycle's writes in bus order after the last entry
+  always_comb begin
+    logic [2:0] running;
+    running = 3'd0;
+    for (int b = 0; b < 4; b++) begin
+      push_offset[b] = running;
+      running = running + {2'd0, write_valid[b]};
+    end
+    push_count = running;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      push_here[i] = 1'b0;
+      push_bus[i] = 2'd0;
+      for (int b = 0; b < 4; b++) begin
+        if (write_valid[b] && (3'(write_pointer + push_offset[b]) == 3'(i))) begin
+          push_here[i] = 1'b1;
+          push_bus[i] = 2'(b);
+        end
+      end
+    end
+  end
+
+  // Update the buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+      buffer_bus <= '0;
+      buffer_entry <= '0;
+      buffer_data <= '0;
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      occupancy <= 4'd0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_here[i]) begin
+          live[i] <= 1'b1;
+          buffer_bus[i] <= push_bus[i];
+          buffer_entry[i] <= write_entry[push_bus[i]];
+          buffer_data[i] <= write_data;
+          buffer_data[i].next <= write_next[push_bus[i]];
+        end else if ((forward && hit[i]) || (advance && (read_pointer == 3'(i)))) begin
+          live[i] <= 1'b0;
+        end
+      end
+      read_pointer <= read_pointer + {2'd0, advance};
+      write_pointer <= write_pointer + push_count;
+      occupancy <= occupancy + {1'b0, push_count} - {3'd0, advance};
+    end
+  end
+
+  // Drive the port
+  always_comb begin
+    sram_enable = read_issue | write_issue;
+    sram_write = write_issue;
+    if (write_issue) begin
+      sram_address = {buffer_bus[read_pointer], buffer_entry[read_pointer]};
+    end else begin
+      sram_address = {pending_bus, pending_entry};
+    end
+  end
+
+  pdr_sram_256x48 u_desc_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .address(sram_address),
+    .write_data(buffer_data[read_pointer]),
+    .read_data(sram_read_data)
+  );
+
+  // Register read data at the SRAM pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_bus <= 2'd0;
+      pin_queue <= '0;
+      data_valid <= 1'b0;
+      data_bus <= 2'd0;
+      data_queue <= '0;
+      data_reg <= '0;
+    end else begin
+      pin_valid <= read_issue;
+      pin_bus <= pending_bus;
+      pin_queue <= pending_queue;
+      data_valid <= pin_valid;
+      data_bus <= pin_bus;
+      data_queue <= pin_queue;
+      if (pin_valid) begin
+        data_reg <= sram_read_data;
+      end
+    end
+  end
+
+  // Load a head from the SRAM data or from the buffer
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      refill_load[b] = data_valid ? (data_bus == 2'(b)) : (forward & (pending_bus == 2'(b)));
+    end
+    refill_load_queue = data_valid ? data_queue : pending_queue;
+    refill_data = data_valid ? data_reg : forward_data;
+  end
+
+endmodule
