@@ -11,6 +11,7 @@
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
+#   egress-check-bad   the flow check on tests/cases/flow_bad.sdc and flow_bad.tcl, which must fail
 #   egress-targets     floorplan and scan targets of the placed partition
 #   egress-targets-bad the targets check on tests/cases/floorplan_bad.tcl, which must fail
 #   ci-flow            the partition through placement and every check above
@@ -51,6 +52,7 @@ EGRESS_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/base
 EGRESS_BUILD := $(CURDIR)/build/egress
 EGRESS_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(addprefix $(VIEWS_DIR)/,$(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS)))
+EGRESS_PLACED ?= egress-place
 EGRESS_CHECK = ODB=$(EGRESS_RESULTS)/3_place.odb LIBERTY="$(EGRESS_LIBERTY)" CONFIG=flow/pdr_egress/config.mk
 
 .PHONY: egress-synth egress-floorplan egress-place egress-cts egress-route egress-final
@@ -87,31 +89,46 @@ $(EGRESS_ABSTRACT) &: $(EGRESS_RESULTS)/3_place.odb
 	$(EGRESS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(EGRESS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 
-.PHONY: egress-timing egress-check egress-targets egress-targets-bad
+.PHONY: egress-timing egress-check egress-check-bad egress-targets egress-targets-bad
 egress-timing: egress-place
 	$(EGRESS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/pdr_egress/timing.tcl RUN_LOG_NAME_STEM=3_7_timing run
 
-egress-check: egress-place
+egress-check: $(EGRESS_PLACED)
 	$(EGRESS_CHECK) SDC=flow/constraints/pdr_egress_func.sdc $(OPENROAD) scripts/check_flow.tcl
 	$(EGRESS_CHECK) SDC=flow/constraints/pdr_egress_shift.sdc $(OPENROAD) scripts/check_flow.tcl
 
-egress-targets: egress-place
+egress-targets: $(EGRESS_PLACED)
 	$(EGRESS_CHECK) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The bad case edits the placed partition in memory, and the check must then fail.
-egress-targets-bad: egress-place
+# Each bad case edits the placed partition in memory, and the check must then report every fault.
+egress-check-bad: $(EGRESS_PLACED)
+	mkdir -p $(EGRESS_BUILD)
+	if $(EGRESS_CHECK) SDC=tests/cases/flow_bad.sdc EDIT=tests/cases/flow_bad.tcl $(OPENROAD) \
+	  scripts/check_flow.tcl > $(EGRESS_BUILD)/check_bad.log; then \
+	  cat $(EGRESS_BUILD)/check_bad.log; echo "the flow check passed a bad partition"; exit 1; \
+	fi
+	grep '^FAIL: .* match nothing' $(EGRESS_BUILD)/check_bad.log
+	grep '^FAIL: .* unconstrained endpoints' $(EGRESS_BUILD)/check_bad.log
+	grep '^FAIL: macros .* overlap' $(EGRESS_BUILD)/check_bad.log
+	grep '^FAIL: .* supply pins are unconnected' $(EGRESS_BUILD)/check_bad.log
+	@echo "the flow check rejects tests/cases/flow_bad.sdc and flow_bad.tcl, as it must"
+
+egress-targets-bad: $(EGRESS_PLACED)
 	mkdir -p $(EGRESS_BUILD)
 	if $(EGRESS_CHECK) EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(EGRESS_BUILD)/targets_bad.log; then \
 	  cat $(EGRESS_BUILD)/targets_bad.log; echo "the targets check passed a bad floorplan"; exit 1; \
 	fi
-	grep '^FAIL' $(EGRESS_BUILD)/targets_bad.log
-	test `grep -c '^FAIL' $(EGRESS_BUILD)/targets_bad.log` -ge 4
+	grep '^FAIL: .* is placed R0, not MX' $(EGRESS_BUILD)/targets_bad.log
+	grep '^FAIL: .* within an SRAM keep-out' $(EGRESS_BUILD)/targets_bad.log
+	grep '^FAIL: port bc_valid is not on the north edge' $(EGRESS_BUILD)/targets_bad.log
+	grep '^FAIL: chain 1 splits' $(EGRESS_BUILD)/targets_bad.log
 	@echo "the targets check rejects tests/cases/floorplan_bad.tcl, as it must"
 
 .PHONY: ci-flow
+# The checks run on the database that this target placed, without a second look at the flow.
 ci-flow: egress-place
-	$(MAKE) --no-print-directory egress-check egress-targets egress-targets-bad
+	$(MAKE) --no-print-directory egress-check egress-check-bad egress-targets egress-targets-bad EGRESS_PLACED=
 
 .PHONY: clean-egress
 clean-egress:

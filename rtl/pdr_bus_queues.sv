@@ -49,6 +49,7 @@ module pdr_bus_queues
 );
 
   localparam int Q = QUEUES_PER_BUS;
+  localparam int QP = 1 << QUEUE_BITS;
 
   // Queue registers
   logic [Q-1:0][5:0] count;
@@ -64,12 +65,12 @@ module pdr_bus_queues
   // Events of this cycle
   logic [Q-1:0] enqueue;
   logic [Q-1:0] take_pop;
-  logic [Q-1:0] droppable;
+  logic [QP-1:0] droppable;
+  logic [QUEUE_BITS-1:0] drop_queue;
   logic [Q-1:0] drop;
   logic [Q-1:0] pop;
   logic [Q-1:0] need;
   logic [Q-1:0][5:0] count_next;
-  logic [Q-1:0][17:0] overdue;
   logic [5:0] spare;
   logic take_any;
   logic [5:0] take_entry;
@@ -79,16 +80,13 @@ module pdr_bus_queues
   descriptor_t new_data;
 
   // Take the lowest free entry as the new tail
-  always_comb begin
-    spare = 6'd0;
-    for (int e = 63; e >= 0; e--) begin
-      if (free[e]) begin
-        spare = 6'(e);
-      end
-    end
-  end
-
-  assign entry_available = |free;
+  pdr_lowest_one #(
+    .BITS(6)
+  ) u_spare (
+    .bits(free),
+    .found(entry_available),
+    .index(spare)
+  );
 
   always_comb begin
     new_data = enqueue_data;
@@ -103,40 +101,31 @@ module pdr_bus_queues
     end
   end
 
-  // Check every head against the network time
+  // Check every head against the network time, modulo 2^18
+  for (genvar q = 0; q < Q; q++) begin : gen_late
+    assign head_late[q] = present[q] & (18'(now_grid - head[q].deadline) < 18'h20000);
+  end
+
+  // Drop the lowest head that was late a cycle ago. The scheduler registers no
+  // offer while any head is late, so a drop never meets a take on this bus.
+  assign droppable = {{(QP - Q){1'b0}}, late_seen};
+
+  pdr_lowest_one #(
+    .BITS(QUEUE_BITS)
+  ) u_drop (
+    .bits(droppable),
+    .found(drop_valid),
+    .index(drop_queue)
+  );
+
   always_comb begin
     for (int q = 0; q < Q; q++) begin
-      overdue[q] = now_grid - head[q].deadline;
-      head_late[q] = present[q] & ~overdue[q][17];
+      drop[q] = drop_valid & (drop_queue == QUEUE_BITS'(q));
     end
   end
 
-  // Drop the lowest head that was late a cycle ago and is not on offer.
-  // The scheduler uses the undelayed check, so a late head is never chosen.
-  always_comb begin
-    for (int q = 0; q < Q; q++) begin
-      droppable[q] = late_seen[q] & ~(offer_valid & (offer_queue == QUEUE_BITS'(q)));
-    end
-  end
-
-  always_comb begin
-    drop = '0;
-    for (int q = Q - 1; q >= 0; q--) begin
-      if (droppable[q]) begin
-        drop = '0;
-        drop[q] = 1'b1;
-      end
-    end
-  end
-
-  assign drop_valid = |droppable;
-
-  always_comb begin
-    drop_slot = 6'd0;
-    for (int q = 0; q < Q; q++) begin
-      drop_slot = drop_slot | (head[q].slot & {6{drop[q]}});
-    end
-  end
+  assign drop_slot = head[drop_queue].slot;
+  assign drop_entry = head_entry[drop_queue];
 
   assign pop = take_pop | drop;
 
@@ -172,35 +161,25 @@ module pdr_bus_queues
     end
   end
 
-  always_comb begin
-    refill_request = |need;
-    refill_queue = '0;
-    refill_entry = head_entry[0];
-    for (int q = Q - 1; q >= 0; q--) begin
-      if (need[q]) begin
-        refill_queue = QUEUE_BITS'(q);
-        refill_entry = head_entry[q];
-      end
-    end
-  end
+  pdr_lowest_one #(
+    .BITS(QUEUE_BITS)
+  ) u_refill (
+    .bits({{(QP - Q){1'b0}}, need}),
+    .found(refill_request),
+    .index(refill_queue)
+  );
+
+  assign refill_entry = head_entry[refill_queue];
 
   // Free the entries of the taken and the dropped head
   assign take_any = take & offer_valid;
   assign take_entry = head_entry[offer_queue];
 
   always_comb begin
-    drop_entry = 6'd0;
-    for (int q = 0; q < Q; q++) begin
-      drop_entry = drop_entry | (head_entry[q] & {6{drop[q]}});
-    end
-  end
-
-  always_comb begin
     taken_mask = '0;
     freed_mask = '0;
     taken_mask[spare] = enqueue_valid;
-    freed_mask[take_entry] = take_any;
-    freed_mask[drop_entry] = freed_mask[drop_entry] | drop_valid;
+    freed_mask[take_any ? take_entry : drop_entry] = take_any | drop_valid;
   end
 
   // Update queue state; queue q starts empty with entry q as its tail

@@ -37,7 +37,6 @@ module pdr_desc_store
   logic [3:0] occupancy;
 
   // Granted refill, served from the buffer or the SRAM
-  logic [1:0] last_bus;
   logic select_valid;
   logic [1:0] select_bus;
   logic pending_valid;
@@ -79,14 +78,14 @@ module pdr_desc_store
   logic [7:0] sram_address;
   logic [47:0] sram_read_data;
 
-  // Pick the next requesting bus after the last one granted
+  // Pick the next requesting bus after the one granted last
   always_comb begin
     select_valid = 1'b0;
-    select_bus = last_bus;
+    select_bus = pending_bus;
     for (int step = 4; step >= 1; step--) begin
-      if (refill_request[2'(last_bus + 2'(step))]) begin
+      if (refill_request[2'(pending_bus + 2'(step))]) begin
         select_valid = 1'b1;
-        select_bus = 2'(last_bus + 2'(step));
+        select_bus = 2'(pending_bus + 2'(step));
       end
     end
   end
@@ -99,18 +98,15 @@ module pdr_desc_store
   end
 
   // Look every request up in the buffer before the grant
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        bus_hit[b][i] = live[i] & (buffer_bus[i] == 2'(b)) & (buffer_entry[i] == refill_entry[b]);
-      end
+  for (genvar b = 0; b < 4; b++) begin : gen_lookup
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      assign bus_hit[b][i] = live[i] & (buffer_bus[i] == 2'(b)) & (buffer_entry[i] == refill_entry[b]);
     end
   end
 
   // Keep the granted request with its hits; an entry written over loses its hit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_bus <= 2'd0;
       pending_valid <= 1'b0;
       pending_bus <= 2'd0;
       pending_queue <= '0;
@@ -120,7 +116,6 @@ module pdr_desc_store
       pending_valid <= select_valid;
       pending_hit <= bus_hit[select_bus] & ~push_here;
       if (select_valid) begin
-        last_bus <= select_bus;
         pending_bus <= select_bus;
         pending_queue <= refill_queue[select_bus];
         pending_entry <= refill_entry[select_bus];
@@ -145,7 +140,10 @@ module pdr_desc_store
     end
   end
 
-  // Share the port: refills read first until two writes are pending
+  // Share the port: refills read first until two writes are pending.
+  // Headers come at least eight cycles apart, so two last words come at least
+  // nine cycles apart unless they are adjacent. Draining one write a cycle from
+  // two pending up then keeps the eight entries from overflowing.
   assign priority_write = live[read_pointer] & (occupancy >= 4'd2);
   assign read_issue = pending_valid & ~hit_any & ~priority_write;
   assign write_issue = live[read_pointer] & ~read_issue;
@@ -177,27 +175,40 @@ module pdr_desc_store
   end
 
   // Update the buffer
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_buffer
+    logic [1:0] source;
+    descriptor_t push_data;
+
+    assign source = push_bus[i];
+
+    always_comb begin
+      push_data = write_data;
+      push_data.next = write_next[source];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        live[i] <= 1'b0;
+        buffer_bus[i] <= 2'd0;
+        buffer_entry[i] <= 6'd0;
+        buffer_data[i] <= '0;
+      end else if (push_here[i]) begin
+        live[i] <= 1'b1;
+        buffer_bus[i] <= source;
+        buffer_entry[i] <= write_entry[source];
+        buffer_data[i] <= push_data;
+      end else if ((forward && hit[i]) || (advance && (read_pointer == 3'(i)))) begin
+        live[i] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live <= '0;
-      buffer_bus <= '0;
-      buffer_entry <= '0;
-      buffer_data <= '0;
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
       occupancy <= 4'd0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_here[i]) begin
-          live[i] <= 1'b1;
-          buffer_bus[i] <= push_bus[i];
-          buffer_entry[i] <= write_entry[push_bus[i]];
-          buffer_data[i] <= write_data;
-          buffer_data[i].next <= write_next[push_bus[i]];
-        end else if ((forward && hit[i]) || (advance && (read_pointer == 3'(i)))) begin
-          live[i] <= 1'b0;
-        end
-      end
       read_pointer <= read_pointer + {2'd0, advance};
       write_pointer <= write_pointer + push_count;
       occupancy <= occupancy + {1'b0, push_count} - {3'd0, advance};

@@ -46,6 +46,14 @@ module pdr_enqueue
   logic [SLOTS-1:0][3:0] holders_next;
   logic slot_found;
   logic [5:0] slot_index;
+  logic [SLOTS-1:0][3:0] holders_left;
+  logic [SLOTS-1:0] free_left;
+  logic [SLOTS-1:0] free_other;
+  logic found_left;
+  logic [5:0] index_left;
+  logic found_other;
+  logic [5:0] index_other;
+  logic allocate;
   logic slot_found_next;
   logic [5:0] slot_index_next;
 
@@ -80,17 +88,37 @@ module pdr_enqueue
 
   assign wanted = in_dest & room & entry_available;
 
-  // Find the lowest free payload slot a cycle ahead
-  always_comb begin
-    slot_found_next = 1'b0;
-    slot_index_next = 6'd0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (holders_next[i] == 4'd0) begin
-        slot_found_next = 1'b1;
-        slot_index_next = 6'(i);
-      end
+  // Find the lowest free payload slot a cycle ahead, with and without this cycle's allocation
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    for (genvar b = 0; b < 4; b++) begin : gen_bus
+      assign holders_left[i][b] = holders[i][b] & ~(release_valid[b] & (release_slot[b] == 6'(i))) &
+                                  ~(drop_valid[b] & (drop_slot[b] == 6'(i)));
+      assign holders_next[i][b] = holders_left[i][b] | (header & accepted[b] & (slot_index == 6'(i)));
     end
+
+    assign free_left[i] = holders_left[i] == 4'd0;
+    assign free_other[i] = free_left[i] & (slot_index != 6'(i));
   end
+
+  pdr_lowest_one #(
+    .BITS(6)
+  ) u_free_left (
+    .bits(free_left),
+    .found(found_left),
+    .index(index_left)
+  );
+
+  pdr_lowest_one #(
+    .BITS(6)
+  ) u_free_other (
+    .bits(free_other),
+    .found(found_other),
+    .index(index_other)
+  );
+
+  assign allocate = header & (|accepted);
+  assign slot_found_next = allocate ? found_other : found_left;
+  assign slot_index_next = allocate ? index_other : index_left;
 
   assign accepted = wanted & {4{slot_found}};
   assign cap_drop = {4{header}} & in_dest & ~(room & entry_available);
@@ -145,21 +173,6 @@ module pdr_enqueue
   end
 
   // Set holders at the header, clear them on release and on deadline drops
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (header && (slot_index == 6'(i)) && accepted[b]) begin
-          holders_next[i][b] = 1'b1;
-        end else if ((release_valid[b] && (release_slot[b] == 6'(i))) ||
-                     (drop_valid[b] && (drop_slot[b] == 6'(i)))) begin
-          holders_next[i][b] = 1'b0;
-        end else begin
-          holders_next[i][b] = holders[i][b];
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holders <= '0;

@@ -8,29 +8,19 @@ module pdr_ident_pick (
 );
 
   // Compare every pair at once; the lower position wins a tie
-  logic [3:0][3:0] later_lower;
+  logic [5:0] lower;
 
-  always_comb begin
-    later_lower = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        later_lower[i][j] = ident[j] < ident[i];
-      end
-    end
-  end
+  assign lower[0] = ident[1] < ident[0];
+  assign lower[1] = ident[2] < ident[0];
+  assign lower[2] = ident[3] < ident[0];
+  assign lower[3] = ident[2] < ident[1];
+  assign lower[4] = ident[3] < ident[1];
+  assign lower[5] = ident[3] < ident[2];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      win[i] = valid[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j < i) begin
-          win[i] = win[i] & (~valid[j] | later_lower[j][i]);
-        end else if (j > i) begin
-          win[i] = win[i] & (~valid[j] | ~later_lower[i][j]);
-        end
-      end
-    end
-  end
+  assign win[0] = valid[0] & (~valid[1] | ~lower[0]) & (~valid[2] | ~lower[1]) & (~valid[3] | ~lower[2]);
+  assign win[1] = valid[1] & (~valid[0] | lower[0]) & (~valid[2] | ~lower[3]) & (~valid[3] | ~lower[4]);
+  assign win[2] = valid[2] & (~valid[0] | lower[1]) & (~valid[1] | lower[3]) & (~valid[3] | ~lower[5]);
+  assign win[3] = valid[3] & (~valid[0] | lower[2]) & (~valid[1] | lower[4]) & (~valid[2] | lower[5]);
 
   assign any = |valid;
 

@@ -1,8 +1,8 @@
 // Shared sizes and formats
 package pdr_pkg;
 
-  // Queues per bus, from 4 to 16
-  parameter int QUEUES_PER_BUS = 8;
+  // Queues per bus, from 4 to 16, set from the first synthesis
+  parameter int QUEUES_PER_BUS = 4;
 
   parameter int BUSES = 16;
   parameter int PARTITIONS = 4;

@@ -62,7 +62,7 @@ module pdr_scheduler
   // Choice
   logic [4*GROUPS-1:0] pick_valid;
   logic [4*GROUPS-1:0][10:0] pick_ident;
-  logic [GROUPS-1:0][3:0] group_win;
+  logic [4*GROUPS-1:0] group_win;
   logic [GROUPS-1:0] group_any;
   logic [GROUPS-1:0][10:0] group_ident;
   logic [3:0] final_win;
@@ -122,7 +122,7 @@ module pdr_scheduler
     end
   end
 
-  // Update deficits; the add only happens below 64 bytes, so nine bits never overflow
+  // Update deficits. A quantum is only added to deficits below 64 bytes, so nine bits hold every sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deficit <= '0;
@@ -141,7 +141,9 @@ module pdr_scheduler
     end
   end
 
-  // Pick the lowest identifier in groups of four, then among groups
+  // Pick the lowest identifier in groups of four, then among groups.
+  // Eligibility is registered, so a head can be chosen from its second cycle in
+  // the register. The offer is held back until then so that no newly loaded head is passed over.
   always_comb begin
     pick_valid = '0;
     pick_ident = '0;
@@ -155,7 +157,7 @@ module pdr_scheduler
     pdr_ident_pick u_pick (
       .valid(pick_valid[4*g +: 4]),
       .ident(pick_ident[4*g +: 4]),
-      .win(group_win[g]),
+      .win(group_win[4*g +: 4]),
       .any(group_any[g]),
       .win_ident(group_ident[g])
     );
@@ -189,7 +191,7 @@ module pdr_scheduler
 
   always_comb begin
     for (int q = 0; q < Q; q++) begin
-      choice[q] = group_win[q / 4][q % 4] & final_win[q / 4];
+      choice[q] = group_win[q] & final_win[q / 4];
     end
   end
 
@@ -207,7 +209,7 @@ module pdr_scheduler
     end
   end
 
-  // Hold the offer back after a take, while a head is missing or late
+  // Hold the offer back after a take, while a head is missing or new, and while any head is late
   assign wait_choice = |(queue_nonempty & ~head_checked);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,6 +23,10 @@ foreach lib $::env(LIBERTY) {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 puts "checking [$block getName] from $::env(ODB) with $::env(SDC)"
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+  puts "editing the placed block with $::env(EDIT)"
+  source $::env(EDIT)
+}
 
 # Read the constraints and catch names that match nothing
 utl::redirectStringBegin
@@ -50,7 +54,11 @@ foreach line [split $report "\n"] {
   if {$name eq "" || [string match Warning* $name]} {
     continue
   }
-  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
+  set endpoint [get_ports -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_pins -quiet $name]
+  }
+  set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
   if {$path eq "" || [get_property $path slack] > 1e6} {
     lappend loose $name
   }
@@ -65,6 +73,7 @@ if {[llength $loose]} {
 }
 
 # Hold the macros to legal places
+set before $failures
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
@@ -120,7 +129,9 @@ foreach inst [$block getInsts] {
 if {[catch {check_placement -verbose} message]} {
   fail "the placement is not legal ($message)"
 }
-pass "[llength $macros] macros checked"
+if {$failures == $before} {
+  pass "[llength $macros] macros fixed, inside the core and apart"
+}
 
 # Hold every supply pin to a supply net
 set open 0

@@ -387,8 +387,8 @@ package pdr_model_pkg;
       return {14'd0, 17'd0, length, copy.ident, copy.rewrite};
     endfunction
 
-    // Whether a lifetime matches the deadline at a grid value within the window; a PDU that
-    // turned late between its take and the read of word 0 carries zero
+    // Whether a lifetime matches the deadline at some grid value within the window. A PDU that
+    // turned late between its take and the read of word 0 carries zero.
     function bit lifetime_ok(Copy copy, bit [16:0] lifetime, longint from_edge, longint to_edge);
       int start;
       start = 0;
@@ -414,14 +414,14 @@ package pdr_model_pkg;
       return 1'b0;
     endfunction
 
-    // Compare received beats with a copy; a cut PDU compares its prefix
-    function bit copy_matches(Copy copy, bit [31:0] beats[$], bit cut, longint first_edge, output bit [16:0] lifetime);
+    // Compare received beats with a copy, or with its prefix for a cut PDU
+    function bit copy_matches(Copy copy, bit [31:0] beats[$], bit closed, longint first_edge, output bit [16:0] lifetime);
       bit [63:0] header;
       int total;
       header = header_of(copy);
       total = 2 * copy.pdu.routed_words();
       lifetime = 0;
-      if (cut ? (beats.size() > total) : (beats.size() != total)) begin
+      if (closed ? (beats.size() > total) : (beats.size() != total)) begin
         return 1'b0;
       end
       for (int i = 0; i < beats.size(); i++) begin

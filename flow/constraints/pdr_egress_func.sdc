@@ -44,7 +44,7 @@ set_case_analysis 0 [get_ports scan_en]
 # so each side gets half of the clk_half period (7.1 ns).
 # The egress links leave the top with 14.3 ns outside it. The top adds a port buffer and the
 # wire across the strip under the partitions, about 1.3 ns with the clock offset, which is
-# rounded up to 2.0 ns, so the partition's budget is 16.3 ns.
+# rounded up to 2.0 ns, so 16.3 ns lie outside the partition.
 # Scan data is unused in this mode, so the scan ports take half the core period on each side.
 set core [at_mean_arrival clk_core]
 set half [at_mean_arrival clk_half]

@@ -11,7 +11,6 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/pdr_egress_func.sdc
 export FUNC_SDC = $(SDC_FILE)
-export SHIFT_SDC = $(PROJECT_DIR)/flow/constraints/pdr_egress_shift.sdc
 
 # SRAM views and corners
 # The Liberty views are the project's copies with the output load limit in the library's unit.
@@ -61,7 +60,8 @@ export PIN_LAYER = Metal4
 export PDN_TCL = $(EGRESS_DIR)/pdn.tcl
 
 # Placement
-# Timing-driven global placement is off because it fails on IHP with scan flops.
+# Global placement is not timing driven with scan flops on this kit. Setup is repaired on the
+# placed netlist instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -22,8 +21,8 @@ if {![info exists descriptor] || [llength $payload] != 2} {
 lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $payload] bank_0 bank_1
 
 # Stack the SRAMs against the west edge
-# The descriptor SRAM and payload bank 1 are mirrored so that their pins face up. Their row
-# of the stack is rounded down to whole rows, so that each keep-out cuts whole rows.
+# The descriptor SRAM and payload bank 1 are mirrored so that their pins face up. Each lower
+# edge is rounded down to a row boundary, so that the keep-outs cut whole rows.
 proc snap_down {value base step} {
   return [expr {$base + int(floor(double($value - $base) / $step)) * $step}]
 }

@@ -3,25 +3,17 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-proc scan_flops {block} {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-      lappend flops $inst
-    }
+# Find the scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+    lappend flops $inst
   }
-  return $flops
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Pair each synchronizer's first stage with its second
 # The second stage follows its first stage in the chain, so that no chain ends on a first
 # stage and the first stage drives nothing but its own second stage.
-set flops [scan_flops $block]
 array set follower {}
 foreach inst $flops {
   if {![regexp {(stage1|sync1)} [$inst getName]]} {
@@ -48,7 +40,9 @@ foreach inst $flops {
   if {[info exists followed([$inst getName])]} {
     continue
   }
-  lassign [centre $inst] x y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set row [expr {-($y / $band)}]
   set along [expr {$row % 2 ? -$x : $x}]
   lappend ranked [list $row $along $inst]
