@@ -55,23 +55,33 @@ EGRESS_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 EGRESS_PLACED ?= egress-place
 EGRESS_CHECK = ODB=$(EGRESS_RESULTS)/3_place.odb LIBERTY="$(EGRESS_LIBERTY)" CONFIG=flow/pdr_egress/config.mk
 
+# Start the flow afresh when a setting, hook or constraint changes, since ORFS follows only
+# the RTL and the SDC from one stage to the next.
+EGRESS_SETTINGS := $(wildcard flow/pdr_egress/*) flow/constraints/pdr_egress_func.sdc
+EGRESS_STAMP := $(EGRESS_BUILD)/settings.stamp
+
+$(EGRESS_STAMP): $(EGRESS_SETTINGS)
+	$(EGRESS) clean_all
+	mkdir -p $(@D)
+	touch $@
+
 .PHONY: egress-synth egress-floorplan egress-place egress-cts egress-route egress-final
-egress-synth: views
+egress-synth: views $(EGRESS_STAMP)
 	$(EGRESS) synth
 
-egress-floorplan: views
+egress-floorplan: views $(EGRESS_STAMP)
 	$(EGRESS) floorplan
 
-egress-place: views
+egress-place: views $(EGRESS_STAMP)
 	$(EGRESS) place
 
-egress-cts: views
+egress-cts: views $(EGRESS_STAMP)
 	$(EGRESS) cts
 
-egress-route: views
+egress-route: views $(EGRESS_STAMP)
 	$(EGRESS) route
 
-egress-final: views
+egress-final: views $(EGRESS_STAMP)
 	$(EGRESS) finish
 
 # Abstract of the placed partition for the top
@@ -82,7 +92,7 @@ EGRESS_ABSTRACT := $(addprefix $(EGRESS_RESULTS)/pdr_egress,.lef _slow.lib _fast
 .PHONY: egress-abstract FORCE
 egress-abstract: $(EGRESS_ABSTRACT)
 
-$(EGRESS_RESULTS)/3_place.odb: FORCE views
+$(EGRESS_RESULTS)/3_place.odb: FORCE views $(EGRESS_STAMP)
 	$(EGRESS) place
 
 $(EGRESS_ABSTRACT) &: $(EGRESS_RESULTS)/3_place.odb

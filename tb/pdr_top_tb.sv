@@ -507,6 +507,9 @@ module pdr_top_tb;
       if (!last || data != 0) begin
         fail($sformatf("bus %0d: closing beat with last %0d data %08h", b, last, data));
       end
+      if (beats[b].size() == 0) begin
+        fail($sformatf("bus %0d: closing beat with no PDU open on the link", b));
+      end
       model.deliver(b, beats[b], 1'b1, beat_first[b], cycle);
       beats[b].delete();
       beat_first[b] = -1;
@@ -956,6 +959,35 @@ module pdr_top_tb;
 
   function automatic bit [15:0] part_register(int part, bit [15:0] offset);
     return 16'h2000 + 16'(16'h400 * part) + offset;
+  endfunction
+
+  // Read-write settings of a bus: CONFIG, SLOT_CYCLES, the two slot masks and four quantum words
+  function automatic bit [15:0] setting_register(int bus, int number);
+    return bus_register(bus, REG_CONFIG + 16'(4 * number));
+  endfunction
+
+  // Bits of a setting that are stored
+  function automatic bit [31:0] setting_mask(int number);
+    bit [31:0] mask;
+    mask = 0;
+    case (number)
+      0: mask = 32'h0000_7F01;
+      1: mask = 32'h0000_FFFF;
+      2, 3: begin
+        for (int q = 0; q < queues_per_bus; q++) begin
+          mask[q] = 1'b1;
+          mask[16 + q] = 1'b1;
+        end
+      end
+      default: begin
+        for (int i = 0; i < 4; i++) begin
+          if (4 * (number - 4) + i < queues_per_bus) begin
+            mask[8*i +: 8] = 8'hFF;
+          end
+        end
+      end
+    endcase
+    return mask;
   endfunction
 
   // Write a routing entry as two words, the high word last
@@ -1851,6 +1883,177 @@ module pdr_top_tb;
     check_order(bus, expected, name);
   endtask
 
+  // Table entries of the all-bus cases, one for each queue and identifier
+  localparam int ALL_BUS_FIRST = 201;
+  localparam int ALL_BUS_IDENTS = 5;
+
+  function automatic int all_bus_entry(int group, int ident_number);
+    return ALL_BUS_FIRST + ALL_BUS_IDENTS * group + ident_number;
+  endfunction
+
+  // Queues served on a bus after its slot masks opened, one queue in each of four slots with
+  // four PDUs each: a change of queue goes to the next slot that still has PDUs
+  task automatic check_rotation(int bus, int start, int slot_queues[4]);
+    int remaining[4];
+    int previous;
+    string text;
+    text = "";
+    for (int k = start; k < model.log_serial[bus].size(); k++) begin
+      text = {text, $sformatf(" %0d@%0d", model.log_queue[bus][k], model.log_first[bus][k])};
+    end
+    if (bus == 9) begin
+      $display("[%0d] rotating slots on bus 9: queues and first beats:%s", cycle, text);
+    end
+    for (int s = 0; s < 4; s++) begin
+      remaining[s] = 4;
+    end
+    if (model.log_serial[bus].size() - start != 16) begin
+      fail($sformatf("rotating slots: bus %0d sent %0d PDUs, expected 16", bus, model.log_serial[bus].size() - start));
+    end
+    previous = -1;
+    for (int k = start; k < model.log_serial[bus].size(); k++) begin
+      int g;
+      g = -1;
+      for (int s = 0; s < 4; s++) begin
+        if (model.log_queue[bus][k] == slot_queues[s]) begin
+          g = s;
+        end
+      end
+      if (g < 0) begin
+        fail($sformatf("rotating slots: bus %0d sent a PDU from an unexpected queue", bus));
+        continue;
+      end
+      if (previous >= 0 && g != previous) begin
+        int next;
+        next = (previous + 1) % 4;
+        while (remaining[next] == 0 && next != previous) begin
+          next = (next + 1) % 4;
+        end
+        if (g != next) begin
+          fail($sformatf("rotating slots: bus %0d went from slot %0d to slot %0d, expected %0d; queues and first beats:%s",
+                         bus, previous, g, next, text));
+        end
+      end
+      remaining[g]--;
+      previous = g;
+    end
+  endtask
+
+  // Write every quantum word of a bus from the model's settings
+  task automatic write_quanta(int bus);
+    for (int k = 0; 4 * k < queues_per_bus; k++) begin
+      bit [31:0] word;
+      for (int i = 0; i < 4; i++) begin
+        word[8*i +: 8] = 8'(model_quantum[bus][4*k + i]);
+      end
+      axi_write(bus_register(bus, REG_QUANTUM + 16'(4 * k)), word);
+    end
+  endtask
+
+  // Queue the contenders on all sixteen buses in time-slot mode with every slot mask clear, so
+  // that nothing is sent and every deficit stays zero, then turn each bus to deficit
+  // round-robin and compare it with the order from zero deficits under its own quanta
+  task automatic all_bus_case(int indices[$], int words[$], string name);
+    Pdu contenders[$];
+    int idents[$];
+    int lengths[$];
+    int queues[$];
+    wait_idle(4000);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b1, 16);
+    end
+    foreach (indices[i]) begin
+      Pdu pdu;
+      bit [63:0] value;
+      pdu = new_pdu(indices[i], words[i], name);
+      send(pdu);
+      contenders.push_back(pdu);
+      value = model.entry_latest(indices[i]);
+      idents.push_back(int'(entry_ident(value)));
+      lengths.push_back(8 * words[i]);
+      queues.push_back(model.queue_of(entry_prio(value)));
+    end
+    wait_ingress_idle();
+    ticks(30);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b0, 16);
+    end
+    wait_idle(6000);
+
+    for (int b = 0; b < BUSES; b++) begin
+      int quanta[16];
+      int order[$];
+      int expected[$];
+      for (int q = 0; q < 16; q++) begin
+        quanta[q] = model_quantum[b][q];
+      end
+      model.drr_order(idents, lengths, queues, quanta, order);
+      foreach (order[i]) begin
+        expected.push_back(contenders[order[i]].serial);
+      end
+      check_order(b, expected, $sformatf("%s, bus %0d", name, b));
+    end
+  endtask
+
+  // Deficit round-robin and the identifier choice on every bus. Each queue position in turn
+  // holds the all-ones identifier while a lower one is sent, and each identifier position is
+  // served with every bit set, so a winner's identifier mixed with another head's shows in
+  // the rewritten header.
+  task automatic all_bus_sched();
+    int ident_values[ALL_BUS_IDENTS];
+    int quantum_values[8];
+    int indices[$];
+    int words[$];
+    $display("[%0d] sched: identifier choice and deficit round-robin on every bus", cycle);
+    ident_values = '{11'h7FF, 11'h000, 11'h7FE, 11'h555, 11'h123};
+    quantum_values = '{16, 24, 40, 64, 100, 200, 255, 8};
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < ALL_BUS_IDENTS; j++) begin
+        table_write(all_bus_entry(g, j), entry(16'hFFFF, prio_of(g), ident_values[j], 16'h4000));
+      end
+    end
+    for (int b = 0; b < BUSES; b++) begin
+      for (int g = 0; g < 4; g++) begin
+        model_quantum[b][model.queue_of(prio_of(g))] = quantum_values[(b + 3 * g) % 8];
+      end
+      write_quanta(b);
+      axi_write(bus_register(b, REG_SLOT_MASK01), 32'h0);
+      axi_write(bus_register(b, REG_SLOT_MASK23), 32'h0);
+    end
+    ticks(20);
+
+    // Four identifiers rotated over the four queues
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      indices.delete();
+      words.delete();
+      for (int j = 0; j < 4; j++) begin
+        indices.push_back(all_bus_entry((rotation + j) % 4, j));
+        words.push_back(1);
+      end
+      all_bus_case(indices, words, $sformatf("identifier rotation %0d", rotation));
+    end
+
+    // One identifier in every queue, sent from the highest queue down
+    indices.delete();
+    words.delete();
+    for (int g = 3; g >= 0; g--) begin
+      indices.push_back(all_bus_entry(g, 4));
+      words.push_back(1 + g);
+    end
+    all_bus_case(indices, words, "equal identifiers");
+
+    // Several PDUs per queue under unequal quanta
+    for (int round = 0; round < 2; round++) begin
+      indices.delete();
+      words.delete();
+      for (int i = 0; i < 12; i++) begin
+        indices.push_back(all_bus_entry(random_below(4), random_below(ALL_BUS_IDENTS)));
+        words.push_back(1 + random_below(8));
+      end
+      all_bus_case(indices, words, $sformatf("all-bus deficits %0d", round));
+    end
+  endtask
+
   task automatic test_sched();
 
       int indices[$];
@@ -1859,7 +2062,6 @@ module pdr_top_tb;
     int slot_queues[4];
     Pdu group[$];
     int expected[$];
-    int remaining[4];
     watchdog_cycles = 40000;
     start_run(20);
     enable_ingress(1'b1);
@@ -1951,6 +2153,8 @@ module pdr_top_tb;
     set_quantum(10, model.queue_of(4), 64);
     wait_idle(3000);
 
+    all_bus_sched();
+
     // Time slots with one fixed mask (bus 9)
     $display("[%0d] sched: time slots, fixed mask", cycle);
     for (int g = 0; g < 4; g++) begin
@@ -2019,71 +2223,46 @@ module pdr_top_tb;
     wait_idle(4000);
     check_order(9, expected, "fixed mask opened");
 
-    // Rotating slots, each serving one queue
-    $display("[%0d] sched: rotating time slots", cycle);
-    axi_write(bus_register(9, REG_SLOT_MASK01), 32'h0);
-    axi_write(bus_register(9, REG_SLOT_MASK23), 32'h0);
-    axi_write(bus_register(9, REG_SLOT_CYCLES), 32'd160);
+    // Rotating slots on every bus, each slot serving one queue
+    $display("[%0d] sched: rotating time slots on every bus", cycle);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b1, 16);
+      axi_write(bus_register(b, REG_SLOT_MASK01), 32'h0);
+      axi_write(bus_register(b, REG_SLOT_MASK23), 32'h0);
+      axi_write(bus_register(b, REG_SLOT_CYCLES), 32'd160);
+    end
     group.delete();
     for (int g = 0; g < 4; g++) begin
       table_write(80 + g, entry(16'h0200, prio_of(g), 16'h050 + 16'(g), 16'h4000));
-      remaining[g] = 4;
+      table_write(90 + g, entry(16'hFFFF, prio_of(g), 16'h054 + 16'(g), 16'h4000));
     end
     ticks(20);
     for (int i = 0; i < 16; i++) begin
       Pdu pdu;
-      pdu = new_pdu(80 + (i % 4), 1, "rotating");
+      pdu = new_pdu(90 + (i % 4), 1, "rotating");
       send(pdu);
       group.push_back(pdu);
     end
     wait_ingress_idle();
     ticks(100);
     foreach (group[i]) begin
-      longint end_edge;
-      if (find_delivery(9, group[i].serial, end_edge) >= 0) begin
-        fail("time slots: a PDU left while every mask was clear");
+      for (int b = 0; b < BUSES; b++) begin
+        longint end_edge;
+        if (find_delivery(b, group[i].serial, end_edge) >= 0) begin
+          fail($sformatf("time slots: a PDU left bus %0d while every mask was clear", b));
+        end
       end
     end
     begin
-      int start;
-      int previous;
-      start = model.log_serial[9].size();
-      axi_write(bus_register(9, REG_SLOT_MASK01), {16'(1 << slot_queues[1]), 16'(1 << slot_queues[0])});
-      axi_write(bus_register(9, REG_SLOT_MASK23), {16'(1 << slot_queues[3]), 16'(1 << slot_queues[2])});
-      wait_idle(6000);
-      previous = -1;
-      begin
-        string text;
-        text = "";
-        for (int k = start; k < model.log_serial[9].size(); k++) begin
-          text = {text, $sformatf(" %0d@%0d", model.log_queue[9][k], model.log_first[9][k])};
-        end
-        $display("[%0d] rotating slots: queues and first beats:%s", cycle, text);
+      int start[BUSES];
+      for (int b = 0; b < BUSES; b++) begin
+        start[b] = model.log_serial[b].size();
+        axi_write(bus_register(b, REG_SLOT_MASK01), {16'(1 << slot_queues[1]), 16'(1 << slot_queues[0])});
+        axi_write(bus_register(b, REG_SLOT_MASK23), {16'(1 << slot_queues[3]), 16'(1 << slot_queues[2])});
       end
-      for (int k = start; k < model.log_serial[9].size(); k++) begin
-        int g;
-        g = -1;
-        for (int s = 0; s < 4; s++) begin
-          if (model.log_queue[9][k] == slot_queues[s]) begin
-            g = s;
-          end
-        end
-        if (g < 0) begin
-          fail("rotating slots: PDU from an unexpected queue");
-          continue;
-        end
-        if (previous >= 0 && g != previous) begin
-          int next;
-          next = (previous + 1) % 4;
-          while (remaining[next] == 0 && next != previous) begin
-            next = (next + 1) % 4;
-          end
-          if (g != next) begin
-            fail($sformatf("rotating slots: slot %0d followed by slot %0d, expected %0d", previous, g, next));
-          end
-        end
-        remaining[g]--;
-        previous = g;
+      wait_idle(6000);
+      for (int b = 0; b < BUSES; b++) begin
+        check_rotation(b, start[b], slot_queues);
       end
     end
 
@@ -2157,37 +2336,37 @@ module pdr_top_tb;
     axi_expect(REG_CTRL, 1, "CTRL");
     drain(3000);
 
-    // Read-write registers
-    $display("[%0d] axi: register access", cycle);
-    for (int b = 0; b < BUSES; b += 5) begin
-      bit [31:0] pattern;
-      pattern = random32();
-      axi_write(bus_register(b, REG_SLOT_CYCLES), pattern);
-      axi_expect(bus_register(b, REG_SLOT_CYCLES), {16'd0, pattern[15:0]}, "SLOT_CYCLES");
-      axi_write(bus_register(b, REG_SLOT_CYCLES), 32'd64);
-      axi_write(bus_register(b, REG_CONFIG), 32'h0000_0C01);
-      axi_expect(bus_register(b, REG_CONFIG), 32'h0000_0C01, "CONFIG");
-      axi_write(bus_register(b, REG_CONFIG), 32'h0000_1000);
-      pattern = random32();
-      axi_write(bus_register(b, REG_SLOT_MASK01), pattern);
-      axi_read(bus_register(b, REG_SLOT_MASK01), value);
-      for (int i = 0; i < 2; i++) begin
-        for (int q = 0; q < queues_per_bus; q++) begin
-          if (value[16*i + q] != pattern[16*i + q]) begin
-            fail($sformatf("SLOT_MASK01(%0d) reads %08h after writing %08h", b, value, pattern));
+    // Read-write registers of every bus, all written before any is read back, so that a
+    // write that lands on another register shows
+    $display("[%0d] axi: register access on every bus", cycle);
+    begin
+      bit [31:0] written[BUSES][8];
+      for (int b = 0; b < BUSES; b++) begin
+        for (int r = 0; r < 8; r++) begin
+          written[b][r] = random32();
+          axi_write(setting_register(b, r), written[b][r]);
+        end
+      end
+      for (int b = 0; b < BUSES; b++) begin
+        for (int r = 0; r < 8; r++) begin
+          bit [31:0] mask;
+          mask = setting_mask(r);
+          axi_read(setting_register(b, r), value);
+          if ((value & mask) != (written[b][r] & mask) || (r >= 4 && (value & ~mask) != 0)) begin
+            fail($sformatf("bus %0d register %03h reads %08h after writing %08h", b, setting_register(b, r) & 16'h3FF,
+                           value, written[b][r]));
           end
         end
       end
-      axi_write(bus_register(b, REG_SLOT_MASK01), 32'hFFFF_FFFF);
-      pattern = random32();
-      axi_write(bus_register(b, REG_QUANTUM), pattern);
-      axi_read(bus_register(b, REG_QUANTUM), value);
-      for (int i = 0; i < 4 && i < queues_per_bus; i++) begin
-        if (value[8*i +: 8] != pattern[8*i +: 8]) begin
-          fail($sformatf("QUANTUM(%0d,0) reads %08h after writing %08h", b, value, pattern));
+      for (int b = 0; b < BUSES; b++) begin
+        axi_write(bus_register(b, REG_CONFIG), 32'h0000_1000);
+        axi_write(bus_register(b, REG_SLOT_CYCLES), 32'd64);
+        axi_write(bus_register(b, REG_SLOT_MASK01), 32'hFFFF_FFFF);
+        axi_write(bus_register(b, REG_SLOT_MASK23), 32'hFFFF_FFFF);
+        for (int k = 0; 4 * k < queues_per_bus; k++) begin
+          axi_write(bus_register(b, REG_QUANTUM + 16'(4 * k)), 32'h4040_4040);
         end
       end
-      axi_write(bus_register(b, REG_QUANTUM), 32'h4040_4040);
     end
 
     // Counters are read-only, unused addresses read zero
@@ -2253,8 +2432,9 @@ module pdr_top_tb;
     table_write(111, make_entry(1'b1, 16'h7778, 11'h011, 16'h4000, 4'd0, 16'h0000));
     table_write(112, entry(16'h0801, 4, 16'h012, 16'h4000));
     ticks(20);
-    for (int i = 0; i < 30; i++) begin
-      send(new_pdu(110 + (i % 3), 1 + random_below(8), "invalid mix"));
+    // Take INGRESS_INVALID past 64, with the valid third short enough for its links
+    for (int i = 0; i < 99; i++) begin
+      send(new_pdu(110 + (i % 3), (i % 3 == 2) ? 1 + random_below(4) : 1 + random_below(8), "invalid mix"));
     end
 
     // PDUs of more than eight words
@@ -2637,6 +2817,116 @@ module pdr_top_tb;
     ingress_exact = 1'b0;
     drain(20000);
     check_counters("overload, caps of 32");
+
+    slot_exhaustion();
+    cap_drops_on_every_bus();
+    drain(4000);
+    check_counters("overload, slots and caps on every bus");
+  endtask
+
+  function automatic void hold_all_links(bit hold);
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = hold ? READY_OFF : READY_ON;
+    end
+  endfunction
+
+  // Every partition out of payload slots: with every link held and caps of 32, the 64 slots of
+  // each partition take the first 64 PDUs of eight words, and the rest are dropped for want of
+  // a slot. The first PDU on each bus stays in its dequeue slot, so it keeps its payload slot.
+  // Headers alternate between eight and nine cycles apart, so that allocations fall in both
+  // parities of the core clock.
+  task automatic slot_exhaustion();
+    bit [31:0] slot_before[PARTITIONS];
+    bit [31:0] cap_before[BUSES];
+    bit [31:0] value;
+    Pdu pdus[$];
+    $display("[%0d] overload: every partition out of payload slots", cycle);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b0, 32);
+    end
+    for (int g = 0; g < 4; g++) begin
+      table_write(20 + g, entry(16'h1111 << g, prio_of(g), 16'h0B0 + g, 16'h4000));
+    end
+    ticks(20);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      axi_read(part_register(p, REG_SLOT_DROPS), slot_before[p]);
+    end
+    for (int b = 0; b < BUSES; b++) begin
+      axi_read(bus_register(b, REG_CAP_DROPS), cap_before[b]);
+    end
+    hold_all_links(1'b1);
+    tick_quarter();
+    tick();
+    for (int i = 0; i < 68; i++) begin
+      Pdu pdu;
+      pdu = new_pdu(20 + (i % 4), 8, "slot exhaustion");
+      pdu.gap_before = i % 2;
+      pdu.may_cap = (i >= 64);
+      send(pdu);
+      pdus.push_back(pdu);
+    end
+    wait_ingress_idle();
+    ticks(40);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      axi_read(part_register(p, REG_SLOT_DROPS), value);
+      if (value - slot_before[p] != 4) begin
+        fail($sformatf("partition %0d: %0d slot drops with 68 PDUs for 64 slots, expected 4", p, value - slot_before[p]));
+      end
+    end
+    for (int b = 0; b < BUSES; b++) begin
+      axi_read(bus_register(b, REG_CAP_DROPS), value);
+      if (value != cap_before[b]) begin
+        fail($sformatf("CAP_DROPS(%0d) moved from %0d to %0d below the cap", b, cap_before[b], value));
+      end
+    end
+    hold_all_links(1'b0);
+    drain(6000);
+    for (int i = 64; i < 68; i++) begin
+      for (int b = 0; b < BUSES; b++) begin
+        longint end_edge;
+        if (find_delivery(b, pdus[i].serial, end_edge) >= 0) begin
+          fail($sformatf("bus %0d: PDU %0d sent although no payload slot was free", b, pdus[i].serial));
+        end
+      end
+    end
+  endtask
+
+  // Caps of four on every bus and seven PDUs of eight words to every bus, so that each CAP_DROPS
+  // counter moves by an odd count of three
+  task automatic cap_drops_on_every_bus();
+    bit [31:0] cap_before[BUSES];
+    bit [31:0] value;
+    $display("[%0d] overload: cap of 4 on every bus", cycle);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b0, 4);
+    end
+    table_write(24, entry(16'hFFFF, 4, 16'h0B8, 16'h4000));
+    ticks(20);
+    for (int b = 0; b < BUSES; b++) begin
+      axi_read(bus_register(b, REG_CAP_DROPS), cap_before[b]);
+    end
+    hold_all_links(1'b1);
+    tick_quarter();
+    tick();
+    for (int i = 0; i < 7; i++) begin
+      Pdu pdu;
+      pdu = new_pdu(24, 8, "cap of 4");
+      pdu.may_cap = (i >= 4);
+      send(pdu);
+    end
+    wait_ingress_idle();
+    ticks(40);
+    for (int b = 0; b < BUSES; b++) begin
+      axi_read(bus_register(b, REG_CAP_DROPS), value);
+      if (value - cap_before[b] != 3) begin
+        fail($sformatf("CAP_DROPS(%0d) reads %08h after %08h, expected 3 more", b, value, cap_before[b]));
+      end
+    end
+    hold_all_links(1'b0);
+    drain(4000);
+    for (int b = 0; b < BUSES; b++) begin
+      set_config(b, 1'b0, 16);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2665,6 +2955,71 @@ module pdr_top_tb;
     end
     if (waited >= 3000) begin
       fail($sformatf("no 64-byte PDU started on bus %0d", bus));
+    end
+  endtask
+
+  // Accesses to the core side tried during core resets, one kind after the other
+  int core_access_kind;
+
+  task automatic core_reset_access(longint last_low, bit read_status);
+    AxiBatch batch;
+    bit [31:0] value;
+    bit [63:0] value5;
+    longint earliest;
+    longint accepted;
+    string name;
+
+    // Read STATUS first where the reset is long enough for both
+    if (read_status) begin
+      ticks(CORE_QUIESCE + 4);
+      axi_read(REG_STATUS, value);
+      if (value[0] != 1'b1) begin
+        fail($sformatf("STATUS reads %08h during a core reset", value));
+      end
+    end else begin
+      ticks(10);
+    end
+
+    batch = new();
+    case (core_access_kind % 4)
+      0: begin
+        name = "TABLE_LO write";
+        value5 = model.entry_latest(5);
+        value5[62:47] = value5[62:47] + 16'h0100;
+        batch.add(AXI_WRITE, 16'h1000 + 16'(8 * 5), value5[31:0]);
+        batch.add(AXI_WRITE, 16'h1004 + 16'(8 * 5), value5[63:32]);
+        batch.table_index = 5;
+        batch.table_value = value5;
+      end
+      1: begin
+        name = "counter write";
+        batch.add(AXI_WRITE, REG_INGRESS_LONG, 32'h0000_0055);
+      end
+      2: begin
+        name = "partition write";
+        batch.add(AXI_WRITE, bus_register(5, REG_SLOT_CYCLES), 32'd64);
+      end
+      default: begin
+        name = "counter read";
+        batch.add(AXI_READ, REG_INGRESS_PDUS, 0);
+      end
+    endcase
+    core_access_kind++;
+    axi_run(batch);
+
+    // The core reset ends CORE_QUIESCE + 3 edges after the last low sample, and the half
+    // domain's view of it two clk_half cycles later
+    earliest = last_low + CORE_QUIESCE + 3 + 4;
+    accepted = batch.accepted[0];
+    $display("[%0d] %s during a core reset accepted %0d cycles after the last low sample", cycle, name, accepted - last_low);
+    if (accepted < earliest) begin
+      fail($sformatf("%s accepted at %0d during a core reset whose last low sample was %0d", name, accepted, last_low));
+    end
+    if (accepted > earliest + 8) begin
+      fail($sformatf("%s waiting since the core reset accepted only %0d cycles after the blocking ended", name, accepted - earliest));
+    end
+    if (core_access_kind % 4 == 1) begin
+      table_expect(5, value5);
     end
   endtask
 
@@ -2720,37 +3075,14 @@ module pdr_top_tb;
     egress_hold_check = 1'b0;
     $display("[%0d] reset %s(%0d cycles, quarter phase %0d)", cycle, name, length, (cycle + 1 - last_quarter_edge) % 4);
 
-    if (core && !half && length >= 20) begin
-      // Read STATUS during a core reset and write the table, which must wait for the reset to end
+    if (core && !half) begin
+      // Present an access to the core side during a core reset, which must wait for the reset to end
       fork
         begin
           pulse_resets(core, half, quarter, length);
           after_reset(core, half, quarter, core_sampled_high - 1);
         end
-        begin
-          AxiBatch batch;
-          bit [63:0] value5;
-          ticks(CORE_QUIESCE + 4);
-          axi_read(REG_STATUS, value);
-          if (value[0] != 1'b1) begin
-            fail($sformatf("STATUS reads %08h during a core reset", value));
-          end
-          value5 = model.entry_latest(5);
-          value5[62:47] = value5[62:47] + 16'h0100;
-          batch = new();
-          batch.add(AXI_WRITE, 16'h1000 + 16'(8 * 5), value5[31:0]);
-          batch.add(AXI_WRITE, 16'h1004 + 16'(8 * 5), value5[63:32]);
-          batch.table_index = 5;
-          batch.table_value = value5;
-          axi_run(batch);
-          // The core reset ends CORE_QUIESCE + 3 edges after the last low sample, and the half
-          // domain's view of it two clk_half cycles later
-          if (batch.accepted[1] < core_sampled_high - 1 + CORE_QUIESCE + 3 + 4) begin
-            fail($sformatf("table write accepted at %0d during a core reset whose last low sample was %0d", batch.accepted[1],
-                           core_sampled_high - 1));
-          end
-          table_expect(5, value5);
-        end
+        core_reset_access(cycle + length, length >= 20);
       join
       released = core_sampled_high - 1;
     end else begin
@@ -2829,6 +3161,73 @@ module pdr_top_tb;
     end
   endtask
 
+  // A quarter reset while every link holds the last beat of a PDU unaccepted. The receivers
+  // turn ready on only after the links have seen the reset coming, so no beat may be taken and
+  // every link must close its PDU with one closing beat after the reset.
+  task automatic quarter_reset_waiting_beats();
+    Pdu pdu;
+    int waited;
+    longint edge_index;
+    $display("[%0d] reset: quarter reset with the last beat waiting on every link", cycle);
+    wait_idle(4000);
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = READY_OFF;
+    end
+    tick_quarter();
+    tick();
+    pdu = new_pdu(18, 1, "waiting beat");
+    send(pdu);
+    waited = 0;
+    while (egress_valid != 16'hFFFF && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("links offer %04h instead of a beat on every bus", egress_valid));
+    end
+
+    // Take the first beat on every link and leave the last one waiting
+    tick_quarter();
+    tick();
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = READY_ON;
+    end
+    tick_quarter();
+    tick();
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = READY_OFF;
+    end
+    tick_quarter();
+    for (int b = 0; b < BUSES; b++) begin
+      if (beats[b].size() != 1 || !egress_valid[b]) begin
+        fail($sformatf("bus %0d: %0d beats taken, valid %0d, before the quarter reset", b, beats[b].size(), egress_valid[b]));
+      end
+    end
+
+    // The pin is first sampled at edge_index + 4, and the links see the reset coming at the
+    // quarter edge 12 core edges later; ready rises at the next quarter edge
+    edge_index = cycle;
+    timing_quiet = 1'b1;
+    egress_hold_check = 1'b0;
+    fork
+      pulse_resets(1'b0, 1'b0, 1'b1, 16);
+      begin
+        tick_until(edge_index + 14);
+        for (int b = 0; b < BUSES; b++) begin
+          ready_mode[b] = READY_ON;
+        end
+      end
+    join
+    ticks(120);
+    timing_quiet = 1'b0;
+    egress_hold_check = 1'b1;
+    for (int b = 0; b < BUSES; b++) begin
+      if (model.cut[b] != 1) begin
+        fail($sformatf("bus %0d: %0d closing beats after a quarter reset cut its PDU, expected 1", b, model.cut[b]));
+      end
+    end
+  endtask
+
   task automatic test_reset();
 
       bit [31:0] value;
@@ -2837,6 +3236,7 @@ module pdr_top_tb;
     write_unicast_entries(16'h4000);
     table_write(16, entry(16'h000F, 8, 16'h0C0, 16'h4000));
     table_write(17, entry(16'h8421, 4, 16'h0C1, 16'h4000));
+    table_write(18, entry(16'hFFFF, 0, 16'h0C2, 16'h4000));
     enable_ingress(1'b1);
     ticks(30);
     for (int i = 0; i < 18; i++) begin
@@ -2876,6 +3276,9 @@ module pdr_top_tb;
     ticks(600);
     traffic_stop();
     drain(6000);
+
+    quarter_reset_waiting_beats();
+    drain(2000);
     check_counters("reset");
   endtask
 
@@ -3012,6 +3415,7 @@ module pdr_top_tb;
     time_set = 1'b0;
     time_hold = 1'b0;
     slot_drops_possible = 1'b0;
+    core_access_kind = 0;
     rewrite_serial = 0;
     ready_percent = 100;
     link_rate_percent = 100;

@@ -33,16 +33,16 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline comes from the first synthesis (QUEUES_PER_BUS = 8). Its standard cells, with
-# scan flops and tie cells, take 706,200 um2 after the ABC buffers are removed. With 15% more
-# for the clock trees and timing repair, they need 1,504,000 um2 at 54%, and the SRAMs add
-# 257,200 um2. The core is 1,874 sites wide (899.52 um, a payload SRAM and the east channel)
-# and 518 rows tall (1,958.04 um).
-# The control region above the descriptor SRAM holds about 80% of the cells, the payload
-# channel about 17% and the link strip the rest.
-export DIE_AREA = 0 0 910.08 1973.16
-export CORE_AREA = 5.28 7.56 904.80 1965.60
-export CONTROL_HEIGHT = 1240
+# The outline is sized from the synthesis at QUEUES_PER_BUS = 4. Its standard cells, with scan
+# flops and tie cells, take 505,600 um2 once the ABC buffers are removed. With 15% more for the
+# clock trees and timing repair, they need 1,076,800 um2 at 54%, and the SRAMs add 257,200 um2.
+# The core is 1,874 sites wide (899.52 um, a payload SRAM and the east channel) and 393 rows
+# tall (1,485.54 um).
+# The control region above the descriptor SRAM takes about 78% of the logic, the payload
+# channel about 20% and the link strip the rest.
+export DIE_AREA = 0 0 910.08 1500.66
+export CORE_AREA = 5.28 7.56 904.80 1493.10
+export CONTROL_HEIGHT = 840
 export LINK_HEIGHT = 49.14
 export SRAM_KEEPOUT = 10
 export POST_FLOORPLAN_TCL = $(EGRESS_DIR)/floorplan.tcl
@@ -64,7 +64,9 @@ export PDN_TCL = $(EGRESS_DIR)/pdn.tcl
 # placed netlist instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+# A target density above the average packs each unit's logic closer together. Of the values
+# tried on the trial netlist (0.60 to 0.80), 0.72 gave the best placed slack.
+export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(EGRESS_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(EGRESS_DIR)/place.tcl
 export SCAN_CHAINS = 4
