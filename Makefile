@@ -7,18 +7,26 @@
 #   egress-cts         clock trees and timing repair (4_cts.odb)
 #   egress-route       global and detailed routing (5_route.odb)
 #   egress-final       fill, parasitics, GDS and final reports (6_final.odb, 6_final.gds)
-#   egress-abstract    LEF and Liberty (slow, fast) of the placed partition, for the top
+#   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
+#                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
 #   egress-check-bad   the flow check on tests/cases/flow_bad.sdc and flow_bad.tcl, which must fail
 #   egress-targets     floorplan and scan targets of the placed partition
 #   egress-targets-bad the targets check on tests/cases/floorplan_bad.tcl, which must fail
-#   ci-flow            the partition through placement and every check above
 #   clean-egress       removes the partition's flow results
+#
+# CI targets:
+#   ci-flow            the partition through placement and every check above
+#   check-floorplan    floorplan and scan targets of the placed partition, and their bad case
+#   early-egress       signoff --early on the placed partition (build/egress/early)
+#   early-top          signoff --early on the placed top, with views of the placed partition
+#                      (build/top/early/signoff)
 #
 # The top level's targets are in flow/pdr_top/top.mk.
 
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK_HOME := $(CURDIR)/build/orfs
@@ -31,11 +39,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 .PHONY: help
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
+	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
 # 1 pF, which stops the resizer. The flow reads copies with the 64 fF that was meant, and the
-# SDCs state the same limit on those pins.
+# top's SDCs state the same limit on its table SRAMs.
 SRAM_LIBS := $(notdir $(wildcard $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib))
 
 $(VIEWS_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -84,20 +93,47 @@ egress-route: views $(EGRESS_STAMP)
 egress-final: views $(EGRESS_STAMP)
 	$(EGRESS) finish
 
-# Abstract of the placed partition for the top
-# Each corner's view is written in a session of its own, because with both corners loaded the
-# fast view gets the slow corner's clock to output.
-EGRESS_ABSTRACT := $(addprefix $(EGRESS_RESULTS)/pdr_egress,.lef _slow.lib _fast.lib)
+# Partition views for the top
+# Each corner's Liberty is written in a session of its own, from the routed partition unless
+# EGRESS_VIEWS_STAGE names an earlier stage (whose views go to a folder of their own).
+EGRESS_VIEWS_STAGE ?= 6_final
+ifeq ($(EGRESS_VIEWS_STAGE),6_final)
+EGRESS_VIEWS_DIR ?= $(VIEWS_DIR)
+EGRESS_VIEWS_SPEF ?= $(EGRESS_RESULTS)/6_final.spef
+else
+EGRESS_VIEWS_DIR ?= $(EGRESS_BUILD)/views_$(EGRESS_VIEWS_STAGE)
+EGRESS_VIEWS_SPEF ?=
+endif
+EGRESS_VIEWS := $(addprefix $(EGRESS_VIEWS_DIR)/pdr_egress,.lef _slow.lib _typ.lib _fast.lib)
 
-.PHONY: egress-abstract FORCE
-egress-abstract: $(EGRESS_ABSTRACT)
+# Liberty of each corner: standard cells and the SRAM copies
+CORNER_LIBERTY_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(addprefix $(VIEWS_DIR)/,$(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS)))
+CORNER_LIBERTY_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(addprefix $(VIEWS_DIR)/,$(filter %_typ_1p20V_25C.lib,$(SRAM_LIBS)))
+CORNER_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(addprefix $(VIEWS_DIR)/,$(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS)))
 
-$(EGRESS_RESULTS)/3_place.odb: FORCE views $(EGRESS_STAMP)
-	$(EGRESS) place
+# Write the view of one corner in a session of its own, and the LEF with the slow one
+define egress_view
+	DESIGN_NAME=pdr_egress CORNER=$(1) LIBERTY="$(CORNER_LIBERTY_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(EGRESS_VIEWS_SPEF) \
+	  SDC=flow/constraints/pdr_egress_func.sdc SCAN_ENABLE=scan_en VIEWS_OUT=$(EGRESS_VIEWS_DIR) \
+	  WRITE_LEF=$(if $(filter slow,$(1)),1,0) \
+	  $(OPENROAD) flow/lib/views.tcl > $(EGRESS_VIEWS_DIR)/pdr_egress_$(1).log 2>&1 \
+	  || { tail -20 $(EGRESS_VIEWS_DIR)/pdr_egress_$(1).log; exit 1; }
+	grep '^Wrote' $(EGRESS_VIEWS_DIR)/pdr_egress_$(1).log
+endef
 
-$(EGRESS_ABSTRACT) &: $(EGRESS_RESULTS)/3_place.odb
-	$(EGRESS) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(EGRESS) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+.PHONY: egress-views
+egress-views: $(EGRESS_VIEWS)
+
+$(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
+  flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
+	mkdir -p $(EGRESS_VIEWS_DIR)
+	$(call egress_view,fast)
+	$(call egress_view,typ)
+	$(call egress_view,slow)
 
 .PHONY: egress-timing egress-check egress-check-bad egress-targets egress-targets-bad
 egress-timing: egress-place
@@ -135,10 +171,41 @@ egress-targets-bad: $(EGRESS_PLACED)
 	grep '^FAIL: chain 1 splits' $(EGRESS_BUILD)/targets_bad.log
 	@echo "the targets check rejects tests/cases/floorplan_bad.tcl, as it must"
 
-.PHONY: ci-flow
+.PHONY: ci-flow check-floorplan
 # The checks run on the database that this target placed, without a second look at the flow.
 ci-flow: egress-place
 	$(MAKE) --no-print-directory egress-check egress-check-bad egress-targets egress-targets-bad EGRESS_PLACED=
+
+check-floorplan: $(EGRESS_PLACED)
+	$(MAKE) --no-print-directory egress-targets egress-targets-bad EGRESS_PLACED=
+
+# Early sign-off
+# A run passes only with exit status 0 and a verdict of PASS, OPEN or PARTIAL on its last line.
+define signoff_verdict
+	signoff run -j 4 $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	  [ $$status -eq 0 ] && tail -n 1 $(2) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+endef
+
+.PHONY: early-egress early-top
+EARLY_EGRESS_CONFIG ?= signoff/pdr_egress.toml
+EARLY_TOP_CONFIG ?= signoff/pdr_top.toml
+EARLY_VIEWS := $(EGRESS_BUILD)/views_3_place
+EARLY_TOP := $(CURDIR)/build/top/early
+
+early-egress: $(EGRESS_PLACED)
+	mkdir -p $(EGRESS_BUILD)
+	$(call signoff_verdict,$(EARLY_EGRESS_CONFIG) --early $(EGRESS_RESULTS)/3_place.odb \
+	  --out $(EGRESS_BUILD)/early,$(EGRESS_BUILD)/early.log)
+
+# The top is placed in a variant of its own on the placed partition's views, which have the
+# partition's pins and arcs, and the run reads those views in place of the routed ones.
+early-top: $(EGRESS_PLACED)
+	$(MAKE) --no-print-directory egress-views EGRESS_VIEWS_STAGE=3_place
+	$(MAKE) --no-print-directory top-place TOP_VARIANT=early TOP_PARTITION_DIR=$(EARLY_VIEWS) \
+	  EGRESS_VIEWS_STAGE=3_place
+	mkdir -p $(EARLY_TOP)
+	$(call signoff_verdict,$(EARLY_TOP_CONFIG) --early $(WORK_HOME)/results/ihp-sg13g2/pdr_top/early/3_place.odb \
+	  -D egress_views=$(EARLY_VIEWS) --out $(EARLY_TOP)/signoff,$(EARLY_TOP)/early.log)
 
 .PHONY: clean-egress
 clean-egress:
@@ -147,3 +214,6 @@ clean-egress:
 
 # Top level
 include flow/pdr_top/top.mk
+
+# Checks of other parts of the project
+-include scripts/checks.mk

@@ -61,6 +61,8 @@ module pdr_bus_queues
   logic [Q-1:0] checked;
   logic [Q-1:0] late_seen;
   logic [63:0] free;
+  logic spare_valid;
+  logic [5:0] spare;
 
   // Events of this cycle
   logic [Q-1:0] enqueue;
@@ -71,22 +73,21 @@ module pdr_bus_queues
   logic [Q-1:0] pop;
   logic [Q-1:0] need;
   logic [Q-1:0][5:0] count_next;
-  logic [5:0] spare;
+  logic [63:0] free_other;
+  logic other_found;
+  logic [5:0] other_index;
+  logic spare_valid_next;
+  logic [5:0] spare_next;
   logic take_any;
   logic [5:0] take_entry;
   logic [5:0] drop_entry;
+  logic [5:0] freed_entry;
   logic [63:0] taken_mask;
   logic [63:0] freed_mask;
   descriptor_t new_data;
 
-  // Take the lowest free entry as the new tail
-  pdr_lowest_one #(
-    .BITS(6)
-  ) u_spare (
-    .bits(free),
-    .found(entry_available),
-    .index(spare)
-  );
+  // Keep the next tail entry in a register, chosen a cycle ahead
+  assign entry_available = spare_valid;
 
   always_comb begin
     new_data = enqueue_data;
@@ -175,11 +176,38 @@ module pdr_bus_queues
   assign take_any = take & offer_valid;
   assign take_entry = head_entry[offer_queue];
 
+  assign freed_entry = take_any ? take_entry : drop_entry;
+
   always_comb begin
     taken_mask = '0;
     freed_mask = '0;
     taken_mask[spare] = enqueue_valid;
-    freed_mask[take_any ? take_entry : drop_entry] = take_any | drop_valid;
+    freed_mask[freed_entry] = take_any | drop_valid;
+  end
+
+  // Choose the spare entry after this one from the free list as it stands.
+  // An entry freed in this cycle is used only when no other is free, so the
+  // search never waits for the take.
+  always_comb begin
+    free_other = free;
+    free_other[spare] = 1'b0;
+  end
+
+  pdr_lowest_one #(
+    .BITS(6)
+  ) u_spare (
+    .bits(free_other),
+    .found(other_found),
+    .index(other_index)
+  );
+
+  always_comb begin
+    spare_valid_next = spare_valid;
+    spare_next = spare;
+    if (enqueue_valid || !spare_valid) begin
+      spare_valid_next = other_found | take_any | drop_valid;
+      spare_next = other_found ? other_index : freed_entry;
+    end
   end
 
   // Update queue state; queue q starts empty with entry q as its tail
@@ -196,8 +224,12 @@ module pdr_bus_queues
         tail_entry[q] <= 6'(q);
       end
       free <= {{(64 - Q){1'b1}}, {Q{1'b0}}};
+      spare_valid <= 1'b1;
+      spare <= 6'(Q);
     end else begin
       free <= (free & ~taken_mask) | freed_mask;
+      spare_valid <= spare_valid_next;
+      spare <= spare_next;
       for (int q = 0; q < Q; q++) begin
         count[q] <= count_next[q];
         checked[q] <= present[q] & ~pop[q];

@@ -161,12 +161,16 @@ module pdr_desc_store
     push_count = running;
   end
 
+  // Compare with each entry's distance from the write pointer, which comes
+  // straight from a register, to keep the adder off the path from the input
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      logic [2:0] rank;
+      rank = 3'(i) - write_pointer;
       push_here[i] = 1'b0;
       push_bus[i] = 2'd0;
       for (int b = 0; b < 4; b++) begin
-        if (write_valid[b] && (3'(write_pointer + push_offset[b]) == 3'(i))) begin
+        if (write_valid[b] && (push_offset[b] == rank)) begin
           push_here[i] = 1'b1;
           push_bus[i] = 2'(b);
         end

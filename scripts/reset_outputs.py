@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
@@ -13,6 +14,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 CORE_PERIOD_NS = 7.142857
+LONGEST_DELAY_NS = 2.0
 RESET_CYCLES = 80
 CHECKED_CYCLES = 64
 
@@ -71,11 +73,23 @@ def plain_names(netlists, work):
         copy = work / netlist.name
         copy.write_text(text)
         renamed.append(copy)
-    return renamed
+    return renamed, names
 
 
-def icarus_delays(sdf):
-    # Keep the cells' unconditional delays, which are what Icarus reads.
+def icarus_delays(sdf, names):
+    # Keep the cells' unconditional delays on scalar pins, which is what Icarus reads. The
+    # SRAMs keep their models' own read delay.
+    # Before the clock tree is built, one cell drives each clock net, more slowly than a clock
+    # pulse lasts, and the simulator would swallow the pulses. Delays are capped below half the
+    # core period, and the number capped is reported.
+    capped = []
+
+    def cap(found):
+        values = [float(value) for value in found.groups()]
+        if max(values) > LONGEST_DELAY_NS:
+            capped.append(max(values))
+        return "(" + ":".join(f"{min(value, LONGEST_DELAY_NS):.3f}" for value in values) + ")"
+
     kept = []
     skipping = 0
     for line in sdf.read_text().splitlines():
@@ -86,8 +100,35 @@ def icarus_delays(sdf):
         if stripped.startswith(("(INTERCONNECT", "(COND", "(TIMINGCHECK")):
             skipping = stripped.count("(") - stripped.count(")")
             continue
+        if stripped.startswith(("(VOLTAGE", "(PROCESS", "(TEMPERATURE")) or (stripped.startswith("(IOPATH") and "[" in stripped):
+            continue
+        if stripped.startswith("(IOPATH"):
+            line = re.sub(r"\(([\d.]+):([\d.]+):([\d.]+)\)", cap, line)
+        found = re.match(r"(\s*\(INSTANCE )(.+)\)$", line)
+        if found:
+            parts = [re.sub(r"\\(.)", r"\1", part) for part in re.split(r"(?<!\\)/", found.group(2))]
+            line = found.group(1) + "/".join(names.get(part, part) for part in parts) + ")"
         kept.append(line)
-    sdf.write_text("\n".join(kept) + "\n")
+
+    # Drop the cells left without a delay
+    cells = []
+    cell = []
+    depth = 0
+    for line in kept:
+        if depth == 1 and line.strip().startswith("(CELL"):
+            cell = [line]
+        elif cell:
+            cell.append(line)
+        else:
+            cells.append(line)
+        depth += line.count("(") - line.count(")")
+        if cell and depth == 1:
+            if any("(IOPATH" in entry for entry in cell):
+                cells.extend(cell)
+            cell = []
+    sdf.write_text("\n".join(cells) + "\n")
+    if capped:
+        print(f"  {len(capped)} cell delays capped at {LONGEST_DELAY_NS} ns, the longest {max(capped):.3f} ns", flush=True)
 
 
 def testbench(top, ports, annotations):
@@ -124,6 +165,7 @@ def testbench(top, ports, annotations):
     lines.append("  initial begin")
     for sdf, scope in annotations:
         lines.append(f"    $sdf_annotate(\"{sdf}\", {scope});")
+    lines.append("    $display(\"cell delays annotated\");")
     lines.append("  end")
 
     # Reset every domain with one divider sync pulse, release, and watch the outputs
@@ -195,7 +237,6 @@ def main():
 
     # Write the cell delays at the typical corner
     # IHP's flop models in Icarus lose bits behind a clock tree while Q has no delay.
-    netlists = plain_names(netlists, args.work)
     sdf = (args.work / f"{args.top}.sdf").resolve()
     environment = dict(os.environ, LIBERTY=" ".join(
         [str(PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib")]
@@ -209,7 +250,8 @@ def main():
         for line in open(args.work / "sdf.log").readlines()[-10:]:
             print("  " + line.rstrip())
         fail(f"the delays could not be written, see {args.work / 'sdf.log'}")
-    icarus_delays(sdf)
+    netlists, names = plain_names(netlists, args.work)
+    icarus_delays(sdf, names)
 
     # Compile the netlists with the kit's cell and SRAM models
     bench = args.work / "reset_tb.v"
@@ -225,19 +267,30 @@ def main():
                 print("  " + line.rstrip())
         fail(f"icarus could not compile the simulation, see {args.work / 'compile.log'}")
 
-    # Simulate
-    print("simulating", flush=True)
-    result = subprocess.run(["vvp", "-n", simulation], cwd=args.work, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
-    (args.work / "sim.log").write_text(result.stdout)
-    for line in result.stdout.splitlines():
-        if "SDF WARNING" not in line and "sdf_annotate" not in line.lower():
-            print(line)
-    annotated = re.findall(r"SDF WARNING.*", result.stdout)
-    if annotated:
-        print(f"  {len(annotated)} SDF warnings, see {args.work / 'sim.log'}")
+    # Simulate, printing the bench's lines as they come
+    print("annotating delays and simulating", flush=True)
+    lines = []
+    warnings = 0
+    errors = 0
+    process = subprocess.Popen(["vvp", "-n", simulation], cwd=args.work, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    start = time.time()
+    for line in process.stdout:
+        lines.append(line)
+        if line.startswith("SDF"):
+            warnings += 1
+            errors += line.startswith("SDF ERROR")
+        else:
+            print(f"{time.time() - start:6.0f} s  {line}", end="", flush=True)
+    process.wait()
+    (args.work / "sim.log").write_text("".join(lines))
+    if warnings:
+        print(f"  {warnings} SDF messages, see {args.work / 'sim.log'}")
+    result = subprocess.CompletedProcess(process.args, process.returncode, "".join(lines))
     if result.returncode != 0:
         fail("the simulation stopped with an error")
+    if errors:
+        fail(f"{errors} cell delays could not be annotated")
     if not re.search(r"^reset_outputs: \d+ control outputs known", result.stdout, re.M):
         sys.exit(1)
 

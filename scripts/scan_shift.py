@@ -130,7 +130,7 @@ def testbench(top, ports, chains):
         "      end",
         "    end",
         "    if (failed != 0)",
-        "      $display(\"scan_shift: %0d chains broken\", failed);",
+        "      $display(\"scan_shift: %0d of %0d chains broken\", failed, CHAINS);",
         "    else",
         "      $display(\"scan_shift: all %0d chains shift\", CHAINS);",
         "    $finish;",

@@ -24,6 +24,48 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the SRAMs' read data: the kit's Liberty gives a load limit of 6.4e-14 in a library whose
+# unit is 1 pF, which no load meets
+[[timing.macro_pin]]
+name = ["u_payload_0.u_macro/A_DOUT[*]", "u_payload_1.u_macro/A_DOUT[*]", "u_queue_engine.u_desc_store.u_desc_sram.u_macro/A_DOUT[*]"]
+reason = "the kit's A_DOUT max_capacitance of 6.4e-14 pF is 1,000 times below the last load of its own tables (64 fF)"
+
+# port budgets, derived from the top's in the functional SDC
+# broadcast and network time from the top's repeater registers, bc_ready back to the ingress
+[[timing.port]]
+name = ["bc_*", "net_time_grid*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 4.3]
+
+# register bus from the top's register master on clk_half
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 7.1]
+output_ns = [0.0, 7.1]
+
+# egress links through the top to its ports
+[[timing.port]]
+name = "egress_*"
+modes = ["func"]
+input_ns = [0.0, 16.3]
+output_ns = [0.0, 16.3]
+
+# scan data, unused in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# every data port in scan shift: half the shift period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # drive and load of every port
 [[timing.port]]
 name = "*"

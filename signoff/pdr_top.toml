@@ -2,6 +2,10 @@
 include = "signoff/pdr_top.limits.toml"
 design = "design.json"
 
+# the partition's views; an early run points this at the views of the placed partition
+[vars]
+egress_views = "build/views"
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/pdr_top/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.odb"
@@ -23,9 +27,29 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "pdr_egress"
-lef = "build/views/pdr_egress.lef"
+lef = "$egress_views/pdr_egress.lef"
 gds = "build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds"
-lib = { slow = "build/views/pdr_egress_slow.lib", typical = "build/views/pdr_egress_typ.lib", fast = "build/views/pdr_egress_fast.lib" }
+lib = { slow = "$egress_views/pdr_egress_slow.lib", typical = "$egress_views/pdr_egress_typ.lib", fast = "$egress_views/pdr_egress_fast.lib" }
+
+# the table SRAMs' read data: the kit's Liberty gives a load limit of 6.4e-14 in a library
+# whose unit is 1 pF, so the SDCs state the 64 fF that its tables reach
+[[timing.macro_pin]]
+name = ["u_route_table.u_table_0.u_macro/A_DOUT[*]", "u_route_table.u_table_1.u_macro/A_DOUT[*]"]
+reason = "the kit's A_DOUT max_capacitance of 6.4e-14 pF is 1,000 times below the last load of its own tables (64 fF), which the SDCs set instead"
+
+# scan ports in functional mode: the partitions' scan budgets less the wire from the east edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# every data port in scan shift: half the shift period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # phase outputs to the interconnect and the bus controllers, sampled on clk_core
 [[timing.port]]

@@ -1891,8 +1891,8 @@ module pdr_top_tb;
     return ALL_BUS_FIRST + ALL_BUS_IDENTS * group + ident_number;
   endfunction
 
-  // Queues served on a bus after its slot masks opened, one queue in each of four slots with
-  // four PDUs each: a change of queue goes to the next slot that still has PDUs
+  // Check the queues served on a bus after its slot masks opened, with one queue of four PDUs
+  // in each slot. A change of queue must go to the next slot that still has PDUs.
   task automatic check_rotation(int bus, int start, int slot_queues[4]);
     int remaining[4];
     int previous;
@@ -2818,6 +2818,7 @@ module pdr_top_tb;
     drain(20000);
     check_counters("overload, caps of 32");
 
+    holder_masks();
     slot_exhaustion();
     cap_drops_on_every_bus();
     drain(4000);
@@ -2887,6 +2888,41 @@ module pdr_top_tb;
         if (find_delivery(b, pdus[i].serial, end_edge) >= 0) begin
           fail($sformatf("bus %0d: PDU %0d sent although no payload slot was free", b, pdus[i].serial));
         end
+      end
+    end
+  endtask
+
+  // One bus of each partition held while the other three send every PDU, so that the held bus
+  // alone keeps most payload slots and new PDUs take the lowest free slots around them. Each
+  // bus position of a slot's holder mask is held in turn, and the held PDUs must leave whole.
+  // PDUs of two words carry their own second word, which shows a slot written twice, and their
+  // headers come 16 or 17 cycles apart, as fast as the running links send them.
+  task automatic holder_masks();
+    table_write(25, entry(16'hFFFF, 0, 16'h0B9, 16'h4000));
+    ticks(20);
+    for (int position = 0; position < 4; position++) begin
+      $display("[%0d] overload: bus %0d of each partition held under multicast", cycle, position);
+      drain(4000);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        set_config(4 * p + position, 1'b0, 32);
+        ready_mode[4 * p + position] = READY_OFF;
+      end
+      tick_quarter();
+      tick();
+      for (int i = 0; i < 30; i++) begin
+        Pdu pdu;
+        pdu = new_pdu(25, 2, "holder masks");
+        pdu.gap_before = 8 + i % 2;
+        send(pdu);
+      end
+      wait_ingress_idle();
+      ticks(40);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        ready_mode[4 * p + position] = READY_ON;
+      end
+      drain(4000);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        set_config(4 * p + position, 1'b0, 16);
       end
     end
   endtask
@@ -3204,8 +3240,9 @@ module pdr_top_tb;
       end
     end
 
-    // The pin is first sampled at edge_index + 4, and the links see the reset coming at the
-    // quarter edge 12 core edges later; ready rises at the next quarter edge
+    // Turn ready on after the reset notice, which rises two quarter edges after the pin is first
+    // sampled at edge_index + 4. Ready is then first sampled high at the quarter edge at which
+    // the quarter logic enters reset, one quarter edge after the links withdrew their beats.
     edge_index = cycle;
     timing_quiet = 1'b1;
     egress_hold_check = 1'b0;

@@ -4,8 +4,10 @@ source /opt/signoff/sdc.tcl
 
 # Clock source
 # The port clock reaches only the scan multiplexer and the three clock gates. The registers
-# run on the clocks generated at the gate outputs.
-create_clock -name clk_root -period 7.142857 [get_ports clk_core]
+# run on the clocks generated at the gate outputs. The period has four decimals, because the
+# flow copies the SDC with four, and the divided periods are then exact multiples of it, as in
+# the partition.
+create_clock -name clk_root -period 7.1428 [get_ports clk_core]
 
 # Generated clocks
 # Each gate passes a whole core pulse, so the divided clocks rise with clk_core and stay high
@@ -16,9 +18,9 @@ create_generated_clock -name clk_core -source [get_ports clk_core] -combinationa
 create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5} [get_pins u_clock_gen.u_gate_half.u_gate/GCLK]
 create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 2 9} [get_pins u_clock_gen.u_gate_quarter.u_gate/GCLK]
 
-set_clock_uncertainty -setup 0.214286 [get_clocks {clk_root clk_core}]
-set_clock_uncertainty -setup 0.428571 [get_clocks clk_half]
-set_clock_uncertainty -setup 0.857143 [get_clocks clk_quarter]
+set_clock_uncertainty -setup 0.2143 [get_clocks {clk_root clk_core}]
+set_clock_uncertainty -setup 0.4286 [get_clocks clk_half]
+set_clock_uncertainty -setup 0.8572 [get_clocks clk_quarter]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Derates

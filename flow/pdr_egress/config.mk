@@ -43,7 +43,10 @@ export REMOVE_ABC_BUFFERS = 1
 export DIE_AREA = 0 0 910.08 1500.66
 export CORE_AREA = 5.28 7.56 904.80 1493.10
 export CONTROL_HEIGHT = 840
-export LINK_HEIGHT = 49.14
+# The link strip is 26 rows tall. At 13 rows, global routing overflowed by 1,059 gcells, most of
+# them in the strip and at the ends of payload bank 1, where the links' data turns west to
+# their pins (run record r04).
+export LINK_HEIGHT = 98.28
 export SRAM_KEEPOUT = 10
 export POST_FLOORPLAN_TCL = $(EGRESS_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(EGRESS_DIR)/tracks.tcl
@@ -64,9 +67,10 @@ export PDN_TCL = $(EGRESS_DIR)/pdn.tcl
 # placed netlist instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-# A target density above the average packs each unit's logic closer together. Of the values
-# tried on the trial netlist (0.60 to 0.80), 0.72 gave the best placed slack.
-export PLACE_DENSITY = 0.72
+# A target density above the average packs each unit's logic closer together, but at 0.72 the
+# packed regions overflowed in global routing (run record r04), so the target sits between that
+# and the 0.60 of the first run.
+export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(EGRESS_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(EGRESS_DIR)/place.tcl
 export SCAN_CHAINS = 4

@@ -7,9 +7,10 @@ export DESIGN_NAME = pdr_top
 export DESIGN_NICKNAME = pdr_top
 export PLATFORM = ihp-sg13g2
 
-# Partition abstract
-# The flow of pdr_egress leaves one LEF and one Liberty view for each corner.
-PARTITION_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/pdr_egress/base
+# Partition views
+# The partition's flow leaves one LEF and a Liberty view for each corner, and its routed GDS.
+PARTITION_DIR ?= $(PROJECT_ROOT)/build/views
+PARTITION_GDS ?= $(WORK_HOME)/results/$(PLATFORM)/pdr_egress/base/6_final.gds
 export PARTITION_LEF = $(PARTITION_DIR)/pdr_egress.lef
 PARTITION_LIB = $(PARTITION_DIR)/pdr_egress
 
@@ -22,23 +23,25 @@ VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 
 # Views of the macros
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(VIEWS_DIR)/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_LIB)_slow.lib
+export ADDITIONAL_TYP_LIBS = $(VIEWS_DIR)/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_LIB)_typ.lib
 export ADDITIONAL_FAST_LIBS = $(VIEWS_DIR)/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_LIB)_fast.lib
 export CORNERS = slow fast
 
 # Slang elaborates every module that it reads, the partition's units too, so Yosys also needs
 # the descriptor SRAM's view.
-export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES) $(VIEWS_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 
 # Synthesis
 # The partition is a black box here: its RTL is left out, and its Liberty view stands for it.
 # A blackboxed module from slang carries the partition's generate variables as parameters,
 # which the Liberty cell lacks. The synthesis script is the partition's, which also gates
-# register banks that share an enable.
+# register banks that share an enable. The four repeaters' registers are kept apart.
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pdr_pkg.sv $(filter-out %/pdr_pkg.sv %/pdr_egress.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/pdr_egress/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/keep.tcl
 export CLOCK_GATE_MIN_REGISTERS = 8
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7143
@@ -85,3 +88,32 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TNS_END_PERCENT = 100
+
+# Repair margins
+# Extracted wires after detailed routing came out longer than global routing's estimate, and a
+# trial run lost 0.8 ns of setup and 0.2 ns of hold between the two. The repairs before and at
+# global routing therefore keep a margin on slew, load and slack.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 30
+export SETUP_SLACK_MARGIN = 0.1
+
+# Clock trees
+# The cells' fanout limit of 8 binds the trees too. The tree builder reads each partition's
+# clock insertion from the clock tree arcs of its Liberty view and balances the top's
+# registers to it. Timing is repaired once the constraints are read again on the built trees.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+export FLOW_SDC = $(TOP_DIR)/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Diodes go beside the partitions' pins once global routing and its repairs are done, because
+# the partition's abstract carries no antenna values.
+export FASTROUTE_TCL = $(TOP_DIR)/layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
+
+# Fill
+# Decap cells placed after routing break the kit's rules, so the fill is filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -4,29 +4,48 @@
 #   top-floorplan  outline, partitions, table SRAMs, pins, scan flops and power grid
 #   top-place      global placement, scan stitching, repair_design, timing repair, legalization
 #   top-timing     placed slack at the slow corner in func, worst paths in reports/
+#   top-cts        clock trees balanced to the partitions' insertion, then timing repair
+#   top-route      antenna diodes at the partitions, global and detailed routing
+#   top-final      fill, parasitics, GDS and final reports, then the top's layout checks
+#   top-checks     diodes at every partition pin and TopMetal2 spacing on the final top
+#   top-checks-bad the layout checks on tests/cases/top_checks_bad.tcl, which must fail
 #   top-clean      removes the top's results
 #
-# The partition's abstract (LEF and Liberty per corner) is read from TOP_PARTITION_DIR, and
-# the SRAM views and the abstract are made by the Makefile that includes this file.
+# The partition's views (LEF and Liberty per corner) are read from TOP_PARTITION_DIR, which
+# the Makefile that includes this file fills with egress-views. The top always runs on four
+# threads.
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 WORK_HOME ?= $(TOP_PROJECT)/build/orfs
 VIEWS_DIR ?= $(TOP_PROJECT)/build/views
-TOP_PARTITION_DIR ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/base
+TOP_PARTITION_DIR ?= $(VIEWS_DIR)
 TOP_VARIANT ?= base
-NUM_CORES ?= 4
+TOP_NUM_CORES := 4
+TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pdr_top/$(TOP_VARIANT)
+TOP_BUILD = $(TOP_PROJECT)/build/top/$(TOP_VARIANT)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TOP_VARIANT) \
-	PARTITION_DIR=$(TOP_PARTITION_DIR) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(NUM_CORES)
+	PARTITION_DIR=$(TOP_PARTITION_DIR) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(TOP_NUM_CORES)
 
-TOP_PARTITION_VIEWS = $(addprefix $(TOP_PARTITION_DIR)/pdr_egress,.lef _slow.lib _fast.lib)
+TOP_PARTITION_VIEWS = $(addprefix $(TOP_PARTITION_DIR)/pdr_egress,.lef _slow.lib _typ.lib _fast.lib)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-clean
+# Start the top afresh when a setting, hook, constraint or partition view changes, since ORFS
+# follows only the RTL and the SDC from one stage to the next.
+TOP_SETTINGS = $(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.sdc) $(TOP_FLOW_DIR)/config.mk \
+	$(wildcard $(TOP_PROJECT)/flow/constraints/pdr_top_*.sdc) $(TOP_PARTITION_VIEWS)
+TOP_STAMP = $(TOP_BUILD)/settings.stamp
 
-top-synth: views $(TOP_PARTITION_VIEWS)
+$(TOP_STAMP): $(TOP_SETTINGS)
+	$(TOP_ORFS) clean_all
+	mkdir -p $(@D)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-timing top-cts top-route top-final top-clean
+
+top-synth: views $(TOP_STAMP)
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -38,5 +57,34 @@ top-place: top-floorplan
 top-timing: top-place
 	$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(TOP_FLOW_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_7_timing run
 
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory top-checks TOP_FINAL=
+
+# Layout checks of the final top
+TOP_FINAL ?= top-final
+TOP_CHECK = ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(TOP_NUM_CORES) \
+	$(TOP_PROJECT)/flow/lib/top_checks.tcl
+
+.PHONY: top-checks top-checks-bad
+top-checks: $(TOP_FINAL)
+	mkdir -p $(TOP_BUILD)
+	$(TOP_CHECK) | tee $(TOP_BUILD)/checks.log; test $${PIPESTATUS[0]} -eq 0
+
+top-checks-bad: $(TOP_FINAL)
+	mkdir -p $(TOP_BUILD)
+	if EDIT=$(TOP_PROJECT)/tests/cases/top_checks_bad.tcl $(TOP_CHECK) > $(TOP_BUILD)/checks_bad.log; then \
+	  cat $(TOP_BUILD)/checks_bad.log; echo "the top's layout checks passed a bad layout"; exit 1; \
+	fi
+	grep '^FAIL: .* has no diode' $(TOP_BUILD)/checks_bad.log
+	grep '^FAIL: TopMetal2 .* apart' $(TOP_BUILD)/checks_bad.log
+	@echo "the top's layout checks reject tests/cases/top_checks_bad.tcl, as they must"
+
 top-clean:
-	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/ihp-sg13g2/pdr_top/$(TOP_VARIANT))
+	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/ihp-sg13g2/pdr_top/$(TOP_VARIANT)) $(TOP_BUILD)

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at slow_1p08V_125C in
+``func`` on ``clk_core`` unless the record says otherwise. Placement slack uses ideal clocks
+and estimated parasitics. The figures come from the reports that the record names, and a dash
+means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_first_synthesis`
+     - partition, 8 queues
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 973,131
+   * - :doc:`r01_first_synthesis`
+     - partition, 4 queues
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 697,230
+   * - :doc:`r02_partition_placed`
+     - partition
+     - global placement
+     - -0.977
+     - -301.9
+     - -
+     - -
+     - -
+     - 49.0% placed utilization
+   * - :doc:`r03_top_placed`
+     - top, stand-in partition views
+     - global placement
+     - +0.282
+     - 0
+     - -
+     - -
+     - -
+     - 118,959
