@@ -54,3 +54,21 @@ means the stage did not produce the figure.
      - -
      - -
      - 118,959
+   * - :doc:`r04_partition_route_attempts`
+     - partition, first run
+     - global route (failed)
+     - -0.253 after the tree
+     - -
+     - met
+     - 1,059
+     - -
+     - -
+   * - :doc:`r04_partition_route_attempts`
+     - partition, free-entry register
+     - global route (failed)
+     - -0.033 after the tree (-0.55 placed)
+     - -110.6 placed
+     - met
+     - 1,307
+     - -
+     - -
