@@ -5,8 +5,8 @@ The plan was reviewed before design work against the customer requirements alone
 concrete cases through it and recomputing its budgets. Each finding below is a fault shown by
 such a case. Findings R1 to R10 come from the review of the architecture and S1 to S5 from a
 second review of the plan. The table gives the failing case, its severity, the change made to the
-design and the testbench run (``+test=NAME``) or other check that covers it. A cover marked "not
-yet run" is planned or written but has no result yet.
+design and the testbench run (``+test=NAME``) or other check that covers it. Every bench run named here passes on the RTL in the sign-off bench check. A cover marked
+"not yet run" is planned or written but has no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ yet run" is planned or written but has no result yet.
      - The ``ingress_ready`` flop is fed from the ``ingress_valid`` and ``ingress_last`` pins,
        so ready falls in the cycle after a last word and no PDU waits inside the top.
      - ``+test=short`` (one-word PDU behind PDUs of one to eight words) and ``+test=workload``,
-       both reporting ``enqueue_latency_cycles`` (not yet run)
+       both reporting ``enqueue_latency_cycles``, 7 cycles
    * - R2
      - 64-byte PDUs sent round-robin to the four buses of one partition fill its queues within
        about 600 cycles, because four links drain only half a word per core cycle. The ingress
@@ -34,8 +34,8 @@ yet run" is planned or written but has no result yet.
      - Eight cycles per PDU is specified only within the links' capacity, the sustained
        workload is 64-byte unicast spread over all sixteen buses, and the excess is dropped at
        the reference caps and counted.
-     - ``+test=workload`` (``cycles_per_pdu``) and ``+test=overload`` (drop counters against the
-       model) (not yet run)
+     - ``+test=workload`` (``cycles_per_pdu``, 8.0) and ``+test=overload`` (drop counters
+       against the model)
    * - R3
      - Fixed descriptor rings of ``256 / (4 x QUEUES_PER_BUS)`` entries hold only 4 descriptors
        at 16 queues, so a burst of seven PDUs to one queue overflows with 60 payload slots free.
@@ -43,8 +43,8 @@ yet run" is planned or written but has no result yet.
      - medium
      - Each bus's 64 descriptor entries form linked lists with a pre-allocated tail entry and a
        free list. An enqueue is one write and a refill one read, for any value from 4 to 16.
-     - ``+test=multicast`` (burst of 16 PDUs to one queue) (not yet run). The bench at 4 and 16
-       queues, outside the sign-off runs (not yet run).
+     - ``+test=multicast`` (burst of 16 PDUs to one queue). The bench also passed with the
+       package set to 4 and to 16 queues in a build outside the sign-off runs.
    * - R4
      - With ``egress_ready[0]`` held low under uniform traffic, bus 0 holds all 64 payload slots
        of partition 0 after about 8,200 cycles. Buses 1 to 3 then lose every PDU, or all sixteen
@@ -53,7 +53,7 @@ yet run" is planned or written but has no result yet.
      - Each bus holds at most ``CONFIG.CAP`` payload references (reset 16). A copy past the cap
        is dropped and counted, so a bus below its cap always finds a slot and ``bc_ready`` falls
        only in a reset.
-     - ``+test=backpressure`` (other buses keep delivering, cap drops counted) (not yet run)
+     - ``+test=backpressure`` (other buses keep delivering, cap drops counted)
    * - R5
      - No reset clears the table SRAMs. A PDU with ID 5 accepted before software writes entry 5
        leaves on whatever buses the power-up contents name, and the four-state simulation shows
@@ -62,8 +62,8 @@ yet run" is planned or written but has no result yet.
      - ``CTRL.INGRESS_EN`` (reset 0) keeps ``ingress_ready`` low until software has loaded the
        table, and an entry with its valid bit clear or an empty bitmap drops its PDU, counted in
        ``INGRESS_INVALID``.
-     - ``+test=axi`` (PDUs offered before the enable, invalid entries) (not yet run). The
-       four-state simulation after reset (not yet run).
+     - ``+test=axi`` (PDUs offered before the enable, invalid entries). The four-state
+       simulation of the final netlist after reset (not yet run).
    * - R6
      - ``rst_core_n`` alone during a routing-table write lets the AXI4-Lite slave complete the
        write with OKAY while the entry is lost. A core reset in the middle of a PDU on bus 3
@@ -74,7 +74,7 @@ yet run" is planned or written but has no result yet.
        The AXI4-Lite slave holds ``AWREADY`` and ``ARREADY`` low for addresses whose logic is in
        reset, and a PDU cut on a link ends with a closing beat, counted in ``CUT``.
      - ``+test=reset`` (each reset alone in mid-traffic, an AXI4-Lite access during a core reset
-       and in the first cycle after each reset) (not yet run)
+       and in the first cycle after each reset)
    * - R7
      - Entry 300's budget changes from 0x0FFF to 0x1000 across the 32-bit boundary. Between the
        two AXI4-Lite writes, lookups of PDU 300 see 0x0000 or 0x1FFF, and the bitmap tears
@@ -84,7 +84,6 @@ yet run" is planned or written but has no result yet.
        SRAM write. A read of the low word captures the whole entry for the read of the high
        word.
      - ``+test=axi`` (an entry rewritten while its PDU ID streams, checked against the model)
-       (not yet run)
    * - R8
      - The descriptor kept bits 33:10 of a 48-bit sum, so a PDU could leave up to 1,023 ns late.
        A head waiting 10 s behind a link held off read as 7.2 s early after the modulo wrap and
@@ -94,7 +93,7 @@ yet run" is planned or written but has no result yet.
        head is checked in every cycle, whatever its link or eligibility, so the 18-bit stored
        deadline is exact within ``2^17`` units.
      - ``+test=deadline`` (grid edge, remaining lifetime, wrap of the stored field, link held off
-       past the largest budget) (not yet run)
+       past the largest budget)
    * - R9
      - The descriptor SRAM reads in 5.3 ns, so a popped queue has no head for a cycle or more.
        With queue 0 holding identifiers 0x010 and 0x011 and queue 1 holding 0x100, the bus sends
@@ -104,8 +103,7 @@ yet run" is planned or written but has no result yet.
      - A bus makes no offer while any non-empty queue waits for its head. A refill of an entry
        that is still in the write buffer takes the descriptor from the buffer (see S5).
      - ``+test=sched`` (refilled head with the lowest identifier) and ``+test=multicast``
-       (multicast into a queue holding one descriptor), both against the model's order (not yet
-       run)
+       (multicast into a queue holding one descriptor), both against the model's order
    * - R10
      - The entry had 17 bits of rewrite fields, but the payload slot holds exactly 64 bytes and
        the 48-bit descriptor was full, so a queued PDU reached the dequeue without them.
@@ -113,7 +111,7 @@ yet run" is planned or written but has no result yet.
      - The broadcast register writes the 16-bit rewrite field over the spent PDU ID in word 0,
        and the dequeue builds the header from it, the descriptor's identifier and the remaining
        lifetime. A 256x64 descriptor SRAM was not taken, because the requirements fix a 256x48.
-     - Every run, whose scoreboard checks each outgoing header against the model (not yet run)
+     - Every run, whose scoreboard checks each outgoing header against the model
    * - S1
      - An egress FIFO is empty with both pointers at 5 when ``rst_core_n`` alone falls just
        before a ``clk_quarter`` edge. The pointer clears asynchronously, the quarter flops
@@ -125,7 +123,7 @@ yet run" is planned or written but has no result yet.
        neighbours see ``down`` and stop every transfer with it during a quiesce period of 16, 4
        or 2 of its cycles before its logic resets. The minimum reset length is 12 core cycles.
      - ``+test=reset_min`` (minimum-length resets alone and together, from a random start, in
-       each core cycle of a quarter period) and ``+test=reset`` (not yet run)
+       each core cycle of a quarter period) and ``+test=reset``
    * - S2
      - The AXI4-Lite interconnect divides its own 70 MHz clock, one core edge after the block's.
        Its data arrives 7.14 + 7.9 = 15.04 ns after the block's edge, which captures at 14.29
@@ -135,7 +133,7 @@ yet run" is planned or written but has no result yet.
        divided edge, beside their interfaces, with a 3.2 ns output budget. The divided clocks
        rise exactly three core edges after the edge that samples ``div_sync``.
      - ``+test=div_sync`` (pulses in and out of phase, with the phase outputs checked against the
-       rule in every cycle) (not yet run)
+       rule in every cycle)
    * - S3
      - Words 0 to 2 of a 64-byte PDU have been sent when ``rst_core_n`` alone is asserted. After
        the reset, word 3 is taken as a header, its payload bits index the routing table, and
@@ -145,7 +143,7 @@ yet run" is planned or written but has no result yet.
        the release the top discards words up to and including the first ``ingress_last`` and
        counts the PDU in ``INGRESS_CUT``.
      - ``+test=reset`` (core reset cutting an ingress PDU, and one between PDUs) and
-       ``+test=reset_min`` (not yet run)
+       ``+test=reset_min``
    * - S4
      - The controller has accepted 15 of the 16 beats of a 64-byte PDU when a core reset clears
        the FIFO. The closing ``egress_last`` lands on beat 16, so the length matches the header
@@ -155,7 +153,10 @@ yet run" is planned or written but has no result yet.
        open-PDU flag is kept in both the core and the quarter domain, so either can close the
        PDU when the other is reset.
      - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
-       cut PDU. A cut exactly one beat before the end is not forced (not yet run).
+       cut PDU. A cut exactly one beat before the end is not forced, and two gaps remain
+       open: a core and a quarter reset together leave the link without a closing beat, and
+       a quarter reset can lose one PDU a bus, already taken for the link, without counting
+       it.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle
@@ -166,4 +167,6 @@ yet run" is planned or written but has no result yet.
        still in it takes the descriptor from the buffer. Refills take the SRAM port first
        unless two writes are waiting.
      - ``+test=short`` (B's queue empties while B's write may be pending, with the release swept
-       across B's arrival) (not yet run)
+       across B's arrival). Still open: with the forwarding one cycle late for timing, B becomes
+       eligible four cycles after the pop, about 11 cycles after its last word at the ports,
+       and the bench's check of this case is too weak to show it.

@@ -2655,7 +2655,66 @@ module pdr_top_tb;
       send(new_pdu(5, 1 + random_below(8), "after hold"));
     end
     drain(3000);
+
+    drop_storm();
+    drain(3000);
     check_counters("deadline");
+  endtask
+
+  // Every queue of partition 2 turns late at once while bus 8 keeps receiving PDUs of long
+  // budget. The drops keep the descriptor port reading refills for many cycles, so that the
+  // tail writes of the new PDUs wait in the write buffer while further writes arrive.
+  task automatic drop_storm();
+    Pdu pdu;
+    Pdu kept;
+    bit [47:0] base;
+    bit [37:0] deadline;
+    $display("[%0d] deadline: every queue of partition 2 late at once", cycle);
+    for (int g = 0; g < 4; g++) begin
+      table_write(6 + g, entry(16'h0F00, prio_of(g), 16'h110 + g, 16'h0002));
+    end
+    table_write(10, entry(16'h0F00, 12, 16'h001, 16'hFFFF));
+    table_write(11, entry(16'h0100, 4, 16'h118, 16'hFFFF));
+    set_config(8, 1'b0, 60);
+    ticks(20);
+    for (int b = 8; b < 12; b++) begin
+      ready_mode[b] = READY_OFF;
+    end
+    tick_quarter();
+    tick();
+
+    // Hold the network time while the queues fill, then pass every short deadline at once
+    time_hold = 1'b1;
+    base = net_time;
+    deadline = deadline_of(base, 2);
+    send(new_pdu(10, 8, "storm blocker"));
+    for (int i = 0; i < 15; i++) begin
+      pdu = new_pdu(6 + (i % 4), 1 + (i % 3), "storm late");
+      pdu.must_drop = 1'b1;
+      send(pdu);
+    end
+    wait_ingress_idle();
+    ticks(20);
+    for (int i = 0; i < 24; i++) begin
+      pdu = new_pdu(11, 2, "storm kept");
+      pdu.gap_before = i % 2;
+      send(pdu);
+      if (i == 3) begin
+        kept = pdu;
+      end
+    end
+    while (kept.header_edge < 0) begin
+      tick();
+    end
+    set_time({deadline + 38'd1, 10'h000});
+    wait_ingress_idle();
+    time_hold = 1'b0;
+    ticks(40);
+    for (int b = 8; b < 12; b++) begin
+      ready_mode[b] = READY_ON;
+    end
+    drain(3000);
+    set_config(8, 1'b0, 16);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2747,12 +2806,72 @@ module pdr_top_tb;
     end
     set_config(11, 1'b0, 16);
 
+    entry_exhaustion();
+
     // Traffic after the hold
     traffic_start(8, 200);
     ticks(1500);
     traffic_stop();
     drain(4000);
     check_counters("backpressure");
+  endtask
+
+  // Descriptor entries run out ahead of a cap of 127. Each queue owns one empty entry, so a held
+  // bus queues 64 - QUEUES_PER_BUS copies behind the one in its dequeue slot and drops the rest
+  // at the cap. One bus of each partition is held at a time, and every bus in turn.
+  task automatic entry_exhaustion();
+    bit [15:0] masks[4];
+    masks = '{16'h8421, 16'h1842, 16'h2184, 16'h4218};
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] cap_before[BUSES];
+      bit [31:0] value;
+      int held[$];
+      int offered;
+      int kept;
+      $display("[%0d] backpressure: descriptor entries of buses %04h run out", cycle, masks[round]);
+      drain(4000);
+      for (int b = 0; b < BUSES; b++) begin
+        if (masks[round][b]) begin
+          held.push_back(b);
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        table_write(30 + g, entry(masks[round], prio_of(g), 16'h0A8 + g, 16'h4000));
+      end
+      foreach (held[i]) begin
+        set_config(held[i], 1'b0, 127);
+        axi_read(bus_register(held[i], REG_CAP_DROPS), cap_before[held[i]]);
+        ready_mode[held[i]] = READY_OFF;
+      end
+      ticks(20);
+      tick_quarter();
+      tick();
+
+      // The first PDU stays in the dequeue slot, the rest wait in the queues
+      offered = 70 - queues_per_bus;
+      kept = 65 - queues_per_bus;
+      for (int i = 0; i < offered; i++) begin
+        Pdu pdu;
+        pdu = new_pdu(30 + (i % 4), (i == 0) ? 8 : 1, "entry exhaustion");
+        pdu.may_cap = (i >= kept);
+        send(pdu);
+      end
+      wait_ingress_idle();
+      ticks(40);
+      foreach (held[i]) begin
+        axi_expect(bus_register(held[i], REG_REFS), kept, $sformatf("REFS(%0d) with its descriptor entries used up", held[i]));
+        axi_read(bus_register(held[i], REG_CAP_DROPS), value);
+        if (value - cap_before[held[i]] != offered - kept) begin
+          fail($sformatf("CAP_DROPS(%0d) moved by %0d with its descriptor entries used up, expected %0d", held[i],
+                         value - cap_before[held[i]], offered - kept));
+        end
+        ready_mode[held[i]] = READY_ON;
+      end
+      drain(4000);
+      foreach (held[i]) begin
+        set_config(held[i], 1'b0, 16);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2831,9 +2950,9 @@ module pdr_top_tb;
     end
   endfunction
 
-  // Every partition out of payload slots: with every link held and caps of 32, the 64 slots of
-  // each partition take the first 64 PDUs of eight words, and the rest are dropped for want of
-  // a slot. The first PDU on each bus stays in its dequeue slot, so it keeps its payload slot.
+  // Run every partition out of payload slots. With every link held and caps of 32, the 64 slots
+  // of each partition take the first 64 PDUs of eight words, and the rest are dropped for want
+  // of a slot. The first PDU on each bus stays in its dequeue slot and keeps its payload slot.
   // Headers alternate between eight and nine cycles apart, so that allocations fall in both
   // parities of the core clock.
   task automatic slot_exhaustion();
@@ -2927,8 +3046,9 @@ module pdr_top_tb;
     end
   endtask
 
-  // Caps of four on every bus and seven PDUs of eight words to every bus, so that each CAP_DROPS
-  // counter moves by an odd count of three
+  // Send seven PDUs of eight words to every bus with caps of four, so that each CAP_DROPS counter
+  // moves by three. A wrong carry into a high counter bit cancels out over an even count of
+  // increments, but not over an odd one.
   task automatic cap_drops_on_every_bus();
     bit [31:0] cap_before[BUSES];
     bit [31:0] value;
