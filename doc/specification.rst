@@ -567,6 +567,14 @@ From north to south the partition holds:
 Every SRAM pin edge faces the logic that uses it, and no bus crosses an SRAM. The descriptor SRAM
 is 188 um narrower than a payload bank, and that room east of it joins the control region.
 
+No signal can cross an SRAM vertically, because its layout obstructs Metal1 and Metal3 over the
+whole macro and leaves no Metal2 or Metal4 track clear over its height. Nets between the regions
+therefore pass the banks in the east channel or in a channel of 45.6 um without rows between
+the die's west edge and the core, past the west end of every SRAM. The east channel beside
+payload bank 0 has no rows either, so that it carries only wires. With these two channels the
+core is 859.2 um wide and the east channel about 75 um, and the 54% utilization needs an outline
+about 40 um wider than the present 910.08 um, which the next floorplan will take.
+
 The three SRAMs take 3 x 118.78 = 356.3 um of the height and 257,211 um\ :sup:`2` of area. The
 utilization, standard-cell area over core area less the SRAM footprints after routing, is 54%.
 The partition's core height ``H`` therefore follows from the cell area ``A`` of the first

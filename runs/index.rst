@@ -72,3 +72,12 @@ means the stage did not produce the figure.
      - 1,307
      - -
      - -
+   * - :doc:`r05_partition_route_channels`
+     - partition, west channel, rows cut beside bank 0
+     - global route, clean
+     - 0.000 after the tree
+     - 0
+     - met
+     - 0
+     - -
+     - 52.4% placed utilization

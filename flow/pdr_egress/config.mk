@@ -36,12 +36,17 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline is sized from the synthesis at QUEUES_PER_BUS = 4. Its standard cells, with scan
 # flops and tie cells, take 505,600 um2 once the ABC buffers are removed. With 15% more for the
 # clock trees and timing repair, they need 1,076,800 um2 at 54%, and the SRAMs add 257,200 um2.
-# The core is 1,874 sites wide (899.52 um, a payload SRAM and the east channel) and 393 rows
+# The core is 1,790 sites wide (859.20 um, a payload SRAM and the east channel) and 393 rows
 # tall (1,485.54 um).
 # The control region above the descriptor SRAM takes about 78% of the logic, the payload
 # channel about 20% and the link strip the rest.
+# The core starts 45.60 um in from the west die edge, so a routing channel without rows runs
+# past the west end of every SRAM. The SRAMs block Metal1 to Metal4 over their whole area,
+# and a net with pins north and south of one must pass it in a channel. With the east channel
+# alone, the global router left 74 such nets that lay 370 um or more from it across the SRAMs,
+# which gave 1,173 gcells of overflow.
 export DIE_AREA = 0 0 910.08 1500.66
-export CORE_AREA = 5.28 7.56 904.80 1493.10
+export CORE_AREA = 45.60 7.56 904.80 1493.10
 export CONTROL_HEIGHT = 840
 # The link strip is 26 rows tall. At 13 rows, global routing overflowed by 1,059 gcells, most of
 # them in the strip and at the ends of payload bank 1, where the links' data turns west to
@@ -56,6 +61,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Macro and pin placement
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
+# The macro placer still checks that each fixed SRAM with its halo fits in the core, and the
+# platform's 40 um halo no longer does beside the west channel.
+export MACRO_PLACE_HALO = $(SRAM_KEEPOUT) $(SRAM_KEEPOUT)
 export TAPCELL_TCL = $(EGRESS_DIR)/rows.tcl
 export PIN_LAYER = Metal4
 
@@ -83,3 +91,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+# The repair that follows global routing stopped advancing with 1,683 nets left and ran for over
+# 15 minutes in two runs, after the tree's repair had already met setup and hold. It is skipped,
+# and any last violations are left to a scripted ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
