@@ -25,17 +25,17 @@ CHECKS_CORNER_typ := typ_1p20V_25C
 CHECKS_CORNER_fast := fast_1p32V_m40C
 CHECKS_LIBERTY_slow := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_slow_1p08V_125C.lib)
-CHECKS_LIBERTY_typ := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_typ_1p20V_25C.lib)
 CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_fast_1p32V_m55C.lib)
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(CHECKS_SRAMS),$(CHECKS_PLATFORM)/lef/$(sram).lef)
 
 # Latest flow database of each level
+# The newest file wins, because a rerun leaves the later stages of the run before it.
 CHECKS_EGRESS_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/base
 CHECKS_TOP_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_top/base
-checks_latest = $(lastword $(wildcard $(addprefix $(1)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+checks_stages = $(wildcard $(addprefix $(1)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
+checks_latest = $(if $(call checks_stages,$(1)),$(firstword $(shell ls -t $(call checks_stages,$(1)))))
 CHECKS_EGRESS_DB := $(call checks_latest,$(CHECKS_EGRESS_RESULTS))
 CHECKS_TOP_DB := $(call checks_latest,$(CHECKS_TOP_RESULTS))
 
@@ -65,7 +65,7 @@ endif
 checks-views: $(CHECKS_VIEWS)
 
 # Estimate the views of each level from its flow database
-# The partition's Liberty view gives the top's database the units that the estimate needs.
+# Liberty is read for its units alone, which the estimate needs.
 $(CHECKS_BUILD)/views/pdr_egress.v $(CHECKS_BUILD)/views/pdr_egress.spef &: $(CHECKS_EGRESS_DB) | views
 	@test -n "$(CHECKS_EGRESS_DB)" || { echo "FAIL: no flow database of the partition in $(CHECKS_EGRESS_RESULTS)"; exit 1; }
 	mkdir -p $(@D)

@@ -6,7 +6,6 @@ import os
 import re
 import subprocess
 import sys
-import time
 from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
@@ -272,26 +271,25 @@ def main():
     lines = []
     warnings = 0
     errors = 0
-    process = subprocess.Popen(["vvp", "-n", simulation], cwd=args.work, stdout=subprocess.PIPE,
+    process = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", simulation], cwd=args.work, stdout=subprocess.PIPE,
                                stderr=subprocess.STDOUT, text=True)
-    start = time.time()
     for line in process.stdout:
         lines.append(line)
         if line.startswith("SDF"):
             warnings += 1
             errors += line.startswith("SDF ERROR")
         else:
-            print(f"{time.time() - start:6.0f} s  {line}", end="", flush=True)
+            print(line, end="", flush=True)
     process.wait()
-    (args.work / "sim.log").write_text("".join(lines))
+    output = "".join(lines)
+    (args.work / "sim.log").write_text(output)
     if warnings:
         print(f"  {warnings} SDF messages, see {args.work / 'sim.log'}")
-    result = subprocess.CompletedProcess(process.args, process.returncode, "".join(lines))
-    if result.returncode != 0:
+    if process.returncode != 0:
         fail("the simulation stopped with an error")
     if errors:
         fail(f"{errors} cell delays could not be annotated")
-    if not re.search(r"^reset_outputs: \d+ control outputs known", result.stdout, re.M):
+    if not re.search(r"^reset_outputs: \d+ control outputs known", output, re.M):
         sys.exit(1)
 
 

@@ -3,6 +3,10 @@
 set target 54.0
 set tolerance 2.0
 
+if {![info exists ::env(ODB)] || ![file isfile $::env(ODB)]} {
+  puts "FAIL: no partition database given"
+  exit 1
+}
 read_db $::env(ODB)
 set block [ord::get_db_block]
 puts "utilization of [$block getName] from $::env(ODB)"
