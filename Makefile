@@ -128,6 +128,9 @@ endef
 .PHONY: egress-views
 egress-views: $(EGRESS_VIEWS)
 
+$(EGRESS_RESULTS)/%.odb:
+	@echo "$@ is missing: take the partition's flow to that stage first"; exit 1
+
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
   flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
 	mkdir -p $(EGRESS_VIEWS_DIR)

@@ -7,9 +7,9 @@
 # far side of the new buffer, and the changed nets are routed again.
 global_route -start_incremental
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diode_width [$diode getWidth]
+set diode_height [$diode getHeight]
 set ::diode_count 0
 
 # Place a diode at a point and connect it to a net
@@ -33,10 +33,10 @@ foreach partition [$block getInsts] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       set gaps [list \
-        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $row_height}]] \
-        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $row_height / 4}]] \
-        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 2 * $row_height}] $y] \
-        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $row_height}] $y]]
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $diode_height}]] \
+        [expr {[$box yMax] - $y}] [list $x [$box yMax]] \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $diode_width}] $y] \
+        [expr {[$box xMax] - $x}] [list [$box xMax] $y]]
       set nearest [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
       add_diode $block $diode $net {*}$nearest
       continue
@@ -45,7 +45,8 @@ foreach partition [$block getInsts] {
     # Put a diode beside each gate that an output drives
     foreach sink [$net getITerms] {
       set cell [$sink getInst]
-      if {![$sink isInputSignal] || ![[$cell getMaster] isCore]} continue
+      set master [$cell getMaster]
+      if {![$sink isInputSignal] || ![$master isCore] || $master eq $diode} continue
       lassign [$cell getLocation] x y
       add_diode $block $diode $net $x $y
     }

@@ -90,9 +90,8 @@ export MAX_ROUTING_LAYER = Metal5
 export TNS_END_PERCENT = 100
 
 # Repair margins
-# Extracted wires after detailed routing came out longer than global routing's estimate, and a
-# trial run lost 0.8 ns of setup and 0.2 ns of hold between the two. The repairs before and at
-# global routing therefore keep a margin on slew, load and slack.
+# Extracted wires after detailed routing come out longer than global routing's estimate, so
+# the repairs before and at global routing keep a margin on slew, load and slack.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.1
@@ -100,7 +99,9 @@ export SETUP_SLACK_MARGIN = 0.1
 # Clock trees
 # The cells' fanout limit of 8 binds the trees too. The tree builder reads each partition's
 # clock insertion from the clock tree arcs of its Liberty view and balances the top's
-# registers to it. Timing is repaired once the constraints are read again on the built trees.
+# registers to it. The table SRAMs are clocked ahead of the tree instead. Timing is repaired
+# once the constraints are read again on the built trees.
+export PRE_CTS_TCL = $(TOP_DIR)/tables.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

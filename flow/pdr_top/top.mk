@@ -3,12 +3,13 @@
 #   top-synth      synthesis, partition as a black box (results/.../pdr_top/base/1_synth.odb)
 #   top-floorplan  outline, partitions, table SRAMs, pins, scan flops and power grid
 #   top-place      global placement, scan stitching, repair_design, timing repair, legalization
-#   top-timing     placed slack at the slow corner in func, worst paths in reports/
+#   top-timing     placed slack at the slow corner, worst paths in reports/.../3_place_timing_slow.rpt
 #   top-cts        clock trees balanced to the partitions' insertion, then timing repair
 #   top-route      antenna diodes at the partitions, global and detailed routing
-#   top-final      fill, parasitics, GDS and final reports, then the top's layout checks
-#   top-checks     diodes at every partition pin and TopMetal2 spacing on the final top
-#   top-checks-bad the layout checks on tests/cases/top_checks_bad.tcl, which must fail
+#   top-final      fill, parasitics, GDS and final reports, then top-checks and top-final-timing
+#   top-final-timing  slack of the final top in func, one session a corner (6_final_timing_*.rpt)
+#   top-checks     diodes at every partition pin, and TopMetal2 spacing, of the final top
+#   top-checks-bad the diode check on tests/cases/partition_diode_missing.tcl, which must fail
 #   top-clean      removes the top's results
 #
 # The partition's views (LEF and Liberty per corner) are read from TOP_PARTITION_DIR, which
@@ -25,6 +26,7 @@ TOP_VARIANT ?= base
 TOP_NUM_CORES := 4
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pdr_top/$(TOP_VARIANT)
 TOP_BUILD = $(TOP_PROJECT)/build/top/$(TOP_VARIANT)
+TOP_FINAL ?= top-final
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TOP_VARIANT) \
@@ -55,7 +57,16 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 
 top-timing: top-place
-	$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(TOP_FLOW_DIR)/timing.tcl RUN_LOG_NAME_STEM=3_7_timing run
+	$(TOP_ORFS) CORNERS=slow TIMING_STAGE=3_place RUN_SCRIPT=$(TOP_FLOW_DIR)/timing.tcl \
+	  RUN_LOG_NAME_STEM=3_7_timing run
+
+# Time the final top as sign-off does, with one corner loaded in each session
+.PHONY: top-final-timing
+top-final-timing: $(TOP_FINAL)
+	for corner in slow typ fast; do \
+	  $(TOP_ORFS) CORNERS=$$corner TIMING_STAGE=6_final RUN_SCRIPT=$(TOP_FLOW_DIR)/timing.tcl \
+	    RUN_LOG_NAME_STEM=6_timing_$$corner run | grep -E '^Worst|^worst|^tns' || exit 1; \
+	done
 
 top-cts: top-place
 	$(TOP_ORFS) cts
@@ -65,26 +76,26 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
-	$(MAKE) --no-print-directory top-checks TOP_FINAL=
+	$(MAKE) --no-print-directory top-checks top-final-timing TOP_FINAL=
 
 # Layout checks of the final top
-TOP_FINAL ?= top-final
-TOP_CHECK = ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(TOP_NUM_CORES) \
-	$(TOP_PROJECT)/flow/lib/top_checks.tcl
+# TopMetal2 spacing is the project's check in scripts/checks.mk, pointed at this variant.
+TOP_DIODES = ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads $(TOP_NUM_CORES) \
+	$(TOP_PROJECT)/flow/lib/partition_diodes.tcl
 
 .PHONY: top-checks top-checks-bad
 top-checks: $(TOP_FINAL)
 	mkdir -p $(TOP_BUILD)
-	$(TOP_CHECK) | tee $(TOP_BUILD)/checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(TOP_DIODES) | tee $(TOP_BUILD)/diodes.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory topmetal2-spacing CHECKS_TOP_RESULTS=$(TOP_RESULTS)
 
 top-checks-bad: $(TOP_FINAL)
 	mkdir -p $(TOP_BUILD)
-	if EDIT=$(TOP_PROJECT)/tests/cases/top_checks_bad.tcl $(TOP_CHECK) > $(TOP_BUILD)/checks_bad.log; then \
-	  cat $(TOP_BUILD)/checks_bad.log; echo "the top's layout checks passed a bad layout"; exit 1; \
+	if EDIT=$(TOP_PROJECT)/tests/cases/partition_diode_missing.tcl $(TOP_DIODES) > $(TOP_BUILD)/diodes_bad.log; then \
+	  cat $(TOP_BUILD)/diodes_bad.log; echo "the diode check passed a partition pin without a diode"; exit 1; \
 	fi
-	grep '^FAIL: .* has no diode' $(TOP_BUILD)/checks_bad.log
-	grep '^FAIL: TopMetal2 .* apart' $(TOP_BUILD)/checks_bad.log
-	@echo "the top's layout checks reject tests/cases/top_checks_bad.tcl, as they must"
+	grep '^FAIL: u_egress_0/bc_valid has no diode' $(TOP_BUILD)/diodes_bad.log
+	@echo "the diode check rejects tests/cases/partition_diode_missing.tcl, as it must"
 
 top-clean:
 	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/ihp-sg13g2/pdr_top/$(TOP_VARIANT)) $(TOP_BUILD)

@@ -1,4 +1,4 @@
-# Layout checks of the final top
+# Antenna diodes at the partitions of the final top
 
 set failures 0
 
@@ -85,54 +85,14 @@ foreach partition [$block getInsts] {
 }
 if {$inputs == 0} {
   fail "no partition inputs found"
-} elseif {$missing == 0} {
+}
+if {$missing == 0 && $inputs > 0} {
   pass [format "a diode stands beside each of %d partition inputs and %d gates that the partitions drive, at most %.1f um away" \
     $inputs $gates [expr {$farthest / $dbu}]]
 }
 
-# Collect the wide TopMetal2 lines of the supply nets
-set wide [expr {5 * $dbu}]
-set lines {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      if {min([$box getDX], [$box getDY]) > $wide} {
-        lappend lines [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-
-# Check TM2.bR: wide lines keep 5 um apart where they run side by side for more than 50 um
-set run_limit [expr {50 * $dbu}]
-set close 0
-for {set i 0} {$i < [llength $lines]} {incr i} {
-  lassign [lindex $lines $i] net_a ax0 ay0 ax1 ay1
-  for {set j [expr {$i + 1}]} {$j < [llength $lines]} {incr j} {
-    lassign [lindex $lines $j] net_b bx0 by0 bx1 by1
-    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
-    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
-    if {$gap_x > 0 && $gap_x < $wide && -$gap_y > $run_limit} {
-      set gap $gap_x
-    } elseif {$gap_y > 0 && $gap_y < $wide && -$gap_x > $run_limit} {
-      set gap $gap_y
-    } else {
-      continue
-    }
-    incr close
-    fail [format "TopMetal2 lines of %s and %s at (%.2f, %.2f) are %.2f um apart" \
-      $net_a $net_b [expr {double($ax0) / $dbu}] [expr {double($ay0) / $dbu}] [expr {double($gap) / $dbu}]]
-  }
-}
-if {[llength $lines] == 0} {
-  fail "no wide TopMetal2 lines found"
-} elseif {$close == 0} {
-  pass "[llength $lines] wide TopMetal2 lines keep 5 um apart"
-}
-
 if {$failures} {
-  puts "$failures layout checks of the top failed"
+  puts "$failures diode checks failed"
   exit 1
 }
-puts "The top's layout checks passed"
+puts "Every partition pin has its diode"
