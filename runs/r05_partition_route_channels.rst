@@ -63,3 +63,8 @@ hold. The logic area of the core is now 1,019,000 um2, below the 1,076,800 um2 t
 was sized for, so utilization after the tree rises to 60.4% against the 54% target. The east
 channel beside bank 0 is now about 75 um wide rather than the plan's 115 um. A die 40.32 um
 wider would restore both, at the cost of the top's floorplan, and was not run.
+
+A run with these settings and the repair after global routing skipped routed globally with the
+diodes of the antenna repair placed (86 diodes for 124 violations), and then stayed in the
+incremental global route that follows the diodes for over 20 minutes. It was still running when
+this record was written, so detailed routing has not started on any database.
