@@ -81,3 +81,12 @@ means the stage did not produce the figure.
      - 0
      - -
      - 52.4% placed utilization
+   * - :doc:`r06_top_trial_route`
+     - top, views of the partition's tree database
+     - final, extracted
+     - +0.014
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0 router violations
+     - 196,133
