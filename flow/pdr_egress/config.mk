@@ -33,11 +33,12 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline is sized from the synthesis at QUEUES_PER_BUS = 4. Its standard cells, with scan
-# flops and tie cells, take 505,600 um2 once the ABC buffers are removed. With 15% more for the
-# clock trees and timing repair, they need 1,076,800 um2 at 54%, and the SRAMs add 257,200 um2.
-# The core is 1,790 sites wide (859.20 um, a payload SRAM and the east channel) and 393 rows
-# tall (1,485.54 um).
+# The outline was first sized from the synthesis at QUEUES_PER_BUS = 4, with 15% for the clock
+# trees and timing repair. After the tree and its repair, the cells took 615,500 um2, and the
+# west routing channel and the SRAMs' keep-outs had left 1,019,000 um2 of the core for them:
+# 60.4% against the 54% target (run record r05). The core is now 90.24 um wider, for
+# 622,600 um2 of cells (the scan enable's buffer tree and the routing's diodes added) at 54%:
+# 1,978 sites wide (949.44 um) and 393 rows tall (1,485.54 um).
 # The control region above the descriptor SRAM takes about 78% of the logic, the payload
 # channel about 20% and the link strip the rest.
 # The core starts 45.60 um in from the west die edge, so a routing channel without rows runs
@@ -45,8 +46,8 @@ export REMOVE_ABC_BUFFERS = 1
 # and a net with pins north and south of one must pass it in a channel. With the east channel
 # alone, the global router left 74 such nets that lay 370 um or more from it across the SRAMs,
 # which gave 1,173 gcells of overflow.
-export DIE_AREA = 0 0 910.08 1500.66
-export CORE_AREA = 45.60 7.56 904.80 1493.10
+export DIE_AREA = 0 0 1000.32 1500.66
+export CORE_AREA = 45.60 7.56 995.04 1493.10
 export CONTROL_HEIGHT = 840
 # The link strip is 26 rows tall. At 13 rows, global routing overflowed by 1,059 gcells, most of
 # them in the strip and at the ends of payload bank 1, where the links' data turns west to
@@ -97,3 +98,6 @@ export HOLD_SLACK_MARGIN = 0.03
 # 15 minutes in two runs, after the tree's repair had already met setup and hold. It is skipped,
 # and any last violations are left to a scripted ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing keeps much of Metal2 and Metal3 for local wiring and sends long runs up to
+# Metal4 and Metal5. Placement reads the floorplan's milder setting (FASTROUTE_TCL).
+export PRE_GLOBAL_ROUTE_TCL = $(EGRESS_DIR)/route_layers.tcl

@@ -1,8 +1,10 @@
 # Top level timing repair after the clock trees
 
 # Hang the table SRAMs on the register tree
-# Each SRAM takes its clock from the nearest leaf buffer of its clock's register tree that
-# has a load to spare, so that it is clocked with the registers around it.
+# Each SRAM takes its clock from the net that feeds the nearest leaf buffer of its clock's
+# register tree, one buffer ahead of the registers around it. That lead of a tenth or two of
+# a nanosecond goes to the SRAMs' 1 ns hold time and keeps them within the skew budget of
+# the registers that they exchange data with.
 set block [ord::get_db_block]
 foreach entry $::table_clocks {
   lassign $entry name net_name
@@ -11,20 +13,20 @@ foreach entry $::table_clocks {
   set nearest ""
   foreach buffer [$block getInsts] {
     if {![string match clkbuf_leaf_*_${net_name}_regs [$buffer getName]]} continue
-    set leaf [[$buffer findITerm X] getNet]
-    if {[llength [$leaf getITerms]] > 8} continue
+    set feed [[$buffer findITerm A] getNet]
+    if {[llength [$feed getITerms]] > 8} continue
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $leaf]
+      set nearest [list $distance $feed]
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 230 "no leaf of the register tree of $net_name has a load to spare for $name"
+    utl::error FLW 230 "no net of the register tree of $net_name has a load to spare for $name"
   }
-  set leaf_name [[lindex $nearest 1] getName]
-  connect_pin $leaf_name $name/A_CLK
-  puts "Clocked $name from $leaf_name"
+  set feed_name [[lindex $nearest 1] getName]
+  connect_pin $feed_name $name/A_CLK
+  puts "Clocked $name from $feed_name"
 }
 
 # Read the constraints again on the built trees

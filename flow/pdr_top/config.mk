@@ -99,8 +99,9 @@ export SETUP_SLACK_MARGIN = 0.1
 # Clock trees
 # The cells' fanout limit of 8 binds the trees too. The tree builder reads each partition's
 # clock insertion from the clock tree arcs of its Liberty view and balances the top's
-# registers to it. The table SRAMs are clocked ahead of the tree instead. Timing is repaired
-# once the constraints are read again on the built trees.
+# registers to it. The table SRAMs are left out of the trees and hung on the register tree
+# afterwards, and the divided clocks are delayed to meet the core clock at the partitions'
+# registers. Timing is repaired once the constraints are read again on the built trees.
 export PRE_CTS_TCL = $(TOP_DIR)/tables.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
@@ -110,9 +111,11 @@ export FLOW_SDC = $(TOP_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
-# Diodes go beside the partitions' pins once global routing and its repairs are done, because
-# the partition's abstract carries no antenna values.
+# The floorplan stores the layer settings, and they are read again before global routing,
+# whose run follows them. Diodes go beside the partitions' pins once global routing and its
+# repairs are done, because the partition's abstract carries no antenna values.
 export FASTROUTE_TCL = $(TOP_DIR)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
 
 # Fill
