@@ -93,6 +93,35 @@ egress-route: views $(EGRESS_STAMP)
 egress-final: views $(EGRESS_STAMP)
 	$(EGRESS) finish
 
+# Timing ECO on the routed partition
+# A round reads sign-off's extraction of the routed partition, repairs slew, capacitance, hold
+# and setup in place, routes the changed nets and writes the result as the filled database,
+# from which ORFS writes the final netlist, parasitics and GDS again. Each round starts from
+# the last one's final database.
+EGRESS_ECO_VARIANT ?= base
+EGRESS_ECO_SOURCE ?= base
+EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
+EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
+EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
+EGRESS_ECO_HOLD_MARGIN ?= 0.05
+
+.PHONY: egress-eco
+egress-eco: views
+	@test -f $(EGRESS_ECO_INPUT)/6_final.odb || { echo "no routed partition in $(EGRESS_ECO_INPUT)"; exit 1; }
+	mkdir -p $(EGRESS_BUILD) $(EGRESS_ECO)
+	$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics $(EGRESS_ECO_SIGNOFF_ARGS) \
+	  --out $(EGRESS_ECO_EXTRACTION),$(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE).log)
+	cp $(EGRESS_ECO_INPUT)/6_final.odb $(EGRESS_BUILD)/eco_input.odb
+	$(if $(filter-out $(EGRESS_ECO_SOURCE),$(EGRESS_ECO_VARIANT)),cp $(EGRESS_ECO_INPUT)/5_route.sdc $(EGRESS_ECO_INPUT)/6_1_fill.sdc $(EGRESS_ECO)/)
+	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
+	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
+	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
+	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run
+	test -f $(EGRESS_ECO)/6_1_fill.odb
+	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) do-6_report do-6_final.sdc do-gds
+
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, from the routed partition unless
 # EGRESS_VIEWS_STAGE names an earlier stage (whose views go to a folder of their own).

@@ -34,11 +34,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # The outline was first sized from the synthesis at QUEUES_PER_BUS = 4, with 15% for the clock
-# trees and timing repair. After the tree and its repair, the cells took 615,500 um2, and the
-# west routing channel and the SRAMs' keep-outs had left 1,019,000 um2 of the core for them:
-# 60.4% against the 54% target (run record r05). The core is now 90.24 um wider, for
-# 622,600 um2 of cells (the scan enable's buffer tree and the routing's diodes added) at 54%:
-# 1,978 sites wide (949.44 um) and 393 rows tall (1,485.54 um).
+# trees and timing repair, and the routed cells took more each time. The first routed
+# partition held 655,100 um2 of cells at 56.8% (run record r07). With the refill copy of the
+# write buffer (4.9% more cells) and the repair margins, about 705,000 um2 are expected, which
+# need 1,306,000 um2 at 54% beside the 257,200 um2 of the SRAMs. The core is 2,192 sites wide
+# (1,052.16 um) and 393 rows tall (1,485.54 um).
 # The control region above the descriptor SRAM takes about 78% of the logic, the payload
 # channel about 20% and the link strip the rest.
 # The core starts 45.60 um in from the west die edge, so a routing channel without rows runs
@@ -46,8 +46,8 @@ export REMOVE_ABC_BUFFERS = 1
 # and a net with pins north and south of one must pass it in a channel. With the east channel
 # alone, the global router left 74 such nets that lay 370 um or more from it across the SRAMs,
 # which gave 1,173 gcells of overflow.
-export DIE_AREA = 0 0 1000.32 1500.66
-export CORE_AREA = 45.60 7.56 995.04 1493.10
+export DIE_AREA = 0 0 1103.04 1500.66
+export CORE_AREA = 45.60 7.56 1097.76 1493.10
 export CONTROL_HEIGHT = 840
 # The link strip is 26 rows tall. At 13 rows, global routing overflowed by 1,059 gcells, most of
 # them in the strip and at the ends of payload bank 1, where the links' data turns west to
@@ -84,6 +84,14 @@ export POST_GLOBAL_PLACE_TCL = $(EGRESS_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(EGRESS_DIR)/place.tcl
 export SCAN_CHAINS = 4
 export TNS_END_PERCENT = 100
+# Routed wires came out longer than placement and global routing estimated them. Without
+# margins, the first routed partition had 273 pins over the slew limit, 39 over the
+# capacitance limit and a setup miss of -1.53 ns at sign-off (run record r07), most of it on
+# long nets driven by small cells. Design repair keeps 40% of the slew and 30% of the
+# capacitance limit spare, and timing repair 0.1 ns of setup.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 30
+export SETUP_SLACK_MARGIN = 0.1
 
 # Clock trees
 # The cells' fanout limit of 8 binds the trees too.
@@ -94,10 +102,11 @@ export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
-# The repair that follows global routing stopped advancing with 1,683 nets left and ran for over
-# 15 minutes in two runs, after the tree's repair had already met setup and hold. It is skipped,
-# and any last violations are left to a scripted ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing's own repair stays on for slew, capacitance and setup. In run record r05 it
+# stalled with 1,683 nets left, on the unbuffered scan enable (5,234 pins). With that net
+# buffered, setup took five minutes (run record r07).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Global routing keeps much of Metal2 and Metal3 for local wiring and sends long runs up to
-# Metal4 and Metal5. Placement reads the floorplan's milder setting (FASTROUTE_TCL).
-export PRE_GLOBAL_ROUTE_TCL = $(EGRESS_DIR)/route_layers.tcl
+# Metal4 and Metal5, and leaves hold to the ECO after routing. Placement reads the floorplan's
+# milder layer setting (FASTROUTE_TCL).
+export PRE_GLOBAL_ROUTE_TCL = $(EGRESS_DIR)/global_route.tcl

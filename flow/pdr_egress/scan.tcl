@@ -59,6 +59,13 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
 # Cut the order into chains of equal length
 # A cut that would split a synchronizer pair moves one flop on.
 set chains $::env(SCAN_CHAINS)
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+
+# Put a new cell on an existing one, for the legalizer to move
+proc place_near {inst anchor} {
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+}
 set total [llength $order]
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -69,8 +76,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order $start [expr {$end - 1}]]
   set start $end
 
-  # Feed the chain from its scan input
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Feed the chain from its scan input through a port buffer
+  # Port buffering ran before the chains existed, when the scan ports had no logic behind them.
+  set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm X] connect $previous
+  place_near $in_buffer [lindex $members 0]
   foreach inst $members {
     set shift_in [$inst findITerm SCD]
     if {[$shift_in getNet] ne "NULL"} {
@@ -95,6 +107,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $port disconnect
   odb::dbNet_destroy $tied
-  $port connect $previous
+  set out_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$out_buffer findITerm X] connect $out_net
+  $port connect $out_net
+  place_near $out_buffer [lindex $members end]
   utl::info FLW 122 "scan chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

@@ -1,0 +1,114 @@
+# Timing ECO on a routed block
+
+# Read both corners with the sign-off extraction
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env(LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(ODB_IN)
+
+# Read the extraction on each side of the constraints
+# The port budgets count from the mean clock arrival, which the constraints take from the
+# annotated tree, and a load that they set is timed only once the SPEF is read again.
+proc read_extraction {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+  }
+}
+read_extraction
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_extraction
+
+proc report_slack {when} {
+  puts "$when:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+report_slack "before"
+
+# Note each cell's place and master
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Take out the fill and open the routing for changes
+remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Repair slew and capacitance, then hold, then setup
+# Hold keeps a margin because the repair reads the extraction of the wires before the ECO,
+# and new buffers lengthen some of them.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+
+# Legalize the new and resized cells alone
+# Every other cell is locked where it is, so that its wiring stays valid.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Strip the wires of every net whose pins changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO changed [dict size $changed] nets"
+
+# Route the changed nets
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Repair the antennas that the new wires broke
+# Each round places diodes and routes their nets again.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Estimate the result from global routing
+estimate_parasitics -global_routing
+report_slack "after, estimated"
+write_db $::env(ODB_OUT)
+write_sdc -no_timestamp [file rootname $::env(ODB_OUT)].sdc
