@@ -141,9 +141,11 @@ which its last word is accepted.
 The customer's bound from the last ingress word accepted to the descriptor being eligible at the
 scheduler is 10 core cycles. For an empty queue the design reaches eligibility in cycle 7, which
 leaves 3 cycles. The bound also holds for a PDU behind another, because no PDU waits inside the
-top once it has been accepted (see `Ingress slots`_). It holds as well for a queue that empties
-while the new descriptor's write to the descriptor SRAM is still pending, because the refill
-then takes the descriptor from the write buffer (see `Queues and descriptor store`_).
+top once it has been accepted (see `Ingress slots`_). A descriptor that joins a queue behind one
+other descriptor becomes eligible three cycles after that one is taken or dropped, whether its own
+write is still waiting in the write buffer or has reached the SRAM. The bound therefore holds
+whenever the descriptor ahead leaves by cycle 7, the cycle in which the new descriptor would be
+eligible in an empty queue (see `Queues and descriptor store`_).
 
 Eligibility cannot be seen at the ports, so a testbench measures it from the first beat. The
 dequeue side has a fixed delay K = 6 core edges from eligibility to the ``clk_quarter`` edge at
@@ -237,17 +239,55 @@ update has just written.
 
 Up to four descriptor writes arrive in each eight-cycle slot, one for each bus. The SRAM has a
 single port, which also serves the refills, on average up to four in each slot when all four
-links are busy. A write buffer of eight entries holds the writes until the port is free. Refills
-take the port first, one in each cycle, with the buses served in turn, unless two or more writes
-are waiting. A refill whose entry is still in the buffer takes the descriptor from the buffer and
-does not use the port, so a refill never waits for a pending write and never reads a stale
-entry. The SRAM's clock-to-output is 5.3 ns at the slow corner, so its read data is registered
-at the SRAM pins. Without contention for the port, a head refilled from the SRAM is missing for
-three cycles after its pop, and a head taken from the buffer for one.
+links are busy. A write buffer of eight slots, used as a ring, holds the writes until the port is
+free. Refills take the port first, one in each cycle, with the buses served in turn, unless two
+or more writes are waiting. A refill whose entry is still in the buffer takes the descriptor from
+the buffer and does not use the port, so a refill never waits for a pending write and never reads
+a stale entry. The SRAM's clock-to-output is 5.3 ns at the slow corner, so its read data is
+registered at the SRAM pins. Without contention for the port, a head refilled from the SRAM is
+missing for four cycles after its pop, and a head that a refill takes from the buffer for two.
 
-A popped queue has no head until its refill arrives. To keep the order of the CAN arbitration
-model, a bus makes no offer while any of its non-empty queues has a head that has not been
-present for a full cycle, since a higher identifier could otherwise win.
+The descriptor behind a lone head does not go through a refill. An enqueue into a queue that holds
+exactly one descriptor writes the entry that the head's next pointer names, and the queue records
+the buffer slot of that write. The slot keeps the descriptor after the write has reached the SRAM,
+until a later write reuses it. A cycle's writes go only to the four slots from the write pointer on,
+so a slot among the four written last cannot change at the next edge. The queue keeps its record
+while its slot is one of those four, and drops it once later writes move the pointer on. When the
+head is taken or dropped while the record is kept, the head register is loaded from the slot at the
+end of the next cycle, so the head is missing for one cycle. The copy waits for that cycle because a
+take or a drop is decided late in its cycle, and a write made in the cycle of the pop reaches its
+slot only at the edge. No refill will read the entry, so its write is removed from the buffer if it
+is still waiting, and the entry can be reused without two writes of one address in the buffer. Each
+bus reads its own slot, so all four buses can load a head in the same cycle. Other refills keep the
+timing above.
+
+The following case sets the enqueue latency. A 64-byte PDU A and a one-word PDU B are accepted
+back to back and go to all four buses of one partition, into queues that hold one descriptor X
+each. The cycles count from the edge at which B's last word is accepted, as in `Pipeline and
+latency`_.
+
+* A's enqueue in cycle 4 puts four descriptor writes into the buffer at edge 5, and B's enqueue
+  in cycle 5 puts its four behind them at edge 6. The port can write B's descriptors in cycles
+  9 to 12 at the earliest. Each of B's queues records the slot of its write at edge 6. B's slots
+  are the four written last, and no later PDU reaches the enqueue before cycle 13, so the records
+  are kept past cycle 8.
+* If X leaves in cycle 4 or earlier, B's queue is empty in cycle 5, and B is loaded straight
+  into the head register at edge 6. It is eligible in cycle 7.
+* If X is taken or dropped in cycle ``p`` of 5 or later, B is loaded from its slot at edge
+  ``p + 2``, and its write is removed from the buffer in cycle ``p + 1`` if it is still waiting.
+  The eligible register sees the new head at edge ``p + 3``, so B is eligible in cycle ``p + 3``.
+  This holds whether B's write is still waiting or already in the SRAM, and a pop in cycle 7
+  gives cycle 10.
+
+The copy flag and the slot number come from registers, and they select the descriptor through an
+8-to-1 multiplexer for each bus. The copy therefore adds no path from the take, the drop or the
+buffer's insertion to the head registers. Loading in the pop's own cycle would save one cycle, but
+it would hang the head registers of every queue on the take and drop signals, which arrive late in
+the cycle.
+
+A popped queue that needs a refill has no head until the refill arrives. To keep the order of
+the CAN arbitration model, a bus makes no offer while any of its non-empty queues has a head that
+has not been present for a full cycle, since a higher identifier could otherwise win.
 
 Each bus may hold at most ``CONFIG.CAP`` payload references (reset value 16), counted from the
 header of a PDU until the read of its last word has been issued or its head is dropped. A copy
@@ -307,7 +347,8 @@ already taken when it turns late is still sent.
 
 The partitions see the network time through the same registers as the broadcast, five core
 cycles after the pins. If the network time sampled at the pins at core edge X is the first to
-reach a head's deadline, the head is dropped in cycle X+5.
+reach a head's deadline, the head is late and no longer eligible in cycle X+5, and it is dropped
+in cycle X+6. The drop acts on the heads that were late in the cycle before.
 
 The descriptor keeps only ``D mod 2^18`` (network-time bits 27:10), and the partition compares
 modulo ``2^18``. A head is late while ``(net_time[27:10] - D) mod 2^18`` is below ``2^17``. This
@@ -317,11 +358,12 @@ gives the same answer as the full comparison while the network time lies within 
 * Before the deadline, ``D`` lies at most ``budget + 1`` units ahead of the network time, which
   is at most ``2^16`` units (67.1 ms), as long as the creation time is not ahead of the network
   time.
-* After the deadline, a descriptor is dropped in the first cycle in which it is late at the head
-  of its queue. It reaches the head within one largest budget of its arrival, because every
-  descriptor ahead of it arrived earlier and leaves by its own deadline at the latest, being
-  checked in every cycle once it is the head. When it reaches the head it is therefore at most
-  ``2^16`` units past its deadline, plus the age that the PDU already had at the ingress.
+* After the deadline, a descriptor is dropped in the cycle after the first one in which it is
+  late at the head of its queue. It reaches the head within one largest budget of its arrival,
+  because every descriptor ahead of it arrived earlier and leaves by its own deadline at the
+  latest, being checked in every cycle once it is the head. When it reaches the head it is
+  therefore at most ``2^16`` units past its deadline, plus the age that the PDU already had at
+  the ingress.
 
 The remaining ``2^16`` units of the window (67.1 ms) cover that age at the ingress. The rule does
 not depend on the link, so a link held off for longer than the largest budget cannot make a

@@ -26,6 +26,13 @@ module pdr_bus_queues
   input  logic [QUEUE_BITS-1:0] refill_load_queue,
   input  descriptor_t refill_data,
 
+  // Head copies from the write buffer
+  input  logic [2:0] write_slot,
+  input  logic [2:0] write_pointer,
+  output logic [2:0] copy_slot,
+  input  descriptor_t copy_data,
+  output logic copy_taken,
+
   // Offer and take
   input  logic offer_valid,
   input  logic [QUEUE_BITS-1:0] offer_queue,
@@ -63,6 +70,9 @@ module pdr_bus_queues
   logic [63:0] free;
   logic spare_valid;
   logic [5:0] spare;
+  logic [Q-1:0] next_buffered;
+  logic [Q-1:0][2:0] next_slot;
+  logic [Q-1:0] copy;
 
   // Events of this cycle
   logic [Q-1:0] enqueue;
@@ -71,6 +81,11 @@ module pdr_bus_queues
   logic [QUEUE_BITS-1:0] drop_queue;
   logic [Q-1:0] drop;
   logic [Q-1:0] pop;
+  logic [Q-1:0] second;
+  logic [Q-1:0] kept;
+  logic [2:0] copy_select;
+  logic [Q-1:0] direct;
+  logic [Q-1:0] refilled;
   logic [Q-1:0] need;
   logic [Q-1:0][5:0] count_next;
   logic [63:0] free_other;
@@ -130,6 +145,37 @@ module pdr_bus_queues
 
   assign pop = take_pop | drop;
 
+  // An enqueue behind a lone descriptor writes the entry that the head's next pointer names.
+  // The buffer slot of that write holds the descriptor until a later write reuses the slot,
+  // even after the SRAM write, so a pop copies it from there instead of waiting for a refill.
+  // Writes go only to the four slots from the write pointer on, so a slot outside them is kept
+  // through the next edge. A record is dropped once its slot comes that close.
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      second[q] = enqueue[q] & (count[q] == 6'd1);
+      kept[q] = next_buffered[q] & (3'(next_slot[q] - write_pointer) >= 3'd4);
+    end
+  end
+
+  // Decode the head loads
+  always_comb begin
+    for (int q = 0; q < Q; q++) begin
+      direct[q] = enqueue[q] & (count[q] == 6'd0);
+      refilled[q] = refill_load & (refill_load_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  // Select the slot of the queue that copies, from registers only
+  always_comb begin
+    copy_select = 3'd0;
+    for (int q = 0; q < Q; q++) begin
+      copy_select = copy_select | (next_slot[q] & {3{copy[q]}});
+    end
+  end
+
+  assign copy_slot = copy_select;
+  assign copy_taken = |copy;
+
   // Select the new count and emptiness from values ready before the pops
   always_comb begin
     for (int q = 0; q < Q; q++) begin
@@ -158,7 +204,7 @@ module pdr_bus_queues
   // Ask for the lowest queue whose head is missing
   always_comb begin
     for (int q = 0; q < Q; q++) begin
-      need[q] = (count[q] != 6'd0) & ~present[q] & ~reading[q];
+      need[q] = (count[q] != 6'd0) & ~present[q] & ~reading[q] & ~copy[q];
     end
   end
 
@@ -226,6 +272,9 @@ module pdr_bus_queues
       free <= {{(64 - Q){1'b1}}, {Q{1'b0}}};
       spare_valid <= 1'b1;
       spare <= 6'(Q);
+      next_buffered <= '0;
+      next_slot <= '0;
+      copy <= '0;
     end else begin
       free <= (free & ~taken_mask) | freed_mask;
       spare_valid <= spare_valid_next;
@@ -241,15 +290,21 @@ module pdr_bus_queues
           head_entry[q] <= head[q].next;
         end
 
-        // Load the head from the enqueue or from the store
-        if (enqueue[q] && (count[q] == 6'd0)) begin
-          head[q] <= new_data;
-          present[q] <= 1'b1;
-        end else if (refill_load && (refill_load_queue == QUEUE_BITS'(q))) begin
-          head[q] <= refill_data;
+        // Load the head from the enqueue, the store or the buffer. The three loads never meet
+        // on one queue, so they are merged without priority to keep each select's fan-out short.
+        if (direct[q] || refilled[q] || copy[q]) begin
+          head[q] <= (new_data & {48{direct[q]}}) | (refill_data & {48{refilled[q]}}) | (copy_data & {48{copy[q]}});
           present[q] <= 1'b1;
         end else if (pop[q]) begin
           present[q] <= 1'b0;
+        end
+
+        // Keep the slot of the descriptor behind the head, and copy it in the cycle after the
+        // pop, since the pop is decided late and a write in that cycle reaches its slot at the edge
+        next_buffered[q] <= ~pop[q] & (second[q] | kept[q]);
+        copy[q] <= pop[q] & (second[q] | kept[q]);
+        if (second[q]) begin
+          next_slot[q] <= write_slot;
         end
 
         if (refill_grant && (refill_queue == QUEUE_BITS'(q))) begin

@@ -22,7 +22,16 @@ module pdr_desc_store
   // Head loads from the buffer or from the SRAM
   output logic [3:0] refill_load,
   output logic [QUEUE_BITS-1:0] refill_load_queue,
-  output descriptor_t refill_data
+  output descriptor_t refill_data,
+
+  // Buffer slots of this cycle's writes
+  output logic [3:0][2:0] write_slot,
+  output logic [2:0] write_slot_base,
+
+  // Descriptors copied straight into heads, one slot per bus
+  input  logic [3:0][2:0] copy_slot,
+  output descriptor_t [3:0] copy_data,
+  input  logic [3:0] copy_taken
 );
 
   localparam int DEPTH = 8;
@@ -62,6 +71,9 @@ module pdr_desc_store
   logic [2:0] push_count;
   logic [DEPTH-1:0] push_here;
   logic [DEPTH-1:0][1:0] push_bus;
+
+  // Writes whose descriptor already stands in a head
+  logic [DEPTH-1:0] consumed;
 
   // Read pipeline
   logic pin_valid;
@@ -178,6 +190,29 @@ module pdr_desc_store
     end
   end
 
+  // Tell each bus where its write goes and read back the slot that it may copy
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_slot[b] = write_pointer + push_offset[b];
+      copy_data[b] = buffer_data[copy_slot[b]];
+    end
+  end
+
+  assign write_slot_base = write_pointer;
+
+  // Drop a write once its descriptor stands in a head, because no refill will read it and
+  // its entry can be reused while the write waits
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      consumed[i] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        if (copy_taken[b] && (copy_slot[b] == 3'(i))) begin
+          consumed[i] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Update the buffer
   for (genvar i = 0; i < DEPTH; i++) begin : gen_buffer
     logic [1:0] source;
@@ -201,7 +236,7 @@ module pdr_desc_store
         buffer_bus[i] <= source;
         buffer_entry[i] <= write_entry[source];
         buffer_data[i] <= push_data;
-      end else if ((forward && hit[i]) || (advance && (read_pointer == 3'(i)))) begin
+      end else if ((forward && hit[i]) || consumed[i] || (advance && (read_pointer == 3'(i)))) begin
         live[i] <= 1'b0;
       end
     end

@@ -56,6 +56,11 @@ module pdr_queue_engine
   logic [3:0] refill_load;
   logic [QUEUE_BITS-1:0] refill_load_queue;
   descriptor_t refill_data;
+  logic [3:0][2:0] write_slot;
+  logic [2:0] write_slot_base;
+  logic [3:0][2:0] copy_slot;
+  descriptor_t [3:0] copy_data;
+  logic [3:0] copy_taken;
 
   // Deadline drops
   logic [3:0] drop_valid;
@@ -124,6 +129,11 @@ module pdr_queue_engine
       .refill_load(refill_load[b]),
       .refill_load_queue(refill_load_queue),
       .refill_data(refill_data),
+      .write_slot(write_slot[b]),
+      .write_pointer(write_slot_base),
+      .copy_slot(copy_slot[b]),
+      .copy_data(copy_data[b]),
+      .copy_taken(copy_taken[b]),
       .offer_valid(offer_valid[b]),
       .offer_queue(offer_queue[b]),
       .take(take[b]),
@@ -185,7 +195,12 @@ module pdr_queue_engine
     .refill_grant(refill_grant),
     .refill_load(refill_load),
     .refill_load_queue(refill_load_queue),
-    .refill_data(refill_data)
+    .refill_data(refill_data),
+    .write_slot(write_slot),
+    .write_slot_base(write_slot_base),
+    .copy_slot(copy_slot),
+    .copy_data(copy_data),
+    .copy_taken(copy_taken)
   );
 
   // Register the event pulses for the counters

@@ -70,3 +70,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# the worst enqueue latency over every bench run, not only the workload's
+[[goal]]
+figure = "bench_max_enqueue_latency_cycles"
+max = 10

@@ -164,6 +164,7 @@ package pdr_model_pkg;
     longint log_first[BUSES][$];
     longint log_end[BUSES][$];
     bit [16:0] log_lifetime[BUSES][$];
+    Copy last_copy[BUSES];
 
     int errors;
     int next_serial;
@@ -595,6 +596,20 @@ package pdr_model_pkg;
       log_first[bus].push_back(first_edge);
       log_end[bus].push_back(end_edge);
       log_lifetime[bus].push_back(lifetime);
+      last_copy[bus] = copy;
+    endfunction
+
+    // Settle the pending copies of a bus that are past their deadline, once the bench knows
+    // that none of them can still be sent
+    function void settle_late(int bus);
+      for (int i = pending[bus].size() - 1; i >= 0; i--) begin
+        int allowance;
+        allowance = 0;
+        if (skip_reason(pending[bus][i], allowance) == SKIP_DEADLINE) begin
+          settle_skip(pending[bus][i], SKIP_DEADLINE);
+          pending[bus].delete(i);
+        end
+      end
     endfunction
 
     // Mark every pending copy as lost to a core reset

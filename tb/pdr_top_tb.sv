@@ -6,6 +6,9 @@ module pdr_top_tb;
   // Core edges from a PDU's eligibility to the clk_quarter edge at which egress_valid can rise
   localparam int DEQUEUE_DELAY = 6;
 
+  // Core edges from the network time at the pins to the cycle of a deadline drop
+  localparam int DROP_DELAY = 6;
+
   // Last ingress word to eligibility, the customer's bound
   localparam int LATENCY_BOUND = 10;
 
@@ -364,6 +367,7 @@ module pdr_top_tb;
   longint header_edges[$];
   bit ingress_header_offered;
   int stability_errors;
+  longint ready_low_edge[BUSES];
 
   always @(posedge clk_core) begin
     bit [40:0] axi_now;
@@ -464,6 +468,12 @@ module pdr_top_tb;
     previous_at_half = at_half;
     previous_at_quarter = at_quarter;
 
+    for (int b = 0; b < BUSES; b++) begin
+      if (!egress_ready[b]) begin
+        ready_low_edge[b] = cycle;
+      end
+    end
+
     // Egress beats at clk_quarter edges
     if (at_quarter && judge) begin
       for (int b = 0; b < BUSES; b++) begin
@@ -532,6 +542,9 @@ module pdr_top_tb;
     bus_busy[b] = 1'b1;
     if (last) begin
       model.deliver(b, beats[b], 1'b0, beat_first[b], cycle);
+      if (model.last_copy[b] != null && model.last_copy[b].end_edge == cycle) begin
+        judge_latency(b, model.last_copy[b]);
+      end
       beats[b].delete();
       beat_first[b] = -1;
       bus_busy[b] = 1'b0;
@@ -541,6 +554,105 @@ module pdr_top_tb;
       beat_first[b] = -1;
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Enqueue latency of every copy that met an empty queue on an idle partition
+  //
+  // A copy is judged when nothing else can have held it between its last ingress word and its
+  // first beat: the link was ready, the bus had sent everything before it, no other bus of the
+  // partition was reading the payload store, and no other PDU for the partition was entering
+  // it in the cycles in which the copy's word 0 is read. The settings of the bus are the reset
+  // values while latency_watch is set. Its first beat then rises at the first clk_quarter edge
+  // at or after eligibility plus DEQUEUE_DELAY, so the first beat less DEQUEUE_DELAY bounds the
+  // latency from above, by up to 3 cycles more than the exact figure.
+
+  bit latency_watch;
+  int latency_copies;
+  int latency_worst_bound;
+
+  // No other copy on the partition's links between two edges, and none queued before the first
+  function automatic bit partition_quiet(int b, Pdu pdu, longint from_edge, longint to_edge);
+    int part;
+    part = b / 4;
+    for (int j = 4 * part; j < 4 * part + 4; j++) begin
+      for (int i = model.log_serial[j].size() - 1; i >= 0; i--) begin
+        if (model.log_end[j][i] < from_edge) begin
+          break;
+        end
+        if (model.log_serial[j][i] == pdu.serial && j == b) begin
+          continue;
+        end
+        if (model.log_first[j][i] - DEQUEUE_DELAY - 4 <= to_edge) begin
+          return 1'b0;
+        end
+      end
+      foreach (model.pending[j][i]) begin
+        if (model.pending[j][i].pdu.header_edge <= from_edge) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // No other PDU for the partition with a word accepted between two edges
+  function automatic bit partition_entry_quiet(int part, Pdu pdu, longint from_edge, longint to_edge);
+    for (int i = model.pdus.size() - 1; i >= 0; i--) begin
+      Pdu other;
+      bit [15:0] dest;
+      other = model.pdus[i];
+      if (other.header_edge < from_edge - 64) begin
+        break;
+      end
+      if (other == pdu) begin
+        continue;
+      end
+      dest = 0;
+      foreach (other.versions[v]) begin
+        dest |= entry_dest(other.versions[v]);
+      end
+      if (dest[4*part +: 4] != 0 && other.header_edge <= to_edge && (other.last_edge < 0 || other.last_edge > from_edge)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void judge_latency(int b, Copy copy);
+    longint last;
+    longint first;
+    longint bound;
+    int part;
+    if (!latency_watch) begin
+      return;
+    end
+    last = copy.pdu.last_edge;
+    first = copy.first_edge;
+    part = b / 4;
+    if (last < 0 || first < 0 || ready_low_edge[b] >= last) begin
+      return;
+    end
+    if (!partition_quiet(b, copy.pdu, last, first) || !partition_entry_quiet(part, copy.pdu, last, last + LATENCY_BOUND)) begin
+      return;
+    end
+    bound = first - DEQUEUE_DELAY - last;
+    latency_copies++;
+    if (bound > latency_worst_bound) begin
+      latency_worst_bound = int'(bound);
+    end
+    if (bound > LATENCY_BOUND) begin
+      fail($sformatf("bus %0d: PDU %0d (%s) met an empty queue on an idle partition, last word at %0d, first beat at %0d: eligible at most %0d cycles after its last word, bound %0d",
+                     b, copy.pdu.serial, copy.pdu.tag, last, first, bound, LATENCY_BOUND));
+    end
+  endfunction
+
+  task automatic report_latency_watch();
+    $display("[%0d] enqueue latency: %0d copies met an empty queue on an idle partition, first beat gives at most %0d cycles",
+             cycle, latency_copies, latency_worst_bound);
+    if (latency_copies > 0) begin
+      $display("FIGURE enqueue_latency_bound_cycles %0d", latency_worst_bound);
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Network time, about 7.14 ns a core cycle
@@ -1539,6 +1651,9 @@ module pdr_top_tb;
         if (least_behind > worst) worst = least_behind;
       end
     end
+    if (worst > LATENCY_BOUND) begin
+      fail($sformatf("enqueue latency %0d cycles, bound %0d", worst, LATENCY_BOUND));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1557,6 +1672,7 @@ module pdr_top_tb;
     first_measured = 64;
     last_measured = 1216;
     watchdog_cycles = 30000;
+    latency_watch = 1'b1;
     start_run(20);
     write_unicast_entries(16'h4000);
     enable_ingress(1'b1);
@@ -1599,6 +1715,7 @@ module pdr_top_tb;
     latency_cases(latency);
     $display("FIGURE enqueue_latency_cycles %0d", latency);
     drain(2000);
+    report_latency_watch();
     check_counters("workload");
   endtask
 
@@ -1608,7 +1725,9 @@ module pdr_top_tb;
   task automatic test_short();
 
       int latency;
-    watchdog_cycles = 30000;
+    int emptying_latency;
+    watchdog_cycles = 80000;
+    latency_watch = 1'b1;
     start_run(20);
     write_unicast_entries(16'h4000);
     table_write(16, entry(16'h000F, 8, 16'h080, 16'h4000));
@@ -1642,9 +1761,11 @@ module pdr_top_tb;
 
     $display("[%0d] short: enqueue latency", cycle);
     latency_cases(latency);
+    test_queue_empties_during_write(emptying_latency);
+    if (emptying_latency > latency) begin
+      latency = emptying_latency;
+    end
     $display("FIGURE enqueue_latency_cycles %0d", latency);
-
-    test_queue_empties_during_write();
 
     // Gaps inside PDUs lengthen the slot
     $display("[%0d] short: gaps inside PDUs", cycle);
@@ -1657,13 +1778,14 @@ module pdr_top_tb;
       send(pdu);
     end
     drain(4000);
+    report_latency_watch();
     check_counters("short");
   endtask
 
   // A one-word PDU B behind a 64-byte PDU A, both to all four buses of partition 0, with B's
   // queue holding one PDU X that is taken while B's descriptor write may still be pending.
   // X is taken when the blocker ahead of it has drained, so B's arrival is swept across that.
-  task automatic test_queue_empties_during_write();
+  task automatic test_queue_empties_during_write(output int worst);
     int blocker;
     int x_index;
     int y_index;
@@ -1734,6 +1856,236 @@ module pdr_top_tb;
         end
       end
     end
+
+    queue_empties_by_drop(worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // The same case with X dropped at its deadline instead of taken, so that B's link is idle
+  // and its first beat gives its eligibility
+  //
+  // Partition 0 runs in time-slot mode with every mask clear, so X waits at the head of its
+  // queue on every bus. The network time reaches X's deadline at edge P-6, so X is late in cycle
+  // P-1 and dropped in cycle P, and the sweep moves B's last word L from P-3 to P-8. Only bus
+  // k opens X's queue, in slot j, and the opening falls two cycles after P, so X is never sent
+  // and the opening never comes later than B. SWEEP_SLOT_CYCLES is one more than a multiple of
+  // four, so the openings of the four slots meet the four phases of clk_quarter and the least
+  // of the four results is exact. The openings are measured first with a one-word PDU that
+  // waits for them.
+
+  localparam int SWEEP_SLOT_CYCLES = 33;
+  localparam int SWEEP_BUDGET = 4;
+
+  // Open one queue in one slot of a bus, or close them all with slot -1
+  task automatic sweep_mask(int bus, int slot, int queue);
+    bit [31:0] masks[2];
+    masks[0] = 0;
+    masks[1] = 0;
+    if (slot >= 0) begin
+      masks[slot / 2][16 * (slot % 2) + queue] = 1'b1;
+      axi_write(bus_register(bus, (slot < 2) ? REG_SLOT_MASK01 : REG_SLOT_MASK23), masks[slot / 2]);
+    end else begin
+      axi_write(bus_register(bus, REG_SLOT_MASK01), 32'd0);
+      axi_write(bus_register(bus, REG_SLOT_MASK23), 32'd0);
+    end
+  endtask
+
+  // Wait for a copy on a bus and return its first beat
+  task automatic wait_delivery(int bus, Pdu pdu, int limit, output longint seen);
+    longint start;
+    longint end_edge;
+    start = cycle;
+    seen = find_delivery(bus, pdu.serial, end_edge);
+    while (seen < 0 && cycle - start < limit) begin
+      tick();
+      seen = find_delivery(bus, pdu.serial, end_edge);
+    end
+  endtask
+
+  // Move the held network time to a value seen first at the next edge
+  task automatic hold_time(bit [47:0] value);
+    net_time = value;
+    tick();
+  endtask
+
+  // Drop whatever partition 0 still holds and settle it in the model
+  task automatic sweep_flush(bit [37:0] grid);
+    hold_time({grid, 10'h010});
+    ticks(40);
+    for (int b = 0; b < 4; b++) begin
+      model.settle_late(b);
+    end
+  endtask
+
+  task automatic queue_empties_by_drop(output int worst);
+    int x_index;
+    int y_index;
+    int a_index;
+    int b_index;
+    int w_index;
+    int queue;
+    int period;
+    longint opening[4];
+    int least[4][12];
+    int most[4][12];
+    bit [37:0] grid;
+
+    $display("[%0d] short: queue emptied by a deadline drop while a descriptor write is pending", cycle);
+    x_index = 45;
+    y_index = 46;
+    a_index = 47;
+    b_index = 48;
+    w_index = 49;
+    queue = model.queue_of(4);
+    period = 4 * SWEEP_SLOT_CYCLES;
+    table_write(x_index, entry(16'h000F, 4, 16'h020, 1));
+    table_write(y_index, entry(16'h000F, 8, 16'h301, SWEEP_BUDGET));
+    table_write(a_index, entry(16'h000F, 8, 16'h300, SWEEP_BUDGET));
+    table_write(b_index, entry(16'h000F, 4, 16'h021, SWEEP_BUDGET));
+    for (int k = 0; k < 4; k++) begin
+      table_write(w_index + k, entry(16'(1 << k), 4, 16'h022, SWEEP_BUDGET));
+      set_config(k, 1'b1, 16);
+      axi_write(bus_register(k, REG_SLOT_CYCLES), SWEEP_SLOT_CYCLES);
+      sweep_mask(k, -1, 0);
+    end
+    latency_watch = 1'b0;
+    wait_idle(3000);
+    time_hold = 1'b1;
+    grid = net_time[47:10] + 38'd1;
+    hold_time({grid, 10'h010});
+
+    // Find the cycle in which a waiting head becomes eligible at the opening of slot 0
+    for (int k = 0; k < 4; k++) begin
+      longint least_opening;
+      longint most_opening;
+      least_opening = 0;
+      most_opening = 0;
+      for (int j = 0; j < 4; j++) begin
+        Pdu probe;
+        longint seen;
+        longint estimate;
+        sweep_mask(k, j, queue);
+        ticks(4);
+        for (int attempt = 0; attempt < 2; attempt++) begin
+          probe = new_pdu(w_index + k, 1, "slot opening");
+          send(probe);
+          wait_delivery(k, probe, 6 * period, seen);
+          if (seen < 0) begin
+            fail($sformatf("bus %0d: PDU in slot %0d not sent", k, j));
+            break;
+          end
+          // A PDU that arrived while its slot was open is not waiting for the opening
+          if (seen - DEQUEUE_DELAY - probe.last_edge > LATENCY_BOUND) begin
+            break;
+          end
+          tick_until(seen + SWEEP_SLOT_CYCLES + 8);
+        end
+        sweep_mask(k, -1, 0);
+        estimate = seen - DEQUEUE_DELAY - j * SWEEP_SLOT_CYCLES;
+        while (j > 0 && estimate - least_opening > period / 2) begin
+          estimate -= period;
+        end
+        while (j > 0 && least_opening - estimate > period / 2) begin
+          estimate += period;
+        end
+        if (j == 0 || estimate < least_opening) least_opening = estimate;
+        if (j == 0 || estimate > most_opening) most_opening = estimate;
+      end
+      if (most_opening - least_opening > 3) begin
+        fail($sformatf("bus %0d: slot openings move by %0d cycles against the quarter phase", k, most_opening - least_opening));
+      end
+      opening[k] = least_opening;
+      $display("[%0d] bus %0d: a waiting head is eligible at slot 0 openings, %0d modulo %0d", cycle, k, opening[k] % period, period);
+    end
+
+    // Sweep B's last word across the drop of X
+    for (int d = 3; d <= 8; d++) begin
+      for (int k = 0; k < 4; k++) begin
+        least[k][d] = 1000;
+        most[k][d] = -1000;
+        for (int j = 0; j < 4; j++) begin
+          Pdu pdus[4];
+          longint open_edge;
+          longint drop;
+          longint last;
+          longint seen;
+          longint end_edge;
+          int latency;
+          sweep_mask(k, j, queue);
+          open_edge = opening[k] + j * SWEEP_SLOT_CYCLES;
+          open_edge += period * ((cycle + 60 - open_edge + period - 1) / period);
+          drop = open_edge - 2;
+          last = drop - d;
+          pdus[0] = new_pdu(x_index, 1, "dropped X");
+          pdus[1] = new_pdu(y_index, 1, "dropped Y");
+          pdus[2] = new_pdu(a_index, 8, "dropped A");
+          pdus[3] = new_pdu(b_index, 1, "dropped B");
+          pdus[0].start_cycle = last - 24;
+          pdus[2].start_cycle = last - 8;
+          for (int i = 0; i < 4; i++) begin
+            send(pdus[i]);
+          end
+          tick_until(drop - DROP_DELAY);
+          hold_time({grid + 38'd2, 10'h000});
+          if (model.grid_edge[model.grid_edge.size() - 1] != drop - DROP_DELAY) begin
+            fail($sformatf("X's deadline reached at edge %0d, planned %0d", model.grid_edge[model.grid_edge.size() - 1], drop - DROP_DELAY));
+          end
+          wait_delivery(k, pdus[3], 2 * period, seen);
+          if (pdus[3].last_edge != last) begin
+            fail($sformatf("B's last word accepted at %0d, planned %0d", pdus[3].last_edge, last));
+          end
+          if (find_delivery(k, pdus[0].serial, end_edge) >= 0) begin
+            fail($sformatf("bus %0d: X sent, so the slot opened before X was dropped", k));
+          end
+          if (seen < 0) begin
+            fail($sformatf("bus %0d: B not sent", k));
+          end else begin
+            latency = int'(seen - DEQUEUE_DELAY - last);
+            if (latency < least[k][d]) least[k][d] = latency;
+            if (latency > most[k][d]) most[k][d] = latency;
+          end
+          sweep_mask(k, -1, 0);
+          grid += 38'(SWEEP_BUDGET + 1);
+          sweep_flush(grid);
+        end
+      end
+      $display("[%0d] queue emptied in cycle %0d after B's last word: B eligible after %0d %0d %0d %0d cycles on buses 0 to 3 (phases add up to %0d %0d %0d %0d)",
+               cycle, d, least[0][d], least[1][d], least[2][d], least[3][d],
+               most[0][d] - least[0][d], most[1][d] - least[1][d], most[2][d] - least[2][d], most[3][d] - least[3][d]);
+    end
+
+    // The bound covers a queue that empties by the cycle in which an empty queue's head is eligible
+    worst = -1000;
+    for (int d = 3; d <= 8; d++) begin
+      for (int k = 0; k < 4; k++) begin
+        // Check the drop cycle, since B meets an empty queue in both of the first two cases
+        if (d == 4 && least[k][4] != least[k][3]) begin
+          fail($sformatf("bus %0d: B eligible after %0d cycles with X dropped in cycle 3 and after %0d with X dropped in cycle 4, so X was not dropped when planned",
+                         k, least[k][3], least[k][4]));
+        end
+        if (d <= 7) begin
+          if (most[k][d] - least[k][d] > 3) begin
+            fail($sformatf("bus %0d: queue emptied in cycle %0d, latency moves by more than the quarter phase", k, d));
+          end
+          if (least[k][d] > worst) worst = least[k][d];
+          if (least[k][d] > LATENCY_BOUND) begin
+            fail($sformatf("bus %0d: queue emptied in cycle %0d with B's descriptor write pending, B eligible %0d cycles after its last word, bound %0d",
+                           k, d, least[k][d], LATENCY_BOUND));
+          end
+        end
+      end
+    end
+
+    // Reset values of partition 0's settings
+    time_hold = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      set_config(k, 1'b0, 16);
+      axi_write(bus_register(k, REG_SLOT_CYCLES), 32'd64);
+      axi_write(bus_register(k, REG_SLOT_MASK01), 32'hFFFF_FFFF);
+      axi_write(bus_register(k, REG_SLOT_MASK23), 32'hFFFF_FFFF);
+    end
+    ticks(20);
+    latency_watch = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
