@@ -163,10 +163,12 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        12, so the refill of the queue that empties in cycle 7 reads in cycle 13 and B becomes
        eligible in cycle 14 against the bound of 10.
      - high
-     - A write buffer of eight entries holds descriptor writes, and a refill whose entry is
-       still in it takes the descriptor from the buffer. Refills take the SRAM port first
-       unless two writes are waiting.
-     - ``+test=short`` (B's queue empties while B's write may be pending, with the release swept
-       across B's arrival). Still open: with the forwarding one cycle late for timing, B becomes
-       eligible four cycles after the pop, about 11 cycles after its last word at the ports,
-       and the bench's check of this case is too weak to show it.
+     - A write buffer of eight entries holds descriptor writes. When a PDU is queued behind a
+       lone descriptor, its queue notes the buffer slot of its write, and when that head leaves
+       the next one is copied from the slot. It is eligible three cycles after the pop, so a
+       head that leaves by cycle 7 gives cycle 10.
+     - ``+test=short``: the head ahead of B is dropped on its deadline while B's write waits,
+       swept over cycles 3 to 8 after B's last word on all four buses and four clock phases,
+       with B measured from its first beat on an idle link (at most 10 up to cycle 7). Every
+       copy that nothing else delays is also held to 10 cycles in the workload and short runs.
+       On the RTL before the copy, the sweep read 11 to 16 cycles.

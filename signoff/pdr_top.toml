@@ -57,12 +57,46 @@ name = ["half_phase", "quarter_phase"]
 modes = ["func"]
 output_ns = [0.0, 3.2]
 
+# the partitions' reset pins lead to their own synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
+to = ["u_egress_0.rst_core_n", "u_egress_1.rst_core_n", "u_egress_2.rst_core_n", "u_egress_3.rst_core_n", "u_egress_0.rst_half_n", "u_egress_1.rst_half_n", "u_egress_2.rst_half_n", "u_egress_3.rst_half_n", "u_egress_0.rst_quarter_n", "u_egress_1.rst_quarter_n", "u_egress_2.rst_quarter_n", "u_egress_3.rst_quarter_n"]
+modes = ["func"]
+reason = "each partition samples its reset pins in its own pdr_reset_ctrl, whose synchronizers the partition's own crossings check judges"
+
 # resets are sampled by each domain's own two-stage synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, sampled by pdr_reset_ctrl in each domain"
+
+# Inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["net_time[0]", "net_time[1]", "net_time[2]", "net_time[3]", "net_time[4]", "net_time[5]", "net_time[6]", "net_time[7]", "net_time[8]", "net_time[9]"]
+reason = "deadlines are kept on the 1,024 ns grid, so the network time below bit 10 is never compared"
+
+[[allow]]
+what = "unread_input"
+names = ["net_time[28]", "net_time[29]", "net_time[30]", "net_time[31]", "net_time[32]", "net_time[33]", "net_time[34]", "net_time[35]", "net_time[36]", "net_time[37]", "net_time[38]", "net_time[39]", "net_time[40]", "net_time[41]", "net_time[42]", "net_time[43]", "net_time[44]", "net_time[45]", "net_time[46]", "net_time[47]"]
+reason = "the deadline test compares bits 27:10 modulo 2^18, which is exact because every descriptor reaches its head within one budget of at most 2^16 grid units"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word selects nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the interface specification has every write store the whole word and ignore WSTRB"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every access gets OKAY, as the interface specification states"
 
 # scan chains are stitched in the layout
 [[inserted]]
