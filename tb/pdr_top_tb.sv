@@ -2872,7 +2872,7 @@ module pdr_top_tb;
     bit [47:0] base;
     bit [37:0] deadline;
     int drops;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run(20);
     table_write(0, entry(16'h1000, 12, 16'h001, 16'hFFFF));
     table_write(1, entry(16'h1000, 0, 16'h100, 16'h0003));
@@ -3010,6 +3010,8 @@ module pdr_top_tb;
 
     drop_storm();
     drain(3000);
+    window_edge();
+    record_slot_reuse();
     check_counters("deadline");
   endtask
 
@@ -3067,6 +3069,124 @@ module pdr_top_tb;
     end
     drain(3000);
     set_config(8, 1'b0, 16);
+  endtask
+
+  // Deadlines at the far edge of the comparison window. A head whose deadline lies exactly 2^17
+  // units ahead of the network time, or one unit less, is not late by the modulo rule or by the
+  // full comparison, and leaves with a remaining lifetime of 0 or 2^17 - 1. The creation times
+  // stand ahead of the network time, and four queues of every bus hold such heads.
+  task automatic window_edge();
+    bit [37:0] now;
+    $display("[%0d] deadline: deadlines 2^17 units ahead", cycle);
+    for (int g = 0; g < 4; g++) begin
+      table_write(12 + g, entry(16'hFFFF, prio_of(g), 16'h130 + g, 16'hFFFF));
+    end
+    ticks(20);
+    time_hold = 1'b1;
+    now = net_time[47:10] + 38'd1;
+    hold_time({now, 10'h000});
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int g = 0; g < 4; g++) begin
+        Pdu pdu;
+        bit [47:0] created;
+        created = {now + 38'h2_0000 - 38'(ahead) - 38'h0_FFFF, 10'h000};
+        pdu = new_pdu(12 + g, 1, "window edge");
+        pdu.words[0][63:16] = created;
+        pdu.created = created;
+        send(pdu);
+      end
+    end
+    wait_ingress_idle();
+    ticks(60);
+    time_hold = 1'b0;
+    drain(3000);
+  endtask
+
+  // A queue whose lone head is followed by one descriptor keeps the write buffer slot of that
+  // descriptor, and must give the record up once four writes of one cycle can reach the slot.
+  // In partition 0, a short-lived head X1 waits on all four buses behind held links, with X2
+  // behind it. One more write moves the write pointer five slots past the slot of X2's write
+  // on bus 0, so the next four writes, those of a multicast PDU M, reuse that slot. X1 is dropped
+  // in the cycle of M's writes, and bus 0 must then refill X2 rather than copy the slot. A parity
+  // PDU ahead of X2 moves the slot by one, and the drop is swept over three cycles around M.
+
+  localparam int RECORD_BUDGET = 2;
+
+  task automatic record_slot_reuse();
+    $display("[%0d] deadline: write buffer slot of a lone head's successor reused", cycle);
+    table_write(12, entry(16'h000F, 12, 16'h001, 16'hFFFF));
+    for (int g = 0; g < 4; g++) begin
+      table_write(13 + g, entry(16'h000F, prio_of(g), 16'h140 + g, RECORD_BUDGET));
+      table_write(17 + g, entry(16'h000F, prio_of(g), 16'h150 + g, 16'h4000));
+      table_write(21 + g, entry(16'h0002, prio_of(g), 16'h160 + g, 16'h4000));
+    end
+    ticks(20);
+
+    // Settle the copies that earlier cases left behind at their deadlines
+    for (int b = 0; b < BUSES; b++) begin
+      model.settle_late(b);
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          record_reuse_case(g, parity, offset);
+        end
+      end
+    end
+  endtask
+
+  task automatic record_reuse_case(int group, int parity, int offset);
+    Pdu first;
+    Pdu last;
+    bit [37:0] deadline;
+    longint last_edge;
+    longint late_edge;
+    wait_idle(3000);
+    for (int b = 0; b < 4; b++) begin
+      ready_mode[b] = READY_OFF;
+    end
+    tick_quarter();
+    tick();
+    time_hold = 1'b1;
+
+    // Blocker in each dequeue slot, X1 at the heads, X2 behind it, and one more write on bus 1
+    send(new_pdu(12, 8, "record blocker"));
+    wait_ingress_idle();
+    ticks(20);
+    first = new_pdu(13 + group, 1, "record X1");
+    first.must_drop = 1'b1;
+    send(first);
+    if (parity != 0) begin
+      send(new_pdu(21 + group, 1, "record parity"));
+    end
+    send(new_pdu(17 + group, 1, "record X2"));
+    send(new_pdu(21 + group, 1, "record move"));
+    wait_ingress_idle();
+    ticks(20);
+
+    // M's writes come in cycle last_edge + 5, and X1 is dropped DROP_DELAY cycles after the pins
+    // see its deadline
+    last_edge = cycle + 24;
+    last = new_pdu(17 + group, 1, "record M");
+    last.start_cycle = last_edge;
+    send(last);
+    deadline = deadline_of(first.created, RECORD_BUDGET);
+    late_edge = last_edge + 5 + offset - DROP_DELAY;
+    tick_until(late_edge);
+    hold_time({deadline, 10'h000});
+    if (model.grid_edge[model.grid_edge.size() - 1] != late_edge) begin
+      fail($sformatf("X1's deadline reached at edge %0d, planned %0d", model.grid_edge[model.grid_edge.size() - 1], late_edge));
+    end
+    wait_ingress_idle();
+    if (last.last_edge != last_edge) begin
+      fail($sformatf("M accepted at %0d, planned %0d", last.last_edge, last_edge));
+    end
+    ticks(40);
+    time_hold = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      ready_mode[b] = READY_ON;
+    end
+    wait_idle(3000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3232,7 +3352,7 @@ module pdr_top_tb;
   task automatic test_overload();
 
       int count;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     start_run(20);
     write_unicast_entries(16'h4000);
     table_write(16, entry(16'hFFFF, 8, 16'h0A0, 16'h4000));
@@ -3290,6 +3410,7 @@ module pdr_top_tb;
     check_counters("overload, caps of 32");
 
     holder_masks();
+    drops_free_slots();
     slot_exhaustion();
     cap_drops_on_every_bus();
     drain(4000);
@@ -3301,6 +3422,69 @@ module pdr_top_tb;
       ready_mode[b] = hold ? READY_OFF : READY_ON;
     end
   endfunction
+
+  // Deadline drops free payload slots. One bus of each partition is held with a blocker in its
+  // dequeue slot, and short-lived one-word PDUs fill its descriptor entries, so they take the
+  // payload slots from 1 up to 64 - QUEUES_PER_BUS. All of them turn late at once and are
+  // dropped. Each bus position is held in turn, and the slot exhaustion that follows counts the
+  // slots of every partition, so a slot that a drop did not free shows as one more slot drop.
+  localparam int SLOT_DROP_BUDGET = 2;
+
+  task automatic drops_free_slots();
+    for (int position = 0; position < 4; position++) begin
+      bit [15:0] dest;
+      bit [37:0] deadline;
+      int queued;
+      $display("[%0d] overload: deadline drops free the slots of bus %0d of each partition", cycle, position);
+      drain(4000);
+      dest = 16'h1111 << position;
+      table_write(26, entry(dest, 12, 16'h0C0, 16'hFFFF));
+      for (int g = 0; g < 4; g++) begin
+        table_write(27 + g, entry(dest, prio_of(g), 16'h0C8 + g, SLOT_DROP_BUDGET));
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        set_config(4 * p + position, 1'b0, 127);
+        ready_mode[4 * p + position] = READY_OFF;
+      end
+      ticks(20);
+      tick_quarter();
+      tick();
+
+      time_hold = 1'b1;
+      send(new_pdu(26, 8, "slot drop blocker"));
+      queued = 64 - queues_per_bus;
+      for (int i = 0; i < queued; i++) begin
+        Pdu pdu;
+        pdu = new_pdu(27 + (i % 4), 1, "slot drop");
+        pdu.must_drop = 1'b1;
+        send(pdu);
+      end
+      wait_ingress_idle();
+      ticks(40);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        axi_expect(bus_register(4 * p + position, REG_REFS), queued + 1,
+                   $sformatf("REFS(%0d) with its descriptor entries full", 4 * p + position));
+      end
+
+      // Pass every short deadline, then only the blocker holds a reference
+      deadline = deadline_of(net_time, SLOT_DROP_BUDGET);
+      hold_time({deadline, 10'h000});
+      ticks(8 * queued + 100);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        axi_expect(bus_register(4 * p + position, REG_REFS), 1,
+                   $sformatf("REFS(%0d) after every queued copy was dropped", 4 * p + position));
+        model.settle_late(4 * p + position);
+      end
+      time_hold = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        ready_mode[4 * p + position] = READY_ON;
+      end
+      wait_idle(4000);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        set_config(4 * p + position, 1'b0, 16);
+      end
+    end
+  endtask
 
   // Run every partition out of payload slots. With every link held and caps of 32, the 64 slots
   // of each partition take the first 64 PDUs of eight words, and the rest are dropped for want
