@@ -588,13 +588,11 @@ synchronizers.
 Floorplan
 ---------
 
-The partition is sized by its widest SRAM. An RM_IHPSG13_1P_256x64 is 784.48 x 118.78 um and an
-RM_IHPSG13_1P_256x48 is 596.48 x 118.78 um. Each has its signal pins spread along the whole of one
-long edge (the bottom edge in R0) and its supply pins as Metal4 stripes across its full height.
-All three SRAMs stand against the west edge, and a channel of about 115 um east of the payload
-banks carries the traffic between the regions. The partition's core is therefore 784.48 + 115 =
-about 900 um wide (1,874 sites, 899.52 um), and its outline adds a margin of about 5 um on each
-side. The channel gives about 270 vertical tracks on each of Metal2 and Metal4.
+The partition's height is set by its three SRAMs and its width by the cell area at 54%
+utilization. An RM_IHPSG13_1P_256x64 is 784.48 x 118.78 um and an RM_IHPSG13_1P_256x48 is
+596.48 x 118.78 um. Each has its signal pins spread along the whole of one long edge (the bottom
+edge in R0) and its supply pins as Metal4 stripes across its full height. All three SRAMs stand
+against the west edge of the core, and the logic fills the core east of them and between them.
 
 From north to south the partition holds:
 
@@ -611,23 +609,23 @@ is 188 um narrower than a payload bank, and that room east of it joins the contr
 
 No signal can cross an SRAM vertically, because its layout obstructs Metal1 and Metal3 over the
 whole macro and leaves no Metal2 or Metal4 track clear over its height. Nets between the regions
-therefore pass the banks in the east channel or in a channel of 45.6 um without rows between
-the die's west edge and the core, past the west end of every SRAM. The east channel beside
-payload bank 0 has no rows either, so that it carries only wires. With these two channels the
-core is 859.2 um wide and the east channel about 75 um, and the 54% utilization needs an outline
-about 40 um wider than the present 910.08 um, which the next floorplan will take.
+therefore pass the banks east of them or in a channel of 45.6 um without rows between the die's
+west edge and the core, past the west end of every SRAM. The core east of payload bank 0 has no
+rows either, so that it carries only wires between the control region and the payload channel.
 
 The three SRAMs take 3 x 118.78 = 356.3 um of the height and 257,211 um\ :sup:`2` of area. The
 utilization, standard-cell area over core area less the SRAM footprints after routing, is 54%.
-The partition's core height ``H`` therefore follows from the cell area ``A`` of the first
-synthesis as ``H = (A / 0.54 + 257,211 um^2) / 900 um``. The plan's 1,450 um allows
-``0.54 x (900 x 1,450 - 257,211) = 565,800 um^2`` of cells, 31 um\ :sup:`2` for each of 18,000
-cells. The outline joins the limits at RTL freeze.
+The core is 393 rows (1,485.54 um) tall, and its width ``W`` follows from the routed cell area
+``A`` as ``W = (A / 0.54 + 257,211 um^2) / 1,485.54 um``. The first routed partition held
+655,100 um\ :sup:`2` of cells, and with the refill copy of the write buffer and the repair
+margins about 705,000 um\ :sup:`2` were expected, which gives a core of 1,052.16 um (2,192
+sites). With the west channel and a margin of 5.28 um on the east, the partition's outline is
+1,103.04 x 1,500.66 um.
 
 The top's outline is about 1.6:1. Its width is set by the row of four partitions on the south
-edge, four outlines of about 910 um with three plain channels of at most 40 um, and a strip of
-about 30 um on the west and east edges for the AXI4-Lite and scan pins and the core margin. That
-gives about 4 x 910 + 3 x 40 + 2 x 30 = 3,820 um of width and 3,820 / 1.6 = 2,390 um of height. A
+edge, four outlines of 1,103.04 um with three plain channels of 40 um, and a strip of 35 um on
+the west and east edges for the AXI4-Lite and scan pins and the core margin. That gives
+4 x 1,103.04 + 3 x 40 + 2 x 35 = 4,602.16 um of width and 4,602.16 / 1.6 = 2,876.35 um of height. A
 strip of rows between the partitions and the south edge holds the egress port buffers, and the
 egress ports leave in bus order from west to east, each bus below its own partition. Above the
 partitions runs the broadcast band with the four repeater stages, each just above its partition's
@@ -640,12 +638,12 @@ in the channel take bit ``i`` from either one over the same short distance. The 
 network-time and clock pins sit on the north edge next to SRAM 0, where the clock generator and
 the root of the H-tree stand. AXI4-Lite enters on the west edge.
 
-With partitions of the plan's 1,450 um, about 900 um remain above them for the table SRAMs
-(2 x 118.78 um), the lookup channel, the broadcast band and the top's own 11,000 cells. The top
+With partitions 1,500.66 um tall, about 1,300 um remain above them for the table SRAMs
+(2 x 118.78 um), the lookup channel, the broadcast band and the top's own cells. The top
 is sparse, because its outline is set by the partitions and the aspect ratio rather than by its
 own logic. The longest broadcast wire runs from the broadcast register at the centre to the
-repeater stage above ``u_egress_0`` or ``u_egress_3``, about 1.4 mm across and 0.7 mm down, and
-it has a whole core cycle.
+repeater stage above ``u_egress_0`` or ``u_egress_3``, across about half the die's width, and it
+has a whole core cycle.
 
 Power grid
 ----------

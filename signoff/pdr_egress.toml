@@ -79,6 +79,12 @@ from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, sampled by pdr_reset_ctrl in each domain"
 
+# Priority bits below the queue index
+[[allow]]
+what = "unread_input"
+names = ["bc_prio[0]", "bc_prio[1]"]
+reason = "at four queues per bus the queue is the top two bits of the 4-bit priority, so the two low bits select nothing; they stay in the port for the 8 and 16 queue builds"
+
 # scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -56,7 +56,9 @@ export SDC_FILE = $(TOP_DIR)/flow.sdc
 # the partitions are too tall for that, the height is what the south strip, the partitions,
 # the broadcast band and the table SRAMs with their lookup channel need.
 export PARTITION_CHANNEL = 40
-export EDGE_STRIP = 20
+# The strips are 25 um wide. At 20 um beside partitions of 1,103.04 um, the east strip fell
+# between two TopMetal1 straps, and the power grid could not reach its rows (PDN-0179).
+export EDGE_STRIP = 25
 export SOUTH_STRIP = 30
 export BROADCAST_BAND = 100
 export LOOKUP_CHANNEL = 60
