@@ -7,6 +7,7 @@
 #   egress-cts         clock trees and timing repair (4_cts.odb)
 #   egress-route       global and detailed routing (5_route.odb)
 #   egress-final       fill, parasitics, GDS and final reports (6_final.odb, 6_final.gds)
+#   egress-eco         one timing ECO round on the routed partition, from sign-off's extraction
 #   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in

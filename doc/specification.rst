@@ -620,7 +620,9 @@ The core is 393 rows (1,485.54 um) tall, and its width ``W`` follows from the ro
 655,100 um\ :sup:`2` of cells, and with the refill copy of the write buffer and the repair
 margins about 705,000 um\ :sup:`2` were expected, which gives a core of 1,052.16 um (2,192
 sites). With the west channel and a margin of 5.28 um on the east, the partition's outline is
-1,103.04 x 1,500.66 um.
+1,103.04 x 1,500.66 um. The RTL was frozen at commit 636c3c8, the refill copy of review case
+S5, and this outline and the top's below hold from then on. A later RTL change needs a reason
+from a report, a review or a failing test, and names it.
 
 The top's outline is about 1.6:1. Its width is set by the row of four partitions on the south
 edge, four outlines of 1,103.04 um with three plain channels of 40 um, and a strip of 35 um on

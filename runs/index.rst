@@ -90,3 +90,30 @@ means the stage did not produce the figure.
      - 0
      - 0 router violations
      - 196,133
+   * - :doc:`r07_partition_first_pass`
+     - partition, first full pass (RTL f6b4ce3)
+     - GDS and whole sign-off, FAIL
+     - -1.534 (sign-off)
+     - -
+     - -0.171 (fast)
+     - 0
+     - drc pass
+     - 655,105 (56.8%)
+   * - :doc:`r08_top_first_pass`
+     - top, on r07's views
+     - GDS and whole sign-off, FAIL
+     - -1.042 (sign-off)
+     - -
+     - -0.016 (fast)
+     - 0
+     - drc not ended
+     - -
+   * - :doc:`r09_partition_second_pass`
+     - partition, frozen RTL, after one ECO round
+     - GDS and whole sign-off, FAIL
+     - -1.628 (sign-off)
+     - -401.1
+     - met in func
+     - 0
+     - drc see record
+     - 53.70% routed utilization

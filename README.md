@@ -8,35 +8,42 @@ buses in linked-list queues (two 256x64 payload banks and a 256x48 descriptor SR
 each bus by deficit round-robin or time slots with CAN arbitration on the lowest identifier,
 drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bit link at 35 MHz.
 
-![Placed top level](runs/pictures/pdr_top_placed.png)
+![Routed top level](runs/pictures/pdr_top_routed.png)
 
-The picture shows the placed top (3,820 x 2,388 um, 1.6:1, north up): the four partitions in a
-row on the south edge, the two table SRAMs at the north edge, and the TopMetal1 and TopMetal2
-straps. It was drawn by `scripts/layout_picture.py` from the top's placement on the placed
-partition's views. `runs/pictures/pdr_egress_placed.png` shows one placed partition.
+The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
+the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
+TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
+of run record r10. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
+record r09.
 
-**Status: not signed off.** Both levels are placed, and the partition has clock trees and a
-clean global route, but neither level has a detailed route, a GDS or a whole `signoff run`. RTL freeze has not been declared. The open items are listed below.
+**Status: not signed off.** Both levels have been routed, streamed to GDS and run through
+`signoff`. The first full pass (run records r07 and r08) and the partition of the second
+(r09) ended in `SIGNOFF FAIL`, and the misses stand in `signoff/pending`. The largest is a
+setup miss of 1.6 ns in the partition on the copy path that the RTL's last change added.
+
+**RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
+buffer; measure the S5 latency"). From then on, an RTL change needs a reason from a report, a
+review or a failing test, and names it. The outlines that the 54% utilization gave are
+1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um for the top.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition WNS -0.55 ns placed, 0.000 ns after the tree with hold met; top +0.282 ns placed (stand-in partition views) | runs r03, r04, r05 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | `signoff --only bench`, commit "Catch the surviving mutants" |
-| Enqueue latency | at most 10 core cycles, last word to eligible, empty queue | 7 | same |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 19 of 20 | `signoff --only mutants`, same commit |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit "Set four queues per bus" |
-| Partition size | 18,000 cells planned, 36,000 ceiling | 23,886 standard cells at 4 queues per bus | run r01 |
-| Top size | 11,000 cells of its own planned | 2,913 | run r01 |
-| Partition utilization | 54% routed | 60.4% after the clock tree | run r05 |
-| Global routing | no overflow | partition 0 gcells after the west channel (1,307 before) | runs r04, r05 |
-| Insertion delay | at most 5.1 ns | clk_core 5.227 ns, placement-estimated parasitics (`make clock-tree`) | trees of run r04 and the top's trial |
-| Skew across partitions | at most 0.7 ns | 0.978 ns (same estimate) | same |
-| Skew between clk_core and a divided clock | at most 0.5 ns | 1.571 ns to clk_half, 1.236 ns to clk_quarter (same estimate) | same |
-| Scan shift, four-state reset | every chain shifts, no unknown control output | 18 chains pass; 11 outputs known after reset (tree databases) | `make scan-shift`, `make reset-outputs` |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing` on the top's tree database |
-| IR drop, DRC, LVS, antennas, sign-off timing | the locked limits | not run: no routed layout | |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.628 ns, 879 endpoints (sign-off, after one ECO round); top -1.042 ns on the first pass | r09, r08 |
+| Hold | met at every corner | partition met in func; output hold -0.382 ns on `reg_rdata` in shift; top -0.016 ns on the first pass | r09, r08 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r09 (`bench`) |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r09 (`bench`, `+test=short`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | `signoff --only mutants`, commit b853be4 |
+| Coverage | 90% of lines and branches | passed at both levels | r09, r10 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check (26,854 cells at the first pass) | r07, r09 |
+| Partition utilization | 54% routed | 53.70% (`make utilization`) | r09 |
+| Global routing | no overflow | 0 at both levels | r09, r10 |
+| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass (first pass); top lvs and antenna pass, drc not ended | r07, r08 |
+| IR drop | 1% of the supply | partition passes; top 1.21% VDD, 1.50% VSS | r07, r08 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | not yet measured on the final layouts (`make clock-tree`) | - |
+| Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r09 and r10 netlists |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r10 |
 
 ## Using it
 
@@ -50,6 +57,8 @@ off.
 | `bash .ci/run` | the landing checks: lock, bench and mutants, the partition through global placement with its flow and floorplan checks, and `signoff run --early` at both levels |
 | `make ci-flow` | the partition through global placement, with the flow checks |
 | `make egress-final`, `make top-final` | each level to GDS |
+| `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
+| `make checks` | the project's own checks on sign-off's final netlists and parasitics |
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
@@ -67,17 +76,21 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- No level has been detail-routed, streamed to GDS or run through the whole `signoff run`. The
-  partition's global route is clean since run r05, and the first full pass is the next work.
-- Clock insertion and skews, flat hold at the partition boundary and the partition's
-  utilization miss their targets on the trees built so far (placement-estimated figures).
-- One review case (S5 in the design review) is over the latency bound by reasoning, and two
-  reset cases leave a PDU without a closing beat or uncounted.
-- The partition has 23,886 cells at four queues per bus against a plan of 18,000, and the top
-  2,913 of its own against 11,000. Neither was padded or cut.
+- Partition setup misses by 1.628 ns on 879 endpoints after one ECO round. The worst paths
+  run from the write buffer to the head registers through the copy that answers review case
+  S5, and the ECO's setup repair trusted the estimate of the nets that it had changed.
+- The partition's three clock trees are not built to one latency: the register bus's
+  `clk_half` registers are clocked about 0.8 ns ahead of the mean, which breaks the port skew
+  and output hold in shift mode. Eleven clock pins exceed 150 ps of slew.
+- The top's drc check had not ended after more than two and a half hours on its GDS, and the
+  top's IR drop is over 1%. The clock insertion, skew and flat timing scripts have not yet run
+  on the final layouts of both levels.
+- Two reset cases leave a PDU without a closing beat or uncounted.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
 flow check and the floorplan and scan targets check. Each has a make target and a bad input
-under `tests/cases/` on which it was seen to fail.
+under `tests/cases/` on which it was seen to fail. The static IR drop that the first full pass
+called for is measured by `signoff`'s own `ir` check, so the project has no script of its own
+for it.
