@@ -117,3 +117,12 @@ means the stage did not produce the figure.
      - 0
      - drc see record
      - 53.70% routed utilization
+   * - :doc:`r10_top_second_pass`
+     - top, on r09's views
+     - GDS and sign-off without drc, FAIL
+     - -0.673 (sign-off)
+     - -
+     - -0.050 (output hold)
+     - 0
+     - not run
+     - 208,010

@@ -66,9 +66,11 @@ modes = ["func"]
 reason = "each partition samples its reset pins in its own pdr_reset_ctrl, whose synchronizers the partition's own crossings check judges"
 
 # resets are sampled by each domain's own two-stage synchronizer
+# The top's own logic takes the core and half resets; the quarter reset goes only to the
+# partitions, whose entry is above.
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
+from = ["rst_core_n", "rst_half_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, sampled by pdr_reset_ctrl in each domain"
 

@@ -30,8 +30,8 @@ review or a failing test, and names it. The outlines that the 54% utilization ga
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.628 ns, 879 endpoints (sign-off, after one ECO round); top -1.042 ns on the first pass | r09, r08 |
-| Hold | met at every corner | partition met in func; output hold -0.382 ns on `reg_rdata` in shift; top -0.016 ns on the first pass | r09, r08 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.628 ns, 879 endpoints (sign-off, after one ECO round); top -0.673 ns on 2 endpoints | r09, r10 |
+| Hold | met at every corner | partition met in func, output hold -0.382 ns on `reg_rdata` in shift; top output hold -0.050 ns on `scan_out[13]` | r09, r10 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r09 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r09 (`bench`, `+test=short`) |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | `signoff --only mutants`, commit b853be4 |
@@ -39,9 +39,10 @@ review or a failing test, and names it. The outlines that the 54% utilization ga
 | Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check (26,854 cells at the first pass) | r07, r09 |
 | Partition utilization | 54% routed | 53.70% (`make utilization`) | r09 |
 | Global routing | no overflow | 0 at both levels | r09, r10 |
-| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass (first pass); top lvs and antenna pass, drc not ended | r07, r08 |
-| IR drop | 1% of the supply | partition passes; top 1.21% VDD, 1.50% VSS | r07, r08 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | not yet measured on the final layouts (`make clock-tree`) | - |
+| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top lvs and antenna pass, top drc not run to its end | r09, r10, r08 |
+| IR drop | 1% of the supply | partition passes; top 1.54% VDD, 1.10% VSS | r09, r10 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | clk_core 5.869 ns, clk_half 5.806 ns, clk_quarter 5.793 ns; clk_core across partitions 1.632 ns; clk_core to clk_half 1.154 ns, to clk_quarter 1.571 ns (`make clock-tree`, func, slow) | r09, r10 |
+| Flat timing across the hierarchy | no negative slack | setup -1.834 ns, hold -1.298 ns (`make flat-timing`, func, slow) | r09, r10 |
 | Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r09 and r10 netlists |
 | TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r10 |
 
@@ -70,7 +71,8 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 - `doc/interface.rst`: ports and registers, with every figure that verification needs.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and what covers them.
-- `runs/index.rst`: the runs table and one record per run that decided something.
+- `runs/index.rst`: the runs table and one record per run that decided something, with the
+  sign-off logs of the full runs under `runs/signoff/`.
 
 ## Open items
 
@@ -83,8 +85,10 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   `clk_half` registers are clocked about 0.8 ns ahead of the mean, which breaks the port skew
   and output hold in shift mode. Eleven clock pins exceed 150 ps of slew.
 - The top's drc check had not ended after more than two and a half hours on its GDS, and the
-  top's IR drop is over 1%. The clock insertion, skew and flat timing scripts have not yet run
-  on the final layouts of both levels.
+  top's IR drop is over 1%. On the final layouts, clock insertion reaches 5.87 ns against 5.1
+  and clk_core's skew across the partitions 1.63 ns against 0.7, and flat timing misses setup
+  by 1.83 ns and hold by 1.30 ns. The four-state reset simulation could not run on the final
+  netlists, and one partition pin lost its diode to legalization.
 - Two reset cases leave a PDU without a closing beat or uncounted.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
