@@ -106,7 +106,7 @@ means the stage did not produce the figure.
      - -
      - -0.016 (fast)
      - 0
-     - drc not ended
+     - drc timed out (one deck part)
      - -
    * - :doc:`r09_partition_second_pass`
      - partition, frozen RTL, after one ECO round

@@ -48,6 +48,7 @@ gatesim (24 runs) passed. The failures:
      - the three reset pins reach the partitions' reset pins, which the reset scheme does not
        take as synchronizers
 
-The structure and crossings entries are now listed in the top's sign-off configuration, with
-their reasons. The drc and mutants checks of this run had not ended when this record was
-written, and their results are not used here.
+mutants passed. drc ended in an error after 12,917 s: two of its three items passed, and
+one part of the kit's deck (``extra4``) had not finished after 180 minutes, the time-out at
+patience 3, so the top's GDS has no DRC verdict. The structure and crossings entries are now
+listed in the top's sign-off configuration, with their reasons.

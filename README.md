@@ -39,7 +39,7 @@ review or a failing test, and names it. The outlines that the 54% utilization ga
 | Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check (26,854 cells at the first pass) | r07, r09 |
 | Partition utilization | 54% routed | 53.70% (`make utilization`) | r09 |
 | Global routing | no overflow | 0 at both levels | r09, r10 |
-| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top lvs and antenna pass, top drc not run to its end | r09, r10, r08 |
+| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top lvs and antenna pass; one part of the top's drc deck timed out after 180 minutes | r09, r10, r08 |
 | IR drop | 1% of the supply | partition passes; top 1.54% VDD, 1.10% VSS | r09, r10 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | clk_core 5.869 ns, clk_half 5.806 ns, clk_quarter 5.793 ns; clk_core across partitions 1.632 ns; clk_core to clk_half 1.154 ns, to clk_quarter 1.571 ns (`make clock-tree`, func, slow) | r09, r10 |
 | Flat timing across the hierarchy | no negative slack | setup -1.834 ns, hold -1.298 ns (`make flat-timing`, func, slow) | r09, r10 |
@@ -84,7 +84,7 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
 - The partition's three clock trees are not built to one latency: the register bus's
   `clk_half` registers are clocked about 0.8 ns ahead of the mean, which breaks the port skew
   and output hold in shift mode. Eleven clock pins exceed 150 ps of slew.
-- The top's drc check had not ended after more than two and a half hours on its GDS, and the
+- One part of the kit's DRC deck timed out after 180 minutes on the top's GDS, and the
   top's IR drop is over 1%. On the final layouts, clock insertion reaches 5.87 ns against 5.1
   and clk_core's skew across the partitions 1.63 ns against 0.7, and flat timing misses setup
   by 1.83 ns and hold by 1.30 ns. The four-state reset simulation could not run on the final
