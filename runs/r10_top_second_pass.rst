@@ -62,8 +62,8 @@ corner. The failures:
      - -
      - the partition's own run (r09) failed
 
-The crossings entry now names the core and half resets alone, and a rerun of that check is
-under ``build/signoff/top_crossings``.
+The crossings entry now names the core and half resets alone, and a rerun of that check
+alone (``signoff run signoff/pdr_top.toml --only crossings``) passed 4 of 4 items.
 
 The project's scripts on the final layouts of both levels, func at the slow corner: clock
 insertion 4.093 to 5.869 ns for clk_core, up to 5.806 ns for clk_half and 5.793 ns for
