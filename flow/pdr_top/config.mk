@@ -122,4 +122,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
 
 # Fill
 # Decap cells placed after routing break the kit's rules, so the fill is filler cells alone.
+# The rows are cut first to where the top's cells stand (fill_rows.tcl): filling the whole
+# core gave 1.65 million filler cells, and the kit's deck did not finish on that layout.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_rows.tcl
+export FILL_ROW_MARGIN = 10
+export FILL_ROW_PAIRS = 2
+export FILL_ROW_GRID = 20
