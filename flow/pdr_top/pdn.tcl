@@ -22,10 +22,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join each partition's TopMetal1 supply pins from the TopMetal2 straps above them
-# The abstract blocks TopMetal1 over the whole partition, and a 5 um halo keeps the core
-# grid's TopMetal1 straps and via stacks clear of its edges, where pdngen would otherwise
-# leave a strap that overlaps the partition by less than its width.
-define_pdn_grid -name partition -macro -cells pdr_egress -grid_over_pg_pins -halo {5 5}
+# The abstract blocks TopMetal1 over the whole partition, and a 5 um halo at its west and
+# east edges keeps the core grid's TopMetal1 straps and via stacks clear of them, where
+# pdngen would otherwise leave a strap that overlaps the partition by less than its width.
+# The north and south edges have none: with 5 um there too, the TopMetal1 straps ended 13 um
+# above the partitions, the rails of the three rows next to their north edge had no via up,
+# and the static drop reached 1.54% there against 0.1% anywhere else (run record r10).
+define_pdn_grid -name partition -macro -cells pdr_egress -grid_over_pg_pins -halo {5 0}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Cross the table SRAMs' Metal4 supply pins with Metal5 straps, the top's only Metal5 power
