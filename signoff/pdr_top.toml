@@ -2,6 +2,10 @@
 include = "signoff/pdr_top.limits.toml"
 design = "design.json"
 
+# the kit's deck reads the top flat, four partitions and all; one of its parts needs more than
+# the stock time-out on a die of 13 mm2 (run record r08)
+patience = 4
+
 # the partition's views; an early run points this at the views of the placed partition
 [vars]
 egress_views = "build/views"
