@@ -66,10 +66,11 @@ def plain_names(netlists, work):
     # Icarus reads no escaped name in SDF, so every escaped name becomes a plain one.
     names = {}
     renamed = []
-    for netlist in netlists:
+    # Sign-off names both levels' netlists final.v, so each copy is numbered.
+    for index, netlist in enumerate(netlists):
         text = netlist.read_text()
         text = re.sub(r"\\(\S+)\s", lambda found: names.setdefault(found.group(1), f"escaped_{len(names)}") + " ", text)
-        copy = work / netlist.name
+        copy = work / f"netlist_{index}.v"
         copy.write_text(text)
         renamed.append(copy)
     return renamed, names
