@@ -44,6 +44,38 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# Delay a clock tree that the tree builder left early
+# ECO_CLOCK_DELAY names a clock port and a number of buffers, which go between the port and
+# the tree's roots, beside the port. A later round finds them in place and adds none.
+if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
+  lassign $::env(ECO_CLOCK_DELAY) port stages
+  if {[$block findInst clock_delay_${port}_0] eq "NULL"} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set port_net [$block findNet $port]
+    set loads [$port_net getITerms]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [$pin_box xMin]
+    set y [expr {min([$pin_box yMin], [$core yMax]) - 20 * [$block getDbUnitsPerMicron]}]
+    set previous $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master clock_delay_${port}_$stage]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block clock_delay_${port}_net_$stage]
+      $previous setSigType CLOCK
+      [$buffer findITerm X] connect $previous
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $previous
+    }
+    puts "ECO put $stages buffers after the $port port"
+    report_slack "after the clock delay"
+  }
+}
+
 # Repair slew and capacitance, then hold, then setup
 # Hold keeps a margin because the repair reads the extraction of the wires before the ECO,
 # and new buffers lengthen some of them.
