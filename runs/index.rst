@@ -126,3 +126,12 @@ means the stage did not produce the figure.
      - 0
      - not run
      - 208,010
+   * - :doc:`r11_top_fill_rows`
+     - top of r10, fill rows cut, on r09's views
+     - GDS and whole sign-off, FAIL (only on a stale pending row)
+     - -0.673 (sign-off)
+     - -
+     - -0.050 (output hold)
+     - 0
+     - drc pass, no marker
+     - 208,012

@@ -17,9 +17,10 @@ of run record r10. `runs/pictures/pdr_egress_routed.png` shows the routed partit
 record r09.
 
 **Status: not signed off.** Both levels have been routed, streamed to GDS and run through
-`signoff`. The first full pass (run records r07 and r08) and the partition of the second
-(r09) ended in `SIGNOFF FAIL`, and the misses stand in `signoff/pending`. The largest is a
-setup miss of 1.6 ns in the partition on the copy path that the RTL's last change added.
+every check of `signoff`: the partition in run record r09 and the top in run record r11,
+whose drc found no marker once the fill rows were cut to where the top's cells stand. Both
+ended in `SIGNOFF FAIL`, and the misses stand in `signoff/pending`. The largest is a setup
+miss of 1.6 ns in the partition on the copy path that the RTL's last change added.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). From then on, an RTL change needs a reason from a report, a
@@ -39,8 +40,8 @@ review or a failing test, and names it. The outlines that the 54% utilization ga
 | Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check (26,854 cells at the first pass) | r07, r09 |
 | Partition utilization | 54% routed | 53.70% (`make utilization`) | r09 |
 | Global routing | no overflow | 0 at both levels | r09, r10 |
-| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top lvs and antenna pass; one part of the top's drc deck timed out after 180 minutes | r09, r10, r08 |
-| IR drop | 1% of the supply | partition passes; top 1.54% VDD, 1.10% VSS | r09, r10 |
+| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top drc (no marker, with the partition as a black box that passed its own run), lvs and antenna pass | r09, r11 |
+| IR drop | 1% of the supply | partition passes; top 1.54% VDD, 1.10% VSS, in the three rows next to the partitions' north edge | r09, r11 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | clk_core 5.869 ns, clk_half 5.806 ns, clk_quarter 5.793 ns; clk_core across partitions 1.632 ns; clk_core to clk_half 1.154 ns, to clk_quarter 1.571 ns (`make clock-tree`, func, slow) | r09, r10 |
 | Flat timing across the hierarchy | no negative slack | setup -1.834 ns, hold -1.298 ns (`make flat-timing`, func, slow) | r09, r10 |
 | Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r09 and r10 netlists |
@@ -84,11 +85,10 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
 - The partition's three clock trees are not built to one latency: the register bus's
   `clk_half` registers are clocked about 0.8 ns ahead of the mean, which breaks the port skew
   and output hold in shift mode. Eleven clock pins exceed 150 ps of slew.
-- One part of the kit's DRC deck timed out after 180 minutes on the top's GDS, and the
-  top's IR drop is over 1%. On the final layouts, clock insertion reaches 5.87 ns against 5.1
+- The top's IR drop is over 1% in the three rows next to the partitions' north edge, whose
+  rails had no via up to TopMetal1 (fixed in the grid for the next top). On the final layouts, clock insertion reaches 5.87 ns against 5.1
   and clk_core's skew across the partitions 1.63 ns against 0.7, and flat timing misses setup
-  by 1.83 ns and hold by 1.30 ns. The four-state reset simulation could not run on the final
-  netlists, and one partition pin lost its diode to legalization.
+  by 1.83 ns and hold by 1.30 ns. One partition pin lost its diode to legalization.
 - Two reset cases leave a PDU without a closing beat or uncounted.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
