@@ -109,6 +109,7 @@ EGRESS_ECO_HOLD_MARGIN ?= 0.05
 # routed partition, which broke the scan ports' skew and the register bus outputs' hold in
 # shift (run record r09).
 EGRESS_ECO_CLOCK_DELAY ?= clk_half 10
+EGRESS_ECO_CLOCK_SLEW ?= 0.16
 
 .PHONY: egress-eco
 egress-eco: views
@@ -121,7 +122,7 @@ egress-eco: views
 	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
-	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" \
+	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
 	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run

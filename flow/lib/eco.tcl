@@ -76,13 +76,51 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
   }
 }
 
+# Split far registers off their clock nets
+# Sign-off holds each register's clock pin to 150 ps at the typical corner, and the slow
+# corner reads about 1.2 times the typical slew. Where the tree builder left registers a few
+# hundred microns from their leaf buffer (up to 1,140 um in the partition of run record r09),
+# the pins over ECO_CLOCK_SLEW at the slow corner go behind a buffer at their middle.
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set groups {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[llength [get_property $pin clocks]] == 0} continue
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net pins} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    while {[$block findInst clock_split_$split] ne "NULL"} {
+      incr split
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    puts "ECO split [llength $pins] clock pins off $net"
+  }
+  report_slack "after the clock splits"
+}
+
 # Repair slew and capacitance, then hold, then setup
 # Hold keeps a margin because the repair reads the extraction of the wires before the ECO,
 # and new buffers lengthen some of them.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+# The resizer's rebuffering can stop on a net that global routing reaches only in part
+# (RSZ-0074, on a net that an earlier round had buffered), and sizing then goes on alone.
+if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose} message]} {
+  puts "ECO setup repair stopped ($message); sizing without buffering"
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering -verbose
+}
 
 # Legalize the new and resized cells alone
 # Every other cell is locked where it is, so that its wiring stays valid.
