@@ -73,11 +73,29 @@ set_output_delay {*}$half -max 7.9 $axi_out
 set_output_delay {*}$half -min 0.0 $axi_out
 
 # Egress links
-set link_out [get_ports {egress_data[*] egress_valid[*] egress_last[*] egress_abort[*]}]
-set_input_delay {*}$quarter -max 14.3 [get_ports {egress_ready[*]}]
-set_input_delay {*}$quarter -min 0.0 [get_ports {egress_ready[*]}]
-set_output_delay {*}$quarter -max 14.3 $link_out
-set_output_delay {*}$quarter -min 0.0 $link_out
+# The links' registers are the partitions' own. The top has no register on clk_quarter, so
+# at_mean_arrival gives the bare clock, whose edge is taken at the clock gate's output. The
+# alignment buffers and the tree put the partitions' clk_quarter pins about 1.2 ns (fast) to
+# 2.5 ns (slow) later than that, which turned the zero hold budget of egress_ready into 1.8 ns
+# (fast) of delay cells, and those missed scan shift setup by 1.36 ns (run record r10). Each
+# link counts from its own partition's clk_quarter pin instead, once the tree is built. The
+# partition's own insertion comes after that pin and is not added.
+set link_ports {}
+foreach port [get_ports {egress_*}] {
+  regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> bus_name bit
+  set bus [expr {$bus_name eq "egress_data" ? $bit / 32 : $bit}]
+  dict lappend link_ports [expr {$bus / 4}],[expr {$bus_name eq "egress_ready" ? "in" : "out"}] $port
+}
+foreach partition {0 1 2 3} {
+  set links [list -clock clk_quarter]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend links -reference_pin [get_pins u_egress_$partition/clk_quarter]
+  }
+  set_input_delay {*}$links -max 14.3 [dict get $link_ports $partition,in]
+  set_input_delay {*}$links -min 0.0 [dict get $link_ports $partition,in]
+  set_output_delay {*}$links -max 14.3 [dict get $link_ports $partition,out]
+  set_output_delay {*}$links -min 0.0 [dict get $link_ports $partition,out]
+}
 
 # Scan ports
 # Scan data carries nothing in this mode. A partition gives half the core period (3.6 ns) to
