@@ -29,6 +29,13 @@ foreach entry $::table_clocks {
   puts "Clocked $name from $feed_name"
 }
 
+# Cut long clock wires
+# The tree builder cuts clock wires at about 1.5 mm. One such wire ran 1.4 mm along the
+# partitions' north edges to a u_reg_master register, whose clock pin then saw 223 ps of slew
+# at the typical corner against 150 (run record r10), so clock wires are cut at 500 um.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
+
 # Read the constraints again on the built trees
 # The port budgets then count from the mean arrival of each clock at its registers, and the
 # test controls stay free, so that the scan chains get their hold repair too.
