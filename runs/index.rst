@@ -126,3 +126,12 @@ means the stage did not produce the figure.
      - 0
      - not run
      - 208,010
+   * - :doc:`r11_top_timing_fixes`
+     - top, on r09's views
+     - GDS, sign-off timing, electrical and clocks only
+     - 0.030 (sign-off)
+     - -
+     - 0.050 (shift, fast)
+     - 0
+     - not run
+     - 211,203
