@@ -112,15 +112,18 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
 # Repair slew and capacitance, then hold, then setup
 # Hold keeps a margin because the repair reads the extraction of the wires before the ECO,
 # and new buffers lengthen some of them.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-# The resizer's rebuffering can stop on a net that global routing reaches only in part
-# (RSZ-0074, on a net that an earlier round had buffered), and sizing then goes on alone.
-if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose} message]} {
-  puts "ECO setup repair stopped ($message); sizing without buffering"
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering -verbose
+# The resizer can stop on a net that incremental global routing reaches only in part
+# (RSZ-0074, from the fourth round on, on nets that earlier rounds had changed). A repair
+# that stops keeps what it had done, and the round goes on with the next one.
+proc eco_repair {args} {
+  if {[catch {{*}$args} message]} {
+    puts "ECO repair stopped ($message): $args"
+  }
 }
+set_dont_use $::env(DONT_USE_CELLS)
+eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
+eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
 # Repair once more on placement estimates of every net
 # The nets that the repairs above changed have no extraction, so their loads read as pins
@@ -130,12 +133,9 @@ if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose} messa
 if {[info exists ::env(ECO_PLACEMENT_PASS)] && $::env(ECO_PLACEMENT_PASS)} {
   estimate_parasitics -placement
   report_slack "placement estimate"
-  repair_design -slew_margin 10 -cap_margin 10
-  if {[catch {repair_timing -setup -setup_margin 0 -skip_last_gasp} message]} {
-    puts "ECO setup repair stopped ($message); sizing without buffering"
-    repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  eco_repair repair_design -slew_margin 10 -cap_margin 10
+  eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp
+  eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   report_slack "placement estimate, repaired"
 }
 
