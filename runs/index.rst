@@ -144,3 +144,12 @@ means the stage did not produce the figure.
      - 0
      - not run
      - 211,203
+   * - :doc:`r13_partition_eco_rounds`
+     - partition of r09, three more ECO rounds
+     - GDS and whole sign-off, FAIL (slack, electrical; clocks only on a stale pending row)
+     - -1.023 (sign-off)
+     - -16.2
+     - -0.018 (fast)
+     - 0
+     - drc pass
+     - 54.23% routed utilization
