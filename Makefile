@@ -110,7 +110,6 @@ EGRESS_ECO_HOLD_MARGIN ?= 0.05
 # shift (run record r09).
 EGRESS_ECO_CLOCK_DELAY ?= clk_half 10
 EGRESS_ECO_CLOCK_SLEW ?= 0.16
-EGRESS_ECO_PLACEMENT_PASS ?= 1
 
 .PHONY: egress-eco
 egress-eco: views
@@ -124,7 +123,6 @@ egress-eco: views
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
-	  ECO_PLACEMENT_PASS=$(EGRESS_ECO_PLACEMENT_PASS) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
 	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run

@@ -108,6 +108,9 @@ made: ``_37909_`` (``sg13g2_nor2_2``) into 230 fF with 1.49 ns of slew, and ``_3
 What went unchecked
 -------------------
 
-A fifth round, with a second repair on placement estimates of every net so that the changed
-nets are seen at their length, stopped twice on ``RSZ-0074`` inside its repairs; it was run
-again with each repair allowed to stop, after this run had started, and is not part of it.
+A fifth round stopped twice on ``RSZ-0074`` inside its repairs. Run again with each repair
+allowed to stop, its setup repair reached -0.687 ns in its own figure before it stopped, after
+9 resized cells. A second repair on placement estimates of every net, meant to see the changed
+nets at their length, read +0.06 ns on a database that extraction read at -1.02 ns, so it could
+not see the long wires, and it was taken out of the ECO. That round was stopped before its
+routing and is not part of this run.

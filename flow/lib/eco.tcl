@@ -125,20 +125,6 @@ eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
 eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
-# Repair once more on placement estimates of every net
-# The nets that the repairs above changed have no extraction, so their loads read as pins
-# alone. The next round's extraction found setup 0.6 to 1.0 ns worse than the repair's own
-# figure, on long nets that a resized or new cell drove (run records r09 and r13). An estimate
-# of every net from placement sees those nets' length.
-if {[info exists ::env(ECO_PLACEMENT_PASS)] && $::env(ECO_PLACEMENT_PASS)} {
-  estimate_parasitics -placement
-  report_slack "placement estimate"
-  eco_repair repair_design -slew_margin 10 -cap_margin 10
-  eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp
-  eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-  report_slack "placement estimate, repaired"
-}
-
 # Legalize the new and resized cells alone
 # Every other cell is locked where it is, so that its wiring stays valid.
 foreach inst [$block getInsts] {
