@@ -153,3 +153,12 @@ means the stage did not produce the figure.
      - 0
      - drc pass
      - 54.23% routed utilization
+   * - :doc:`r14_top_pin_alignment`
+     - top on r13's views, clocks aligned at the partitions' pins
+     - GDS, sign-off stopped after its timing groups
+     - +0.161 (flow); func met at sign-off
+     - -
+     - -0.416 (output hold in shift)
+     - 0
+     - not run
+     - -
