@@ -86,9 +86,14 @@ foreach port [get_ports {egress_*}] {
   set bus [expr {$bus_name eq "egress_data" ? $bit / 32 : $bit}]
   dict lappend link_ports [expr {$bus / 4}],[expr {$bus_name eq "egress_ready" ? "in" : "out"}] $port
 }
+# Where the partitions are read as netlists, for flat timing, their link registers are the
+# top's own clk_quarter registers, and the links count from their mean arrival.
+set partition_views [llength [get_lib_cells -quiet */pdr_egress]]
 foreach partition {0 1 2 3} {
   set links [list -clock clk_quarter]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {!$partition_views} {
+    set links [at_mean_arrival clk_quarter]
+  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
     lappend links -reference_pin [get_pins u_egress_$partition/clk_quarter]
   }
   set_input_delay {*}$links -max 14.3 [dict get $link_ports $partition,in]
