@@ -162,3 +162,12 @@ means the stage did not produce the figure.
      - 0
      - not run
      - -
+   * - :doc:`r15_top_on_third_partition`
+     - top on r13's views, clocks aligned at the partitions' registers
+     - GDS and whole sign-off, FAIL (shift output hold; levels open)
+     - +0.073 (sign-off)
+     - -
+     - -0.085 (output hold in shift)
+     - 0
+     - drc pass, no marker
+     - 212,379

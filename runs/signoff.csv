@@ -2,32 +2,32 @@ name,figure,value
 pdr_egress,bench_cycles_per_pdu,8
 pdr_egress,bench_enqueue_latency_bound_cycles,10
 pdr_egress,bench_enqueue_latency_cycles,7
-pdr_egress,cell_area_um2,701198
+pdr_egress,cell_area_um2,708173
 pdr_egress,core_area_um2,1.56303e+06
 pdr_egress,die_area_um2,1.65529e+06
 pdr_egress,excepted_endpoints,12
 pdr_egress,exceptions,8
-pdr_egress,hold_slack_ns,-0.3819
+pdr_egress,hold_slack_ns,-0.017826
 pdr_egress,max_delays_ns,3
 pdr_egress,period_ns,7.1428
-pdr_egress,power_mw,39.7499
-pdr_egress,setup_slack_ns,-1.62827
+pdr_egress,power_mw,40.0753
+pdr_egress,setup_slack_ns,-1.02269
 pdr_egress,synth_cells,34926
 pdr_egress,timed_endpoints,25880
-pdr_egress,wire_length_um,2.90389e+06
+pdr_egress,wire_length_um,2.8978e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7
-pdr_top,cell_area_um2,208012
+pdr_top,cell_area_um2,212379
 pdr_top,core_area_um2,1.30768e+07
 pdr_top,die_area_um2,1.32374e+07
-pdr_top,excepted_endpoints,108
+pdr_top,excepted_endpoints,104
 pdr_top,exceptions,8
-pdr_top,hold_slack_ns,-0.049629
+pdr_top,hold_slack_ns,-0.085369
 pdr_top,max_delays_ns,3
 pdr_top,period_ns,7.1428
-pdr_top,power_mw,186.445
-pdr_top,setup_slack_ns,-1.35817
+pdr_top,power_mw,188.649
+pdr_top,setup_slack_ns,0.073467
 pdr_top,synth_cells,3222
-pdr_top,timed_endpoints,8633
-pdr_top,wire_length_um,1.80781e+06
+pdr_top,timed_endpoints,8631
+pdr_top,wire_length_um,1.80216e+06

@@ -13,39 +13,43 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r10. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
-record r09.
+of run record r15. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
+record r13.
 
 **Status: not signed off.** Both levels have been routed, streamed to GDS and run through
-every check of `signoff`: the partition in run record r09 and the top in run record r11,
-whose drc found no marker once the fill rows were cut to where the top's cells stand. Both
-ended in `SIGNOFF FAIL`, and the misses stand in `signoff/pending`. The largest is a setup
-miss of 1.6 ns in the partition on the copy path that the RTL's last change added.
+every check of `signoff`. The latest whole runs are r13 for the partition and r15 for the top,
+on that partition. Both end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. The
+partition misses setup by 1.02 ns on 140 endpoints, after four rounds of timing ECO. At the
+top, drc, lvs, IR drop, clocks and electrical pass, and one group of egress outputs misses
+hold in scan shift by 0.085 ns.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). From then on, an RTL change needs a reason from a report, a
-review or a failing test, and names it. The outlines that the 54% utilization gave are
-1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um for the top.
+review or a failing test, and names it. No RTL change has been made since. The outlines that
+the 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x
+2,876 um for the top.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.628 ns, 879 endpoints (sign-off, after one ECO round); top -0.673 ns on 2 endpoints | r09, r10 |
-| Hold | met at every corner | partition met in func, output hold -0.382 ns on `reg_rdata` in shift; top output hold -0.050 ns on `scan_out[13]` | r09, r10 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r09 (`bench`) |
-| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r09 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | `signoff --only mutants`, commit b853be4 |
-| Coverage | 90% of lines and branches | passed at both levels | r09, r10 |
-| Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check (26,854 cells at the first pass) | r07, r09 |
-| Partition utilization | 54% routed | 53.70% (`make utilization`) | r09 |
-| Global routing | no overflow | 0 at both levels | r09, r10 |
-| DRC, LVS, antennas | the kit's decks | partition drc, lvs and antenna pass; top drc (no marker, with the partition as a black box that passed its own run), lvs and antenna pass | r09, r11 |
-| IR drop | 1% of the supply | partition passes; top 1.54% VDD, 1.10% VSS, in the three rows next to the partitions' north edge | r09, r11 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | clk_core 5.869 ns, clk_half 5.806 ns, clk_quarter 5.793 ns; clk_core across partitions 1.632 ns; clk_core to clk_half 1.154 ns, to clk_quarter 1.571 ns (`make clock-tree`, func, slow) | r09, r10 |
-| Flat timing across the hierarchy | no negative slack | setup -1.834 ns, hold -1.298 ns (`make flat-timing`, func, slow) | r09, r10 |
-| Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r09 and r10 netlists |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r10 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.023 ns on 140 endpoints (TNS -16.2 ns) after four ECO rounds; top met in func and shift | r13, r15 |
+| Hold | met at every corner | partition -0.018 ns at fast on 2 link registers' scan inputs; top met in func, output hold -0.085 ns on 82 egress outputs in shift at slow | r13, r15 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r13 (`bench`) |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r13 (`bench`, `+test=short`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | r13, r11 |
+| Coverage | 90% of lines and branches | passed at both levels | r13, r15 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check | r13 |
+| Partition utilization | 54% routed | 54.23% (`make utilization`) | r13 |
+| Global routing | no overflow | 0 at both levels | r13, r15 |
+| DRC, LVS, antennas | the kit's decks | pass at both levels; the top's drc takes the partition as a black box that passed its own run | r13, r15 |
+| IR drop | 1% of the supply at the top, 2% in a partition | pass at both levels | r13, r15 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | pass at both levels | r13, r15 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | see `signoff/pending` (`make clock-tree`) | r13, r15 |
+| Flat timing across the hierarchy | no negative slack | setup -1.328 ns, hold -0.890 ns (`make flat-timing`, func, slow) | r13, r15 |
+| Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r13 and r15 netlists |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r11 netlists |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.0 um | `make topmetal2-spacing`, r15 |
 
 ## Using it
 
@@ -79,16 +83,20 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- Partition setup misses by 1.628 ns on 879 endpoints after one ECO round. The worst paths
-  run from the write buffer to the head registers through the copy that answers review case
-  S5, and the ECO's setup repair trusted the estimate of the nets that it had changed.
-- The partition's three clock trees are not built to one latency: the register bus's
-  `clk_half` registers are clocked about 0.8 ns ahead of the mean, which breaks the port skew
-  and output hold in shift mode. Eleven clock pins exceed 150 ps of slew.
-- The top's IR drop is over 1% in the three rows next to the partitions' north edge, whose
-  rails had no via up to TopMetal1 (fixed in the grid for the next top). On the final layouts, clock insertion reaches 5.87 ns against 5.1
-  and clk_core's skew across the partitions 1.63 ns against 0.7, and flat timing misses setup
-  by 1.83 ns and hold by 1.30 ns. One partition pin lost its diode to legalization.
+- Partition setup misses by 1.023 ns on 140 endpoints (TNS -16.2 ns) after four ECO rounds.
+  Each round's repair reads the nets that it changes without their wires, so the next
+  extraction finds long wires behind weak cells; the worst path now ends in two of them. From
+  the fourth round on, the resizer also stops on nets that incremental global routing reaches
+  only in part (`RSZ-0074`).
+- The partition misses hold by 0.018 ns at fast on two scan inputs, and has 4 pins over the
+  slew limit and 5 over capacitance at slow.
+- At the top, 82 egress outputs miss output hold in scan shift by up to 0.085 ns at slow. The
+  flow times the functional mode alone, where these ports count from the partitions'
+  `clk_quarter` pins.
+- The clock-tree targets are not met: the partition's own `clk_core` tree spreads by about
+  1 ns, from the control region to the link registers at its south edge, and the top's trunk
+  adds about 3 ns of insertion. Flat timing across the hierarchy misses setup and hold inside
+  the partitions, where the top's clock offsets meet the partition's own spread.
 - Two reset cases leave a PDU without a closing beat or uncounted.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
