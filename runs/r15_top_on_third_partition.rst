@@ -71,8 +71,52 @@ flow for hold against the core clock's mean in func stopped its tree step with `
 after 1,633 buffers, so that was taken back, and the miss stays open. The log is
 ``runs/signoff/r15_pdr_top.log``.
 
+Project checks
+--------------
+
+The project's scripts ran on the final netlists and extractions of this top and the partition
+of r13, in both modes at both corners (``make -k clock-tree flat-timing``). Before they could
+run in func, the top's functional constraints had to stop naming the partitions' hierarchical
+``clk_quarter`` pins when the partitions are read as netlists, where sta had stopped with a
+segmentation fault. All 18 scan chains shift (``make scan-shift``), and every partition diode
+stands within 15.6 um of its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - func, slow
+     - func, fast
+     - shift, slow
+   * - Insertion (5.1 ns)
+     - 5.987 / 6.437 / 5.997 ns (core, half, quarter)
+     - 2.671 / 2.810 / 2.772 ns
+     - 7.070 ns
+   * - Skew across the partitions (0.7 ns)
+     - 1.460 / 0.535 / 1.119 ns
+     - 0.609 / 0.239 / 0.578 ns
+     - 1.673 ns
+   * - clk_core to clk_half, to clk_quarter (0.5 ns)
+     - 1.183 / 1.153 ns
+     - 0.499 / 0.578 ns
+     - -
+   * - Flat setup
+     - -1.328 ns
+     - +2.182 ns
+     - +1.496 ns
+   * - Flat hold
+     - -0.890 ns
+     - -0.512 ns
+     - -0.890 ns
+
+The worst flat hold runs inside ``u_egress_0`` from a core register into a link register's
+scan input, and the worst flat setup inside ``u_egress_3`` from a ``clk_half`` configuration
+register into a queue register. Both cross between the partition's own trees, whose
+``clk_core`` registers spread by about 1 ns.
+
 What went unchecked
 -------------------
 
-The project's scripts on these layouts are in the record of the checks that follow it in
-the runs table, and the four-state reset simulation was last run on the netlists of r11.
+The four-state reset simulation (``make reset-outputs``) ran on these netlists: 11 control
+outputs known in the 64 core cycles after reset. The clock and flat-timing scripts were run,
+not repaired: no flow change for their misses was made in this run.

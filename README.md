@@ -45,10 +45,10 @@ the 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 
 | DRC, LVS, antennas | the kit's decks | pass at both levels; the top's drc takes the partition as a black box that passed its own run | r13, r15 |
 | IR drop | 1% of the supply at the top, 2% in a partition | pass at both levels | r13, r15 |
 | Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | pass at both levels | r13, r15 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | see `signoff/pending` (`make clock-tree`) | r13, r15 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | func at slow: insertion up to 6.437 ns; clk_core across partitions 1.460 ns; clk_core to clk_half 1.183 ns, to clk_quarter 1.153 ns (`make clock-tree`) | r13, r15 |
 | Flat timing across the hierarchy | no negative slack | setup -1.328 ns, hold -0.890 ns (`make flat-timing`, func, slow) | r13, r15 |
 | Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r13 and r15 netlists |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r11 netlists |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r13 and r15 netlists |
 | TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.0 um | `make topmetal2-spacing`, r15 |
 
 ## Using it
