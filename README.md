@@ -37,7 +37,7 @@ the 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 
 | Hold | met at every corner | partition -0.018 ns at fast on 2 link registers' scan inputs; top met in func, output hold -0.085 ns on 82 egress outputs in shift at slow | r13, r15 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r13 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r13 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | r13, r11 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | r13, r15 |
 | Coverage | 90% of lines and branches | passed at both levels | r13, r15 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check | r13 |
 | Partition utilization | 54% routed | 54.23% (`make utilization`) | r13 |
