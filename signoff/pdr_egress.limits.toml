@@ -38,3 +38,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# outline at RTL freeze: the partition's core sized for 54% utilization beside its three SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1660000

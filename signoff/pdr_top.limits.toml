@@ -81,3 +81,8 @@ max = 8.0
 [[goal]]
 figure = "bench_enqueue_latency_cycles"
 max = 10
+
+# outline at RTL freeze: four partitions in a row on the south edge, 40 um channels, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 13300000
