@@ -322,36 +322,6 @@ no free payload slot is dropped for every bus of the partition and counted in
 ``SLOT_DROPS``. With the four caps of a partition summing to 64 or less, no PDU is dropped
 for want of a slot.
 
-Requests that meet
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - Lookup and table write in one slot
-     - The lookup reads the table in the first core cycle after its header; a committed write
-       uses one of the other seven. A lookup sees a write whose high word was accepted on
-       AXI4-Lite at least 12 core cycles before the header was accepted.
-   * - Enqueue, dequeue and deadline drop on one queue in one cycle
-     - All take effect. The scheduler's next choice sees the updated queue.
-   * - Enqueue and dequeue on one payload bank in one cycle
-     - The enqueue writes. The dequeue waits one cycle.
-   * - Descriptor write and head refill on the descriptor store
-     - The refill reads. A refill of a descriptor still waiting to be written takes it from
-       the write buffer.
-   * - AXI4-Lite write and read at once
-     - The write is served first, unless its address is blocked by a core reset and the
-       read's is not.
-   * - AXI4-Lite write of a counter
-     - Ignored. Counters are read-only and wrap.
-   * - Reset against a transfer
-     - As the reset table above. No port accepts a transfer while the logic behind it is in
-       reset.
-   * - ``div_sync`` against divided edges
-     - As given under clocks and phases.
-
 Register map
 ------------
 
@@ -595,3 +565,321 @@ its own four bits of the destination bitmap.
 
 Every partition sees every word of every routed PDU. A partition whose four bitmap bits are
 all zero ignores the PDU, as it ignores words that arrive without a header that it kept.
+
+Concurrent requests
+-------------------
+
+Two requests meet when they reach one register, table entry, queue or memory port close enough
+together that their order matters. This section gives the outcome of every such meeting in the
+design, or states that the order is free, with the cycle rule that decides it. What a reset does
+to a transfer in flight is given under `Resets`_.
+
+The rules count rising edges of ``clk_core``. ``A`` is the core edge at which the header of a
+PDU is accepted at the ingress (``ingress_valid`` and ``ingress_ready`` high), and ``L`` the
+edge at which its last word is accepted, so ``L = A`` for a one-word PDU. ``H`` is the
+``clk_half`` edge at which the AXI4-Lite address handshake of a transaction completes
+(``AWVALID`` and ``AWREADY``, or ``ARVALID`` and ``ARREADY``, high). ``clk_half`` edges fall on
+every second core edge, so ``H+2`` and ``H+4`` are the next two ``clk_half`` edges. A
+``div_sync`` re-phase between ``H`` and the response stretches those half cycles, and the rules
+then hold with every count of two core edges read as one ``clk_half`` cycle.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The slave serves one transaction at a time, from its address handshake to the handshake of
+its response. It raises ``AWREADY`` and ``WREADY`` together, or ``ARREADY`` alone, for one
+``clk_half`` cycle, beginning at the first ``clk_half`` edge at which it is idle and sees the
+request, so the handshake completes at the next ``clk_half`` edge. After a response handshake,
+the ready of the next transaction rises at the following ``clk_half`` edge at the earliest. A
+write is taken only when ``AWVALID`` and ``WVALID`` are both high.
+
+.. list-table:: Order of requests that wait together
+   :header-rows: 1
+
+   * - Requests high at an edge at which the slave is idle
+     - Served first
+   * - ``AWVALID``, ``WVALID`` and ``ARVALID``
+     - the write. The read is taken after the write's response handshake, unless another write
+       is then waiting with ``AWVALID`` and ``WVALID``, which again goes first.
+   * - ``AWVALID`` and ``ARVALID``, ``WVALID`` low
+     - the read
+   * - a write to an address blocked by a core reset, and a read that is not blocked
+     - the read (see `Resets`_)
+   * - any request while a transaction is in progress
+     - the transaction in progress, up to its response handshake
+
+.. list-table:: Timing of one transaction
+   :header-rows: 1
+
+   * - Access
+     - Effect
+     - ``BVALID`` or ``RVALID`` rises at
+   * - write of ``CTRL``
+     - the register changes at ``H+2``
+     - ``H+4``
+   * - read of ``ID``, ``CTRL``, ``STATUS``, a top counter or ``TABLE_HI``
+     - the value is sampled at ``H+2``
+     - ``H+4``
+   * - write of ``TABLE_LO``
+     - the staging register changes at ``H+2``
+     - ``H+4``
+   * - write of ``TABLE_HI``
+     - the entry is written at ``H+3``, or at ``H+4`` when a header is accepted at ``H+2``
+     - ``H+6``, or ``H+8``
+   * - read of ``TABLE_LO``
+     - the entry is read at ``H+3``, or at ``H+4`` when a header is accepted at ``H+2``
+     - ``H+8``, or ``H+10``
+   * - write of a partition register
+     - the register changes at ``H+6``
+     - ``H+8``
+   * - read of a partition register
+     - the value is sampled at ``H+6``
+     - ``H+8``
+
+A value sampled at edge ``E`` is the one that the register held just before ``E``. Because
+transactions never overlap, a read of any read-write register returns the value of the last
+write to it whose response handshake came first. That includes a read issued together with a
+write, since the write goes first. The exceptions follow from the register map: a write to a
+counter or to any other read-only register is ignored, and a read of ``TABLE_HI(i)`` returns the
+high word kept by the last ``TABLE_LO`` read, not the word just written.
+
+Routing table
+~~~~~~~~~~~~~
+
+The lookup of a header accepted at ``A`` reads the table at core edge ``A+1``. A ``TABLE_HI(i)``
+write writes the whole entry ``i`` at one core edge and never in a lookup's cycle, so a PDU is
+always routed by one whole version of its entry, old or new.
+
+.. list-table:: Lookup of entry ``i`` against a write of ``TABLE_HI(i)`` with its handshake at ``H``
+   :header-rows: 1
+
+   * - Header of a PDU with ID ``i`` accepted at
+     - Entry used for the PDU
+   * - ``A <= H+2``
+     - the entry as it was before the write
+   * - ``A >= H+3``
+     - the new entry
+
+A header accepted at ``H+2``, for any entry, delays the write by one core cycle, which moves
+``BVALID`` from ``H+6`` to ``H+8``. Ingress is never delayed by a table access.
+
+Every ``TABLE_LO`` write fills the one staging register, whatever its index, and a write of
+``TABLE_HI(i)`` writes entry ``i`` from the staging register as it stands. If you write
+``TABLE_LO(j)`` and then ``TABLE_HI(i)``, entry ``i`` gets the low word meant for ``j``. No reset
+clears the staging register, so write ``TABLE_LO`` before the first ``TABLE_HI``.
+
+A ``TABLE_LO`` read and a lookup never disturb each other. The read returns the entry as it
+stood at the edge at which it was read, and keeps it for ``TABLE_HI`` reads until the next
+``TABLE_LO`` read.
+
+Ingress enable
+~~~~~~~~~~~~~~
+
+``CTRL.INGRESS_EN`` written with its handshake at ``H`` changes at ``H+2``, and ``ingress_ready``
+follows at ``H+3``.
+
+* Set: ``ingress_ready`` rises at ``H+3`` if no slot, reset or partition holds it low, so the
+  first header can be accepted at ``H+4``.
+* Clear: a header accepted at ``H+3`` or earlier is routed. No header is accepted after ``H+3``.
+  A PDU whose header was accepted is taken whole, up to and including its ``ingress_last``.
+
+Counters
+~~~~~~~~
+
+No counter clears when it is read, and a read never changes one. A read samples all 32 bits at
+one edge, so it never mixes two counts. ``ENQUEUED`` adds all the copies of one PDU at the same
+edge, so a read sees all of them or none.
+
+.. list-table:: Events counted by a read with its handshake at ``H``
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counted when
+   * - ``INGRESS_PDUS``
+     - header accepted at ``A``
+     - ``A <= H``
+   * - ``INGRESS_INVALID``
+     - header accepted at ``A`` whose entry is invalid or has an empty bitmap
+     - ``A <= H-3``
+   * - ``INGRESS_LONG``
+     - ninth word of a PDU accepted at ``N``
+     - ``N <= H``
+   * - ``INGRESS_CUT``
+     - discarded ``ingress_last`` accepted at ``E``
+     - ``E <= H``
+   * - ``ENQUEUED``
+     - last word of a kept PDU accepted at ``L``
+     - ``L <= H-3``
+   * - ``CAP_DROPS``, ``SLOT_DROPS``
+     - header of the dropped copy or PDU accepted at ``A``
+     - ``A <= H-3``
+   * - ``DEADLINE_DROPS``
+     - head dropped in cycle ``d`` (see `Queues`_)
+     - ``d <= H+2``
+   * - ``SENT``
+     - last beat of a whole PDU accepted on the link at ``Q``
+     - ``Q <= H+3``
+   * - ``CUT``
+     - closing beat accepted on the link at ``Q``
+     - ``Q <= H+5``
+   * - ``REFS``
+     - reference taken by a header accepted at ``A``
+     - ``A <= H-1``
+   * - ``REFS``
+     - reference released by a drop in cycle ``d``
+     - ``d <= H+4``
+
+``REFS`` also falls when the last word of a PDU has been read from the payload store for its
+link, at least 10 core cycles before its last beat is accepted.
+
+Scheduler settings
+~~~~~~~~~~~~~~~~~~
+
+The partition's settings are read by the core logic directly, so a write with its handshake at
+``H`` takes effect at ``H+6`` while traffic flows, with no pause and without cutting or
+reordering any PDU that the bus has already taken.
+
+.. list-table:: Settings written while a bus is sending
+   :header-rows: 1
+
+   * - Setting
+     - New value used
+     - Outcome
+   * - ``CONFIG.CAP``
+     - for every header accepted at ``A >= H+2``. Headers at ``A <= H+1`` see the old cap.
+     - References already held stay, even above a lowered cap. New copies are dropped until
+       ``REFS`` is below the cap.
+   * - ``CONFIG.MODE``, ``SLOT_MASK01``, ``SLOT_MASK23``
+     - for every offer from ``H+8`` on
+     - Deficits are kept across a change of mode. In time-slot mode a sent PDU still takes its
+       length from its queue's deficit, down to zero, and no quantum is added.
+   * - ``QUANTUM``
+     - for every quantum added from ``H+6`` on
+     - Deficits already built are kept.
+   * - ``SLOT_CYCLES``
+     - from ``H+6``
+     - The running slot ends when its count reaches the new length, or at ``H+7`` if it has
+       already run longer.
+
+The bus takes a PDU, and so fixes it in its order, when the PDU's offer meets an idle dequeue.
+It takes the next one as soon as the read of the current PDU's last word has been issued. While
+``egress_ready`` of the bus is held low, it therefore takes PDUs until the two words of its
+FIFO are filled and one more PDU waits for room, which are the PDUs holding the first three
+words of its sequence. A setting written while the link is held off acts only on the PDUs
+after those.
+
+Queues
+~~~~~~
+
+In one core cycle a queue can receive a descriptor (the enqueue of a PDU whose last word was
+accepted at ``L`` takes place in cycle ``L+5``), lose its head to the dequeue (a take) and lose
+its head to the deadline check (a drop). A head that is present when ``net_time`` at the pins
+first reaches its deadline, at edge ``X``, is dropped in cycle ``d = X+6``. A head that is
+already late when it is loaded at edge ``h`` is dropped in cycle ``d = h+1``. All of them take
+effect in that cycle, and the bus's next choice sees the result. Whatever meets, you see at the
+ports:
+
+* PDUs of one queue leave in their order of arrival, and every PDU of the queue is either sent
+  whole once, counted in ``SENT``, or dropped once, counted in ``DEADLINE_DROPS``.
+* A PDU enqueued in the cycle of a take or a drop on its queue is kept and becomes the queue's
+  next head.
+* A take and a drop never meet on one bus. The bus takes no PDU while any of its heads is late,
+  drops the late heads first, one in each cycle and the lowest queue first, and then goes on.
+* A PDU taken before it turns late is sent whole. Its remaining lifetime is sampled when its
+  word 0 is read, so it is 0 when that read falls in the 1,024 ns unit in which the deadline is
+  reached, and ``2^17 - k`` when it falls ``k`` units later, which can happen when the link is
+  held off after the take.
+
+.. list-table:: Cycle in which a new descriptor becomes eligible
+   :header-rows: 1
+
+   * - State of the queue at the enqueue in cycle ``L+5``
+     - Eligible in cycle
+   * - empty, or its only head taken or dropped by cycle ``L+4``
+     - ``L+7``
+   * - one head, taken or dropped in cycle ``p >= L+5``
+     - ``p+3``, while at most ``4 + o - c`` descriptor writes of the partition have followed
+       the new descriptor's own. Otherwise as in the next row.
+   * - two or more descriptors ahead, the one before it popped in cycle ``p``
+     - ``p+4`` from the write buffer, ``p+6`` from the SRAM at the earliest, later while
+       writes or other buses' refills use the port
+
+A descriptor write is a copy enqueued into a queue that already holds a descriptor. A copy
+that reaches an empty queue goes straight to its head and writes nothing. The ``c`` descriptor
+writes of one PDU are placed in bus order, and ``o`` of them belong to lower buses than the new
+descriptor's own. For a unicast PDU ``4 + o - c`` is 3, and for a copy on the lowest of four
+buses it is 0.
+
+An eligible head on an idle bus is offered in the next cycle and taken in that cycle.
+``egress_valid`` then rises at the first ``clk_quarter`` edge at or after core edge ``E+6``,
+where ``E`` is the edge that begins the eligible cycle. This holds when the link's FIFO is
+empty, no lower bus of the partition reads the payload store in the cycle of the read and no
+enqueue writes the same payload bank in that cycle. A head that is not yet loaded
+holds back every choice of its bus, so the bus never sends a higher identifier ahead of a lower
+one that was only waiting for its refill.
+
+Two cases show the meetings exactly at the ports:
+
+* Enqueue against a take. An eight-word PDU P goes to an empty queue of an idle bus, and a
+  one-word PDU B for the same queue is accepted at ``L_P + 3``. B is enqueued in cycle
+  ``L_P + 8``, the cycle in which P is taken, and the link sends P and then B.
+* Enqueue against a drop. P waits at the head of a queue without being eligible (in time-slot
+  mode with its queue masked, for example), and ``net_time`` first reaches P's deadline at
+  ``X = L_B - 1``, where ``L_B`` is the edge that accepts the last word of a PDU B for the same
+  queue. P is dropped in the cycle in which B is enqueued and counted in ``DEADLINE_DROPS``. B
+  stays queued and is sent once its queue is eligible.
+
+Payload store
+~~~~~~~~~~~~~
+
+A partition writes one payload word and reads one in each core cycle, in two banks. When the
+enqueue's write and a dequeue read want the same bank in one cycle, the write goes and the read
+waits one cycle. You see no change in data or order, but the word reaches the link's FIFO one
+core cycle later, which can move its first beat to the next ``clk_quarter`` edge. The four buses
+share the read port, and the lowest bus that asks is served first. A link takes one word in
+eight core cycles, so each bus still gets every word it asks for in time, and all four links
+can send at the full rate together.
+
+A payload slot is freed in the cycle after the read of the PDU's last word for its last bus,
+and a header in the next cycle can take it. The new PDU's words are written only after that
+read, so a PDU never leaves with another PDU's words.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+Descriptors written behind a queue's tail and head refills share the descriptor SRAM's single
+port. Writes wait in an eight-entry buffer, and a refill of an entry whose write is still in
+the buffer takes the descriptor from the buffer. A refill therefore always gets the descriptor
+as written. The order in which the port serves a write and a refill of different entries is
+free, and you see it only in the timing of the table above. Every PDU leaves with its own
+identifier and length in word 0, in queue order. Up to four writes come from one PDU, one for
+each bus of the partition that keeps it, in the cycle of its enqueue.
+
+A 64-byte PDU followed at once by a one-word PDU, both for all four buses of one partition and
+for queues that hold one descriptor each, puts eight writes into the buffer within two cycles.
+Each bus then sends the descriptor ahead, the 64-byte PDU and the one-word PDU in that order.
+
+Egress links
+~~~~~~~~~~~~
+
+A beat stays on ``egress_data``, with ``egress_valid`` high, until it is accepted. The FIFO of a
+link holds two words, and the dequeue reads a word for a link only when the FIFO has room for
+it, so a link held off never loses or overwrites a word. Each bus's link is independent of the
+others.
+
+Register bus of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the partition's own ports, ``reg_valid`` is high for one ``clk_half`` cycle. If the
+partition samples it at ``clk_half`` edge ``R``, the write takes effect and a read samples at
+the next ``clk_half`` edge, where ``reg_ack`` rises for one half cycle with ``reg_rdata``.
+Requests may follow in every ``clk_half`` cycle and are served in order, so a read in the half
+cycle after a write to the same register returns the new value. The top issues one request at a
+time.
+
+Divided clocks
+~~~~~~~~~~~~~~
+
+A ``div_sync`` pulse against the divided edges acts as given under `Clocks and phases`_.
+Transactions on ``clk_half`` keep their order and outcome through a re-phase.
