@@ -586,8 +586,10 @@ then hold with every count of two core edges read as one ``clk_half`` cycle.
 AXI4-Lite port
 ~~~~~~~~~~~~~~
 
-The slave serves one transaction at a time, from its address handshake to the handshake of
-its response. It raises ``AWREADY`` and ``WREADY`` together, or ``ARREADY`` alone, for one
+The port is synchronous to ``clk_half``. A handshake counts only at a ``clk_half`` edge, so a
+master must hold each valid until a ``clk_half`` edge at which the matching ready is high,
+although the ready is also high at the core edge in between. The slave serves one transaction at
+a time, from its address handshake to the handshake of its response. It raises ``AWREADY`` and ``WREADY`` together, or ``ARREADY`` alone, for one
 ``clk_half`` cycle, beginning at the first ``clk_half`` edge at which it is idle and sees the
 request, so the handshake completes at the next ``clk_half`` edge. After a response handshake,
 the ready of the next transaction rises at the following ``clk_half`` edge at the earliest. A
