@@ -21,20 +21,25 @@ field layout and register.
      - Module
      - Instances
      - Planned cells
+     - Synthesized cells
      - SRAMs
    * - top
      - ``pdr_top``
      - 1
      - 11,000 of its own
+     - 3,222 of its own (run record r15)
      - 2 x RM_IHPSG13_1P_256x64_c2_bm_bist (routing table)
    * - partition
      - ``pdr_egress``
      - 4, ``u_egress_0`` to ``u_egress_3`` from west to east
      - 18,000 each
+     - 34,926 each at ``QUEUES_PER_BUS = 4`` (run record r13)
      - 2 x RM_IHPSG13_1P_256x64_c2_bm_bist (payload), 1 x RM_IHPSG13_1P_256x48_c2_bm_bist
        (descriptors)
 
-The block therefore holds about 83,000 cells and 14 SRAMs. Partition ``p`` serves buses ``4p``
+The block holds 14 SRAMs. It was planned at about 83,000 placed cells, and synthesis gives
+3,222 + 4 x 34,926 = 142,926 cells, 1.72 times that. `Sizes and margins`_ sets these and the
+other main figures against the plan. Partition ``p`` serves buses ``4p``
 to ``4p+3``. The four copies are identical, because the top hands each copy only its own four
 bits of the destination bitmap. Each level is hardened on its own, and the top places four
 copies of the one partition layout.
@@ -378,7 +383,9 @@ descriptor's identifier and length and the remaining lifetime ``(D - net_time[27
 of 1,024 ns, computed in the cycle after the read of word 0 is issued. The outgoing layout is in
 the interface specification, Egress links. The field has 17 bits, and in normal operation the
 remaining lifetime is at most ``2^16 + 1``, so it fits. A PDU that turns late between its take and
-the read of word 0 goes out with a remaining lifetime of zero. The creation time is not sent.
+the read of word 0 goes out with the difference taken modulo ``2^17``. That is zero in the unit in
+which the deadline is reached and ``2^17 - k`` when word 0 is read ``k`` units later, which
+happens when the link holds off a PDU that was already taken. The creation time is not sent.
 
 Payload store and bank interleave
 ---------------------------------
@@ -498,6 +505,8 @@ built to one target latency to keep that skew within 0.5 ns.
    * - skew between ``clk_core`` and a divided clock at registers that exchange data
      - 0.5 ns
      - the three trees built alike from matched gates, to one target latency
+
+The measured figures, which miss these budgets, are under `Sizes and margins`_.
 
 In ``shift`` mode ``test_mode`` is high, the multiplexer selects ``scan_clk`` and the gates' test
 enable is held high, so every flop and every clock port of the partitions sees ``scan_clk``.
@@ -620,7 +629,9 @@ The core is 393 rows (1,485.54 um) tall, and its width ``W`` follows from the ro
 655,100 um\ :sup:`2` of cells, and with the refill copy of the write buffer and the repair
 margins about 705,000 um\ :sup:`2` were expected, which gives a core of 1,052.16 um (2,192
 sites). With the west channel and a margin of 5.28 um on the east, the partition's outline is
-1,103.04 x 1,500.66 um. The RTL was frozen at commit 636c3c8, the refill copy of review case
+1,103.04 x 1,500.66 um. The partition of run record r13 holds 708,173 um\ :sup:`2` of cells
+after routing, which fills this core to 54.23%. Exactly 54% would have needed a core 3.8 um (8
+sites) wider. The RTL was frozen at commit 636c3c8, the refill copy of review case
 S5, and this outline and the top's below hold from then on. A later RTL change needs a reason
 from a report, a review or a failing test, and names it.
 
@@ -662,7 +673,7 @@ The static IR drop is at most 3% on each rail. The drops of the two levels add, 
 shared as 2% in a partition and 1% in the top, 24 mV and 12 mV of the 1.2 V supply. The top's
 share is carried by the thick top metals from the feeds to each partition's pins, where wide
 straps keep the drop small. The partition's share covers the thinner Metal5 and Metal1 down to
-the cells, where most of the resistance lies.
+the cells, where most of the resistance lies. `Sizes and margins`_ gives the measured drops.
 
 Timing budgets across the boundary
 ----------------------------------
@@ -759,3 +770,147 @@ Queues per bus
 ``QUEUES_PER_BUS`` is set in the package ``pdr_pkg``. The plan is 8, and any integer from 4 to 16
 is accepted. It is set once, after the first synthesis, to bring the partition nearest 18,000
 cells. The ``ID`` and ``PART_ID`` registers report it.
+
+It is 4. At the first synthesis (run record r01) the partition gave 49,102 cells at 8 queues
+and 26,275 at 4, because the head registers, the deadline compare of every head and the deficit
+logic grow with the number of queues. Four is the value nearest the plan, and the partition
+stays above the plan at every accepted value.
+
+Sizes and margins
+-----------------
+
+The plan's sizes came from the customer's estimates and from the requirements. This section
+sets them against the latest whole runs, run record r13 for the partition and r15 for the top on
+that partition, and gives the margin that each leaves. The figures are those of ``signoff``
+(``runs/signoff.csv`` and the logs in ``runs/signoff/``) unless a make target is named. A figure
+that no run measured is marked as such.
+
+.. list-table:: Cells
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Measured
+     - Run
+     - Against the plan
+   * - top's own logic
+     - 11,000
+     - 3,222 synthesized
+     - r15
+     - 0.29 times
+   * - partition, ``QUEUES_PER_BUS = 4``
+     - 18,000
+     - 34,926 synthesized
+     - r13
+     - 1.94 times
+   * - block, top and four partitions
+     - 83,000 placed
+     - 142,926 synthesized. The placed count of the final layouts was not recorded.
+     - r13, r15
+     - 1.72 times, synthesized
+
+The top's own logic needs no more than the function listed under `Data flow`_, so its
+difference from the plan stands. The partition is larger because of its queue engine (see
+`Queues per bus`_). It gave 26,854 synthesized cells at run record r07 and 34,926 at r13. The
+refill copy of review case S5, added between the two runs, was estimated at 4.9% more cells,
+and the rest of that rise was not traced. Neither level was padded or cut to meet the plan, and
+both pass the size check of ``signoff``. Placement adds tie cells, buffers, clock trees and hold
+cells to the synthesized count. The only placed count on record is the top's own logic at run
+record r06, 10,059 standard cells. The placed standard cells of the final layouts cover
+212,379 um\ :sup:`2` at the top (r15) and 708,173 um\ :sup:`2` in each partition (r13),
+3.05 mm\ :sup:`2` in all.
+
+.. list-table:: Outlines and utilization
+   :header-rows: 1
+
+   * - Figure
+     - Requirement or plan
+     - Measured
+     - Run
+     - Margin
+   * - partition outline
+     - 54% utilization beside the three SRAMs, at most 1.66 mm\ :sup:`2` (die-area goal)
+     - 1,103.04 x 1,500.66 um, 1.655 mm\ :sup:`2`
+     - r13
+     - 0.3% below the goal
+   * - partition utilization, routed
+     - 54%
+     - 54.23% (``make utilization``)
+     - r13
+     - 0.23 points above, 3,000 um\ :sup:`2` of cells
+   * - top outline
+     - about 1.6:1, four partitions, three 40 um channels and two 35 um edge strips wide, at
+       most 13.3 mm\ :sup:`2` (die-area goal)
+     - 4,602.16 x 2,876.35 um, 1.60:1, 13.24 mm\ :sup:`2`
+     - r15
+     - 0.5% below the goal
+   * - top's own cells
+     - outline set by the partitions and the aspect ratio
+     - 212,379 um\ :sup:`2`, 3.4% of the top's core outside the partitions and table SRAMs
+     - r15
+     - the top is sparse, so its cells set no size
+
+The top's figure of 3.4% is derived from the core area of r15 (13.08 mm\ :sup:`2`) less four
+partition outlines and the two table SRAMs.
+
+The clock budgets hold at the slow corner in ``func``. The measured figures come from
+``make clock-tree`` on the final layouts of r13 and r15.
+
+.. list-table:: Clock budgets, slow corner, func
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured (clk_core, clk_half, clk_quarter)
+     - Margin
+   * - insertion delay, clock port to any flop or SRAM clock pin
+     - 5.1 ns
+     - 5.987, 6.437, 5.997 ns
+     - -0.89, -1.34, -0.90 ns
+   * - skew of one clock across the four partitions
+     - 0.7 ns
+     - 1.460, 0.535, 1.119 ns
+     - -0.76, +0.17, -0.42 ns
+   * - skew between clk_core and a divided clock
+     - 0.5 ns
+     - 1.183 ns to clk_half, 1.153 ns to clk_quarter
+     - -0.68, -0.65 ns
+
+The plan gave about 2 ns to the top and 1.5 ns to a partition. Inside the partition of r13 the
+``clk_core`` registers are clocked at 2.0 to 2.3 ns and the ``clk_half`` registers at 2.19 to
+2.25 ns, so the top's part of the worst insertion is about 3.7 ns for ``clk_core`` and 4.2 ns
+for ``clk_half``. At the fast corner the insertion is 2.671, 2.810 and 2.772 ns, and only
+``clk_core`` to ``clk_quarter`` misses its 0.5 ns, at 0.578 ns. In ``shift`` the ``scan_clk``
+insertion is 7.070 ns at slow. None of the clock budgets is met at slow, and each miss stands in
+``signoff/pending``.
+
+The port budgets under `Timing budgets across the boundary`_ follow from the requirements
+alone: each is the period less the outside delay and 3% setup uncertainty, and a partition's
+share is the period less the part that the top uses outside it. At the top, every port item of
+``signoff`` passes in ``func`` at both corners in r15, where the worst setup slack of the level
+is +0.073 ns. In ``shift``, 82 egress outputs miss output hold by up to 0.085 ns (r15). No port
+item is among the partition's failures in r13, whose worst setup path (-1.023 ns) runs from
+``u_enqueue.pdu_keep`` to ``u_dequeue.issue_ident`` inside it. Flat timing across the
+hierarchy, which tests how the budgets were split, misses setup by 1.328 ns and hold by
+0.890 ns at slow in ``func`` (``make flat-timing``, r13 and r15), inside the partitions where
+the clock offsets of the two levels meet the partition's own spread.
+
+.. list-table:: Static IR drop, 3% of the 1.2 V supply in all
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - top
+     - 1% (12 mV)
+     - 0.077% on VDD, 0.082% on VSS
+     - r15
+   * - partition
+     - 2% (24 mV)
+     - passes. The figure itself was not recorded.
+     - r13
+
+The drops of the two levels add, so the block's worst drop is the partition's plus at most
+0.082% from the top. ``signoff`` measures each level with ideal supplies at its own pins
+(TopMetal2 at the top, TopMetal1 in the partition).
