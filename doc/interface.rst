@@ -783,7 +783,8 @@ effect in that cycle, and the bus's next choice sees the result. Whatever meets,
 ports:
 
 * PDUs of one queue leave in their order of arrival, and every PDU of the queue is either sent
-  whole once, counted in ``SENT``, or dropped once, counted in ``DEADLINE_DROPS``.
+  whole once, counted in ``SENT``, or dropped once, counted in ``DEADLINE_DROPS``, unless a reset
+  cuts it.
 * A PDU enqueued in the cycle of a take or a drop on its queue is kept and becomes the queue's
   next head.
 * A take and a drop never meet on one bus. The bus takes no PDU while any of its heads is late,
