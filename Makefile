@@ -105,11 +105,13 @@ EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
 EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_HOLD_MARGIN ?= 0.05
-# The clk_half registers were clocked about 0.9 ns ahead of the clk_core registers in the
-# routed partition, which broke the scan ports' skew and the register bus outputs' hold in
-# shift (run record r09).
-EGRESS_ECO_CLOCK_DELAY ?= clk_half 10
+EGRESS_ECO_PASSES ?= 2
+# The tree step delays the divided clocks to the core clock's latency, so the ECO adds no
+# clock delay unless this names a port and a number of buffers (run record r13 used clk_half 10).
+EGRESS_ECO_CLOCK_DELAY ?=
 EGRESS_ECO_CLOCK_SLEW ?= 0.16
+PDK_ROOT ?= /opt/pdk
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 .PHONY: egress-eco
 egress-eco: views
@@ -123,6 +125,7 @@ egress-eco: views
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
+	  ECO_PASSES=$(EGRESS_ECO_PASSES) ECO_RCX_RULES=$(RCX_RULES) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
 	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run

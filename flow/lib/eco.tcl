@@ -109,79 +109,113 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   report_slack "after the clock splits"
 }
 
+# Extract the routed block as sign-off does
+# Sign-off extracts with the kit's OpenRCX rules and its own via resistances, and scales the
+# capacitance by 1.12 for the slow corner and 0.88 for the fast one. The via resistances are
+# put back afterwards, so that the database keeps the kit's values.
+proc extract_routed {pass} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set cut [$tech findLayer $layer]
+    lappend saved $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  set base $::env(REPORTS_DIR)/eco_pass_$pass
+  write_spef $base.spef
+  foreach {cut ohms} $saved {
+    $cut setResistance $ohms
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
 # Repair slew and capacitance, then hold, then setup
-# Hold keeps a margin because the repair reads the extraction of the wires before the ECO,
-# and new buffers lengthen some of them.
+# The first pass reads sign-off's extraction. Each later pass reads the extraction of the
+# wires that the pass before it routed, so no repair works on nets that it cannot see.
 # The resizer can stop on a net that incremental global routing reaches only in part
-# (RSZ-0074, from the fourth round on, on nets that earlier rounds had changed). A repair
-# that stops keeps what it had done, and the round goes on with the next one.
+# (RSZ-0074). A repair that stops keeps what it had done, and the pass goes on.
 proc eco_repair {args} {
   if {[catch {{*}$args} message]} {
     puts "ECO repair stopped ($message): $args"
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
-eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
-eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
-
-# Legalize the new and resized cells alone
-# Every other cell is locked where it is, so that its wiring stays valid.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 2] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-# Strip the wires of every net whose pins changed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  if {$pass > 1} {
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+      set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
   }
-}
-foreach {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
+  eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+
+  # Legalize the new and resized cells alone
+  # Every other cell is locked where it is, so that its wiring stays valid.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 2] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-puts "ECO changed [dict size $changed] nets"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
 
-# Route the changed nets
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  # Strip the wires of every net whose pins changed
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[info exists before($name)] && $before($name) eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO pass $pass changed [dict size $changed] nets"
 
-# Repair the antennas that the new wires broke
-# Each round places diodes and routes their nets again.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  # Route the changed nets
+  global_connect
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  # Repair the antennas that the new wires broke
+  # Each round places diodes and routes their nets again.
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  check_antennas
+
+  # Time the routed pass on its own extraction
+  extract_routed $pass
+  report_slack "after pass $pass, extracted"
+  if {[dict size $changed] == 0} break
 }
-check_antennas
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Estimate the result from global routing
-estimate_parasitics -global_routing
-report_slack "after, estimated"
 write_db $::env(ODB_OUT)
 write_sdc -no_timestamp [file rootname $::env(ODB_OUT)].sdc

@@ -60,6 +60,67 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
+# Bring the divided trees to the core tree's latency
+# The divided clocks reach fewer registers than clk_core, so their trees are shallower and
+# their registers are clocked earlier. The top's trunk delivers the three clocks to the pins at
+# one time, so each divided clock gets a chain of buffers after its port, one stage at a time,
+# until its mean arrival at the registers is within half a stage of clk_core's.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {$clock ni [lmap c [get_property $pin clocks] { get_name $c }]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc delay_clock {port target} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [$pin_box xMin]
+  set y [expr {min([$pin_box yMin], [[$block getCoreArea] yMax]) - 20 * [$block getDbUnitsPerMicron]}]
+  set port_net [$block findNet $port]
+  set stage 0
+  set last [mean_arrival $port]
+  while {$stage < $::env(CLOCK_DELAY_MAX_STAGES)} {
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $master clock_delay_${port}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_delay_${port}_net_$stage]
+    $net setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    incr stage
+    estimate_parasitics -placement
+    set now [mean_arrival $port]
+    set step [expr {$now - $last}]
+    set last $now
+    if {$now + $step / 2.0 >= $target} break
+  }
+  utl::info FLW 131 [format "%s: %d delay stages, mean arrival %.3f ns against %.3f ns" $port $stage $last $target]
+}
+
+estimate_parasitics -placement
+set core_mean [mean_arrival clk_core]
+foreach clock {clk_half clk_quarter} {
+  set mean [mean_arrival $clock]
+  utl::info FLW 132 [format "%s mean arrival %.3f ns, clk_core %.3f ns" $clock $mean $core_mean]
+  if {$mean < $core_mean - 0.05} {
+    delay_clock $clock $core_mean
+  }
+}
+detailed_placement
+
 # Free the test controls
 # Shift paths between neighbouring flops then get their hold repair with the functional ones.
 unset_case_analysis [get_ports scan_mode]

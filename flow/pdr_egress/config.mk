@@ -99,6 +99,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
+# The divided trees are delayed to the core tree's latency by a chain of these after their ports.
+export CLOCK_DELAY_CELL = sg13g2_buf_16
+export CLOCK_DELAY_MAX_STAGES = 24
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
