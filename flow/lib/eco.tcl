@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 
 # Take out the fill and open the routing for changes
 remove_fillers
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 

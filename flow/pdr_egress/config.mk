@@ -60,6 +60,13 @@ export FASTROUTE_TCL = $(EGRESS_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire parasitics
+# The platform's wire values put the placement estimate 0.9 ns and the global-route estimate
+# 0.6 ns above sign-off's slack on the worst endpoints of the routed partition (run record r16).
+# Every stage reads the partition's own values instead, except detailed placement, which reads
+# the platform's file for its report alone.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lib/wire_rc.tcl
+
 # Macro and pin placement
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
 # The macro placer still checks that each fixed SRAM with its halo fits in the core, and the
