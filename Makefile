@@ -10,6 +10,8 @@
 #   egress-eco         one timing ECO round on the routed partition, from sign-off's extraction
 #   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
+#   egress-wires       placement and global-route wire estimates against sign-off's extraction of the
+#                      routed partition (build/egress/wires/table.txt)
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
@@ -128,6 +130,40 @@ egress-eco: views
 	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run
 	test -f $(EGRESS_ECO)/6_1_fill.odb
 	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) do-6_report do-6_final.sdc do-gds
+
+# Wire correlation
+# Compares the placement and global-route estimates of a routed partition, with the platform's
+# and the partition's wire values, against sign-off's slow extraction, net by net and on the
+# worst 100 setup endpoints. The reroute step routes the nets afresh in place of the guides
+# kept in the database. The table goes to build/egress/wires/table.txt.
+WIRES_RESULTS ?= $(EGRESS_RESULTS)
+WIRES_SPEF ?= $(CURDIR)/build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef
+WIRES_BUILD := $(EGRESS_BUILD)/wires
+WIRES_RC := platform:$(PLATFORM_DIR)/setRC.tcl fitted:$(CURDIR)/flow/lib/wire_rc.tcl
+WIRES_STEPS := place:placement groute:global_routing reroute:global_routing
+WIRES_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY="$(EGRESS_LIBERTY)" ODB=$(WIRES_RESULTS)/6_final.odb \
+  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc $(OPENROAD) scripts/wire_correlation.tcl
+wires_word = $(word $(2),$(subst :, ,$(1)))
+wires_name = $(call wires_word,$(1),1)-$(call wires_word,$(2),1)
+
+.PHONY: egress-wires
+egress-wires: views
+	@test -f $(WIRES_SPEF) || { echo "no extraction at $(WIRES_SPEF)"; exit 1; }
+	mkdir -p $(WIRES_BUILD)
+	PARASITICS=extracted SPEF=$(WIRES_SPEF) OUT=$(WIRES_BUILD)/extracted $(WIRES_RUN) > $(WIRES_BUILD)/extracted.log
+	python3 scripts/wire_correlation.py --extracted-paths $(WIRES_BUILD)/extracted/worst.rpt \
+	  --write-endpoints $(WIRES_BUILD)/paths.txt
+	$(foreach rc,$(WIRES_RC),$(foreach step,$(WIRES_STEPS), \
+	  PARASITICS=$(call wires_word,$(step),2) REROUTE=$(if $(filter reroute:%,$(step)),1,0) \
+	  RC_TCL=$(call wires_word,$(rc),2) ENDPOINTS=$(WIRES_BUILD)/paths.txt \
+	  OUT=$(WIRES_BUILD)/$(call wires_name,$(rc),$(step)) \
+	  $(WIRES_RUN) > $(WIRES_BUILD)/$(call wires_name,$(rc),$(step)).log &&)) true
+	python3 scripts/wire_correlation.py --def $(WIRES_RESULTS)/6_final.def --extracted $(WIRES_SPEF) \
+	  $(foreach rc,$(WIRES_RC),$(foreach step,$(WIRES_STEPS),$(call wires_name,$(rc),$(step)):$(call wires_word,$(step),2))) \
+	  --guides $(WIRES_BUILD)/fitted-reroute/guides.tsv --folder $(WIRES_BUILD) \
+	  --extracted-paths $(WIRES_BUILD)/extracted/worst.rpt --table $(WIRES_BUILD)/table.txt
+	grep -H "worst slack\|tns\|below zero" $(WIRES_BUILD)/*.log
+	cat $(WIRES_BUILD)/table.txt
 
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, from the routed partition unless

@@ -258,6 +258,8 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--extracted")
     parser.add_argument("--write-endpoints", help="write the worst 100 endpoints of --extracted-paths and stop")
+    parser.add_argument("runs", nargs="*", help="NAME:PARASITICS, read from FOLDER/NAME")
+    parser.add_argument("--folder", default=".")
     parser.add_argument("--estimate", action="append", default=[], help="NAME=SPEF")
     parser.add_argument("--guides")
     parser.add_argument("--paths", action="append", default=[], help="NAME=REPORT of endpoint paths")
@@ -276,6 +278,11 @@ def main():
             endpoints.write("".join(f"{e}\t{reference[e][1]}\n" for e in worst))
         print(f"wrote {len(worst)} endpoints to {args.write_endpoints}", file=sys.stderr)
         return
+
+    for run in args.runs:
+        name, parasitics = run.split(":")
+        args.estimate.append(f"{name}={args.folder}/{name}/{parasitics}.spef")
+        args.paths.append(f"{name}={args.folder}/{name}/endpoints.rpt")
 
     print(f"reading {args.def_file}", file=sys.stderr)
     routed = read_def(args.def_file)
@@ -313,7 +320,7 @@ def main():
     # Ratios by group
     def table(title, key):
         emit(title)
-        emit(f"{'estimate':<10} {'kind':<7} {'group':<8} {'nets':>6}  "
+        emit(f"{'estimate':<16} {'kind':<7} {'group':<8} {'nets':>6}  "
              f"{'R med':>6} {'R p10':>6} {'R p90':>6}  {'C med':>6} {'C p10':>6} {'C p90':>6}  "
              f"{'D med':>6} {'D p10':>6} {'D p90':>6}")
         for name, spef in estimates.items():
@@ -332,7 +339,7 @@ def main():
                 n, rm, rl, rh = spread(rs)
                 _, cm, cl, ch = spread(cs)
                 _, dm, dl, dh = spread(ds)
-                emit(f"{name:<10} {kind:<7} {label:<8} {n:>6}  {rm:6.2f} {rl:6.2f} {rh:6.2f}  "
+                emit(f"{name:<16} {kind:<7} {label:<8} {n:>6}  {rm:6.2f} {rl:6.2f} {rh:6.2f}  "
                      f"{cm:6.2f} {cl:6.2f} {ch:6.2f}  {dm:6.2f} {dl:6.2f} {dh:6.2f}")
         emit()
 
@@ -391,7 +398,7 @@ def main():
         worst = sorted(reference, key=lambda e: reference[e][0])[:100]
         emit(f"Worst {len(worst)} setup and recovery endpoints with extraction: "
              f"slack {reference[worst[0]][0]:.3f} to {reference[worst[-1]][0]:.3f} ns")
-        emit(f"{'estimate':<10} {'paths':>5} {'same start':>10}  {'wire med':>8} {'wire p10':>8} {'wire p90':>8}"
+        emit(f"{'estimate':<16} {'paths':>5} {'same start':>10}  {'wire med':>8} {'wire p10':>8} {'wire p90':>8}"
              f"  {'dslack med':>10} {'p10':>7} {'p90':>7}  {'WNS est':>8}")
         for item in args.paths:
             name, path = item.split("=", 1)
@@ -410,7 +417,7 @@ def main():
             n, wm, wl, wh = spread(wires)
             _, sm, sl, sh = spread(slacks)
             worst_estimate = min((found[e][0] for e in worst if e in found), default=float("nan"))
-            emit(f"{name:<10} {len(slacks):>5} {same:>10}  {wm:8.2f} {wl:8.2f} {wh:8.2f}"
+            emit(f"{name:<16} {len(slacks):>5} {same:>10}  {wm:8.2f} {wl:8.2f} {wh:8.2f}"
                  f"  {sm:10.3f} {sl:7.3f} {sh:7.3f}  {worst_estimate:8.3f}")
         emit()
     if out is not sys.stdout:

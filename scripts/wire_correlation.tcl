@@ -21,7 +21,7 @@ if {$::env(PARASITICS) eq "extracted"} {
   # The routed database keeps the guides of its last global route, which miss pins that a
   # later ECO added. The global router skips a routed design, so the wires are taken out of
   # the session first.
-  if {[info exists ::env(REROUTE)] && $::env(REROUTE)} {
+  if {[info exists ::env(REROUTE)] && $::env(REROUTE) == 1} {
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} {
         continue

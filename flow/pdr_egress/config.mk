@@ -61,8 +61,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Wire parasitics
-# The platform's wire values put the placement estimate 0.9 ns and the global-route estimate
-# 0.6 ns above sign-off's slack on the worst endpoints of the routed partition (run record r16).
+# With the platform's wire values, placement estimates read setup 1.0 ns and global-route
+# estimates 0.6 ns better than sign-off's extraction on the median of the worst 100 endpoints
+# of the routed partition (run record r16).
 # Every stage reads the partition's own values instead, except detailed placement, which reads
 # the platform's file for its report alone.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lib/wire_rc.tcl
