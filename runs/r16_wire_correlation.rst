@@ -263,6 +263,14 @@ the flow's layer adjustments, in place of the database's guides.
      - -83.3
      - 350
 
+The placement estimate stays 0.58 ns optimistic on the median because it cannot see detours.
+Of the 404 nets over 20 um on the worst 100 paths, 46 are routed at more than 1.5 times their
+Steiner length and 24 at more than twice. Across the partition, 435 of the 5,667 signal nets
+over 100 um are routed at more than 1.5 times. The worst case is ``_20859_``, driven by
+``_50596_`` (``sg13g2_o21ai_1``): 645 um routed against 182 um, 140 fF against 47 fF, and a cell
+delay of 1.66 ns against 0.40 ns. Global routing sees these detours: with the partition's
+values it gives that net 129 fF and 1.54 ns.
+
 What is open
 ------------
 
