@@ -80,9 +80,69 @@ any reset.
      - Traffic continues.
      - ``egress_valid`` is low during the reset. A PDU cut on a link ends, after the reset,
        with one closing beat that has ``egress_last`` and ``egress_abort`` high, counted in
-       ``CUT``. PDUs that the scheduler would send meanwhile wait in their queues, subject
-       to their deadlines.
+       ``CUT``. PDUs already taken for a link and not yet started on it are dropped and
+       counted in ``RESET_DROPS``. PDUs that the scheduler would send meanwhile wait in
+       their queues, subject to their deadlines.
      - Unchanged.
+
+Resets of an egress link
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link is written on ``clk_core`` and sent on ``clk_quarter``, so both of these resets act on
+it. The partition takes a PDU for a link from one of the bus's queues, reads it into the
+link's FIFO and sends it as beats. A PDU is open on the link from the ``clk_quarter`` edge at
+which you take its first beat up to the edge at which you take its beat with ``egress_last``.
+A beat is taken at an edge where ``egress_valid`` and ``egress_ready`` are both high.
+
+Let n be the first ``clk_quarter`` edge at which the partition samples ``rst_quarter_n`` low.
+You can still take a beat at edges up to and including n+3. ``egress_valid`` is low from edge
+n+3 on until the reset has ended, and a beat that was offered and not taken by then is
+withdrawn. A PDU whose last beat you take at or before edge n+3 is sent whole.
+
+.. list-table:: A link under a quarter reset, alone or with the core reset
+   :header-rows: 1
+
+   * - PDU
+     - ``rst_quarter_n`` alone
+     - ``rst_core_n`` and ``rst_quarter_n`` together
+   * - Open on the link after edge n+3, at any beat, including when only its last beat is
+       missing
+     - Ends with one closing beat, the first beat that the link offers after the reset.
+       ``CUT(b)`` counts it when you take it.
+     - Ends with exactly one closing beat that you take. It is either offered before edge
+       n+3, because the link stops sending a PDU when it sees the core reset, or it is the
+       first beat that the link offers after both resets have ended. ``CUT(b)`` counts it
+       when you take it.
+   * - Taken for the link, with no beat taken by edge n+3 (its first beat may have been
+       offered)
+     - Dropped and counted in ``RESET_DROPS(b)``. There can be up to three such PDUs on a
+       bus.
+     - Discarded by the core reset.
+   * - Waiting in a queue
+     - Waits, subject to its deadline, and is sent after the reset.
+     - Discarded by the core reset.
+
+A closing beat carries zero data and has ``egress_last`` and ``egress_abort`` high, so you can
+always reject the PDU that it ends. No beat of another PDU comes before it. Let h be the first
+``clk_quarter`` edge that samples ``rst_quarter_n`` high again. The link offers the closing
+beat by edge h+6. When the core reset takes part and ends later, the link offers it within four
+``clk_quarter`` cycles after the core reset has ended, which is 18 ``clk_core`` edges after the
+first edge that samples ``rst_core_n`` high again.
+
+Under a quarter reset alone, every PDU that was queued for bus ``b`` when the reset came is
+therefore counted exactly once: in ``SENT(b)`` if you take it whole, in ``DEADLINE_DROPS(b)``,
+in ``RESET_DROPS(b)``, or in ``CUT(b)`` by its closing beat. ``RESET_DROPS(b)`` is counted on
+``clk_core`` and has its final value before the quarter reset ends, so a read accepted after
+``rst_quarter_n`` has risen again returns it. ``CUT(b)`` is counted on ``clk_quarter`` and
+clears with the quarter reset, so it counts only the closing beats taken after the reset. A
+closing beat that you take before edge n+3 is cleared with it.
+
+When the core reset takes part, it discards every PDU held in the partition and clears the
+core-domain counters, ``RESET_DROPS(b)`` among them, as it does alone. The discarded PDUs are
+not counted. The two pulses may overlap in any way, and each must meet the minimum length
+given above. A half reset at the same time as either of them changes nothing on the link. A
+reset of all three domains together returns the link to its reset state with no closing beat,
+so a controller must then discard a PDU that it holds open.
 
 Top-level ports
 ---------------
@@ -499,6 +559,12 @@ Counters count core-domain events, clear on a core reset and wrap at ``2^32``.
      - RO
      - 0
      - payload references held now
+   * - 0x134 + 0x40b
+     - RESET_DROPS(b)
+     - RO
+     - 0
+     - PDUs taken for the link and dropped by a quarter reset before their first beat was
+       taken
 
 Here ``b`` is the bus within the partition, 0 to 3, so bus ``4p+b`` of the top.
 Quanta of queues at or above ``QUEUES_PER_BUS`` are not stored and read as zero.
