@@ -44,6 +44,7 @@ module pdr_egress (
   // Reset sequencing
   logic core_down;
   logic core_rst_n;
+  logic half_down;
   logic half_rst_n;
   logic quarter_down;
   logic quarter_rst_n;
@@ -113,12 +114,14 @@ module pdr_egress (
   logic link_last;
   logic [63:0] link_data;
   logic [3:0] ev_sent;
+  logic [3:0] ev_reset_drop;
   logic [3:0][31:0] cut;
   logic [31:0] enqueued;
   logic [31:0] slot_drops;
   logic [3:0][31:0] sent;
   logic [3:0][31:0] deadline_drops;
   logic [3:0][31:0] cap_drops;
+  logic [3:0][31:0] reset_drops;
 
   // Sequence the domain resets
   pdr_reset_ctrl #(
@@ -131,14 +134,15 @@ module pdr_egress (
     .rst_n(core_rst_n)
   );
 
-  // The half domain exchanges only settings and counter values, so it needs no down signal.
+  // The half domain exchanges only settings and counter values. The links read its down
+  // signal to tell a reset of the whole partition from a core reset with a quarter reset.
   pdr_reset_ctrl #(
     .QUIESCE(4)
   ) u_reset_half (
     .clk(clk_half),
     .rst_n_pin(rst_half_n),
     .test_mode(scan_mode),
-    .down(),
+    .down(half_down),
     .rst_n(half_rst_n)
   );
 
@@ -323,8 +327,11 @@ module pdr_egress (
       .clk_quarter(clk_quarter),
       .core_rst_n(core_rst_n),
       .quarter_rst_n(quarter_rst_n),
+      .core_down(core_down),
+      .half_down(half_down),
       .quarter_down_core(quarter_down_core),
       .quarter_frozen(quarter_frozen),
+      .take(take[b]),
       .reserve(link_reserve[b]),
       .write_valid(link_write[b]),
       .write_last(link_last),
@@ -332,6 +339,7 @@ module pdr_egress (
       .space(link_space[b]),
       .blocked(link_blocked[b]),
       .sent(ev_sent[b]),
+      .reset_drop(ev_reset_drop[b]),
       .quarter_down(quarter_down),
       .core_down_quarter(core_down_quarter),
       .egress_data(egress_data[32 * b +: 32]),
@@ -351,11 +359,13 @@ module pdr_egress (
     .ev_deadline_drop(ev_deadline_drop),
     .ev_slot_drop(ev_slot_drop),
     .ev_sent(ev_sent),
+    .ev_reset_drop(ev_reset_drop),
     .enqueued(enqueued),
     .slot_drops(slot_drops),
     .sent(sent),
     .deadline_drops(deadline_drops),
-    .cap_drops(cap_drops)
+    .cap_drops(cap_drops),
+    .reset_drops(reset_drops)
   );
 
   pdr_egress_registers u_registers (
@@ -377,6 +387,7 @@ module pdr_egress (
     .sent(sent),
     .deadline_drops(deadline_drops),
     .cap_drops(cap_drops),
+    .reset_drops(reset_drops),
     .cut(cut),
     .refs(refs)
   );

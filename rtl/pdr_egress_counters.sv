@@ -7,11 +7,13 @@ module pdr_egress_counters (
   input  logic [3:0] ev_deadline_drop,
   input  logic ev_slot_drop,
   input  logic [3:0] ev_sent,
+  input  logic [3:0] ev_reset_drop,
   output logic [31:0] enqueued,
   output logic [31:0] slot_drops,
   output logic [3:0][31:0] sent,
   output logic [3:0][31:0] deadline_drops,
-  output logic [3:0][31:0] cap_drops
+  output logic [3:0][31:0] cap_drops,
+  output logic [3:0][31:0] reset_drops
 );
 
   logic [3:0] enqueued_event;
@@ -19,6 +21,7 @@ module pdr_egress_counters (
   logic [3:0] deadline_event;
   logic slot_event;
   logic [3:0] sent_event;
+  logic [3:0] reset_drop_event;
   logic [2:0] enqueued_step;
 
   // Register the event pulses
@@ -29,12 +32,14 @@ module pdr_egress_counters (
       deadline_event <= '0;
       slot_event <= 1'b0;
       sent_event <= '0;
+      reset_drop_event <= '0;
     end else begin
       enqueued_event <= ev_enqueued;
       cap_event <= ev_cap_drop;
       deadline_event <= ev_deadline_drop;
       slot_event <= ev_slot_drop;
       sent_event <= ev_sent;
+      reset_drop_event <= ev_reset_drop;
     end
   end
 
@@ -61,6 +66,7 @@ module pdr_egress_counters (
         sent[b] <= '0;
         deadline_drops[b] <= '0;
         cap_drops[b] <= '0;
+        reset_drops[b] <= '0;
       end else begin
         if (sent_event[b]) begin
           sent[b] <= sent[b] + 32'd1;
@@ -70,6 +76,9 @@ module pdr_egress_counters (
         end
         if (cap_event[b]) begin
           cap_drops[b] <= cap_drops[b] + 32'd1;
+        end
+        if (reset_drop_event[b]) begin
+          reset_drops[b] <= reset_drops[b] + 32'd1;
         end
       end
     end

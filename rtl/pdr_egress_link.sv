@@ -6,8 +6,11 @@ module pdr_egress_link (
   input  logic quarter_rst_n,
 
   // Core side
+  input  logic core_down,
+  input  logic half_down,
   input  logic quarter_down_core,
   input  logic quarter_frozen,
+  input  logic take,
   input  logic reserve,
   input  logic write_valid,
   input  logic write_last,
@@ -15,6 +18,7 @@ module pdr_egress_link (
   output logic space,
   output logic blocked,
   output logic sent,
+  output logic reset_drop,
 
   // Quarter side
   input  logic quarter_down,
@@ -45,6 +49,13 @@ module pdr_egress_link (
   logic sent_toggle;
   logic sent_seen;
 
+  // PDUs taken and not yet started
+  logic taken;
+  logic [1:0] waiting;
+  logic start_toggle;
+  logic start_seen;
+  logic started;
+
   // Quarter-side state
   logic half;
   logic accept;
@@ -73,8 +84,8 @@ module pdr_egress_link (
     end
   end
 
-  // Queue the closing beat of a PDU that a quarter reset cut
-  assign close_write = cut_pending & ~quarter_frozen & ~quarter_down_core & space;
+  // Queue the closing beat of a PDU that a quarter reset cut, once both domains are up
+  assign close_write = cut_pending & ~quarter_frozen & ~quarter_down_core & ~core_down & space;
   assign push = write_valid | close_write;
   assign blocked = quarter_down_core | quarter_frozen | cut_pending;
 
@@ -104,9 +115,11 @@ module pdr_egress_link (
 
   // Track the open flag while the quarter domain runs
   // The copy is frozen one quarter edge after the quarter domain goes down, after its last
-  // possible beat, so that it survives the quarter reset.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // possible beat, so that it survives the quarter reset. The copy and the owed closing beat
+  // are cleared only while the core and half domains are both down, so that they also survive
+  // a core reset that overlaps the quarter reset.
+  always_ff @(posedge clk_core) begin
+    if (core_down && half_down) begin
       core_open <= 1'b0;
       cut_pending <= 1'b0;
     end else begin
@@ -128,6 +141,31 @@ module pdr_egress_link (
   end
 
   assign sent = (sent_seen ^ sent_toggle) & ~quarter_frozen;
+
+  // Count PDUs taken for the link whose first beat has not been taken
+  // Once the core side has frozen, a quarter reset drops each of them, one a cycle.
+  always_ff @(posedge clk_core) begin
+    start_seen <= start_toggle;
+  end
+
+  assign started = (start_seen ^ start_toggle) & ~quarter_frozen;
+  assign reset_drop = quarter_frozen & (waiting != 2'd0);
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      taken <= 1'b0;
+      waiting <= '0;
+    end else begin
+      taken <= take;
+      if (reset_drop) begin
+        waiting <= waiting - 2'd1;
+      end else if (taken && !started) begin
+        waiting <= waiting + 2'd1;
+      end else if (started && !taken && waiting != 2'd0) begin
+        waiting <= waiting - 2'd1;
+      end
+    end
+  end
 
   // Select the head entry
   assign head_data = entry_data[read_pointer[0]];
@@ -197,13 +235,19 @@ module pdr_egress_link (
   end
 
   // Count beats of the link
+  // A closing beat loaded from the FIFO keeps the link open until it is taken, so that a
+  // further quarter reset owes the PDU another one.
   always_ff @(posedge clk_quarter or negedge quarter_rst_n) begin
     if (!quarter_rst_n) begin
       link_open <= 1'b0;
+      start_toggle <= 1'b0;
       sent_toggle <= 1'b0;
       cut_count <= '0;
     end else begin
-      link_open <= open_next;
+      link_open <= open_next | (fetch & head_abort);
+      if (accept && !link_open && !egress_last) begin
+        start_toggle <= ~start_toggle;
+      end
       if (accept && egress_last && !egress_abort) begin
         sent_toggle <= ~sent_toggle;
       end

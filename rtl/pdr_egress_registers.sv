@@ -26,6 +26,7 @@ module pdr_egress_registers
   input  logic [3:0][31:0] sent,
   input  logic [3:0][31:0] deadline_drops,
   input  logic [3:0][31:0] cap_drops,
+  input  logic [3:0][31:0] reset_drops,
   input  logic [3:0][31:0] cut,
   input  logic [3:0][6:0] refs
 );
@@ -113,6 +114,7 @@ module pdr_egress_registers
         4'hA: bus_rdata[b] = cap_drops[b];
         4'hB: bus_rdata[b] = cut[b];
         4'hC: bus_rdata[b] = {25'd0, refs[b]};
+        4'hD: bus_rdata[b] = reset_drops[b];
         default: bus_rdata[b] = '0;
       endcase
     end
