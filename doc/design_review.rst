@@ -151,12 +151,18 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
      - high
      - Each link has ``egress_abort``, which is high only on the closing beat of a cut PDU. The
        open-PDU flag is kept in both the core and the quarter domain, so either can close the
-       PDU when the other is reset.
+       PDU when the other is reset. The core copy and the owed closing beat are cleared only
+       while the core and half domains are both down, so a core reset that overlaps a quarter
+       reset keeps them, and a closing beat loaded from the FIFO holds the link open until it
+       is taken. Each link counts the PDUs taken for it and not yet started, and a quarter
+       reset drops them into ``RESET_DROPS(b)``. The interface specification, Resets of an
+       egress link, gives what the controller sees.
      - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
-       cut PDU. A cut exactly one beat before the end is not forced, and two gaps remain
-       open: a core and a quarter reset together leave the link without a closing beat, and
-       a quarter reset can lose one PDU a bus, already taken for the link, without counting
-       it.
+       cut PDU. A cut exactly one beat before the end is not forced, no run resets the core
+       and quarter domains without the half domain, and no run reads ``RESET_DROPS``, so the
+       two fixed gaps (a core and a quarter reset together left the link without a closing
+       beat, and a quarter reset lost up to three PDUs a bus, already taken for the link,
+       without counting them) are not yet shown closed by the bench.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle

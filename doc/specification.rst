@@ -417,8 +417,11 @@ A PDU that a reset cuts on a link is closed with one beat that has ``egress_last
 ``egress_abort`` high and carries zero data. The flag that a PDU is open on the link is kept in
 the quarter domain and copied into the core domain, where the copy is frozen one quarter edge
 after the quarter domain goes down. Each domain can therefore close the PDU when the other one is
-reset (see `Resets`_). Every PDU that leaves whole is counted in ``SENT`` and every closing beat
-in ``CUT``.
+reset (see `Resets`_). The core copy and the closing beat that it owes are cleared only while the
+core and half domains are both down, so they also survive a core reset that overlaps the quarter
+reset. Every PDU that leaves whole is counted in ``SENT`` and every closing beat in ``CUT``. Each
+link also counts the PDUs taken for it whose first beat has not been taken, and a quarter reset
+drops these into ``RESET_DROPS``.
 
 Throughput
 ----------
@@ -571,8 +574,9 @@ a reset of one domain alone acts on traffic in flight as follows.
 * ``rst_quarter_n``. The links hold ``egress_valid`` low. The core domain, seeing the quarter
   domain down, clears the FIFO's write side, abandons the PDU that each bus was reading and
   releases its payload slot, and takes no PDU for a link that is down. Queued PDUs wait, still
-  subject to their deadlines. After the reset the frozen core copy of the open-PDU flag queues one
-  closing beat into the FIFO, and the link sends it, counted in ``CUT``.
+  subject to their deadlines. The PDUs taken for a link and not yet started on it are counted in
+  ``RESET_DROPS``. After the reset the frozen core copy of the open-PDU flag queues one closing
+  beat into the FIFO once the core domain is up too, and the link sends it, counted in ``CUT``.
 
 Every reset pin must stay low for at least 12 ``clk_core`` cycles. This length only has to make
 sure that every domain samples the pin, because once a sequencer has sampled it, the quiesce, the
