@@ -97,7 +97,9 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   1 ns, from the control region to the link registers at its south edge, and the top's trunk
   adds about 3 ns of insertion. Flat timing across the hierarchy misses setup and hold inside
   the partitions, where the top's clock offsets meet the partition's own spread.
-- Two reset cases leave a PDU without a closing beat or uncounted.
+- Two reset cases left a PDU without a closing beat or uncounted (a core and a quarter reset
+  together, and a quarter reset alone). The RTL now closes both, with the new `RESET_DROPS`
+  counters, but no bench run shows them closed yet.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
