@@ -155,8 +155,10 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        while the core and half domains are both down, so a core reset that overlaps a quarter
        reset keeps them, and a closing beat loaded from the FIFO holds the link open until it
        is taken. Each link counts the PDUs taken for it and not yet started, and a quarter
-       reset drops them into ``RESET_DROPS(b)``. The interface specification, Resets of an
-       egress link, gives what the controller sees.
+       reset drops them into ``RESET_DROPS(b)``. A first beat still offered when the link sees
+       a core reset is withdrawn, since a directed simulation of one partition showed a core
+       reset alone joining that beat to the next PDU. The interface specification, Resets of
+       an egress link, gives what the controller sees.
      - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
        cut PDU. A cut exactly one beat before the end is not forced, no run resets the core
        and quarter domains without the half domain, and no run reads ``RESET_DROPS``, so the
