@@ -106,6 +106,7 @@ export SETUP_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(EGRESS_DIR)/gates.tcl
 export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
 # The divided trees are delayed to the core tree's latency by a chain of these after their ports.
 export CLOCK_DELAY_CELL = sg13g2_buf_16

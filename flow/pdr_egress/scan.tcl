@@ -3,6 +3,27 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Keep the link FIFOs in the link strip
+# Global placement splits each link's FIFO entries between the link strip and the payload
+# channel, across payload bank 1. Their gated clock trees then ran around the SRAM, and two of
+# them reached 3.3 ns at global route against 2.2 to 2.5 for the rest of the core tree. All four
+# links share one write bus, so with the entries south of the SRAM only that bus crosses it.
+foreach inst [$block getInsts] {
+  if {[string match u_payload_1.* [$inst getName]]} {
+    set bank_bottom [[$inst getBBox] yMin]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match gen_link*.u_link.entry_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y > $bank_bottom} {
+    $inst setLocation $x [expr {$bank_bottom - round(30 * $micron)}]
+    incr moved
+  }
+}
+utl::info FLW 134 "moved $moved link FIFO cells into the link strip"
+
 # Find the scan flops
 set flops {}
 foreach inst [$block getInsts] {
