@@ -172,12 +172,15 @@ egress-wires: views
 # Each corner's Liberty is written in a session of its own, from the routed partition unless
 # EGRESS_VIEWS_STAGE names an earlier stage (whose views go to a folder of their own).
 EGRESS_VIEWS_STAGE ?= 6_final
+# A routed partition's views read sign-off's extraction of their own corner, which scales the
+# capacitance by corner (1.12 slow, 0.88 fast), from a parasitics run on the final database.
+EGRESS_VIEWS_EXTRACTION := $(EGRESS_BUILD)/extraction_views
 ifeq ($(EGRESS_VIEWS_STAGE),6_final)
 EGRESS_VIEWS_DIR ?= $(VIEWS_DIR)
-EGRESS_VIEWS_SPEF ?= $(EGRESS_RESULTS)/6_final.spef
+egress_view_spef = $(EGRESS_VIEWS_EXTRACTION)/parasitics/$(filter $(1)_%,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C).spef
 else
 EGRESS_VIEWS_DIR ?= $(EGRESS_BUILD)/views_$(EGRESS_VIEWS_STAGE)
-EGRESS_VIEWS_SPEF ?=
+egress_view_spef =
 endif
 EGRESS_VIEWS := $(addprefix $(EGRESS_VIEWS_DIR)/pdr_egress,.lef _slow.lib _typ.lib _fast.lib)
 
@@ -192,7 +195,7 @@ CORNER_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Write the view of one corner in a session of its own, and the LEF with the slow one
 define egress_view
 	DESIGN_NAME=pdr_egress CORNER=$(1) LIBERTY="$(CORNER_LIBERTY_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(EGRESS_VIEWS_SPEF) \
+	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(call egress_view_spef,$(1)) \
 	  SDC=flow/constraints/pdr_egress_func.sdc SCAN_ENABLE=scan_en VIEWS_OUT=$(EGRESS_VIEWS_DIR) \
 	  WRITE_LEF=$(if $(filter slow,$(1)),1,0) \
 	  $(OPENROAD) flow/lib/views.tcl > $(EGRESS_VIEWS_DIR)/pdr_egress_$(1).log 2>&1 \
@@ -208,7 +211,9 @@ $(EGRESS_RESULTS)/%.odb:
 
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
   flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
-	mkdir -p $(EGRESS_VIEWS_DIR)
+	mkdir -p $(EGRESS_VIEWS_DIR) $(EGRESS_BUILD)
+	$(if $(filter 6_final,$(EGRESS_VIEWS_STAGE)),$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics \
+	  --out $(EGRESS_VIEWS_EXTRACTION),$(EGRESS_BUILD)/extraction_views.log))
 	$(call egress_view,fast)
 	$(call egress_view,typ)
 	$(call egress_view,slow)
