@@ -73,33 +73,15 @@ set_output_delay {*}$half -max 7.9 $axi_out
 set_output_delay {*}$half -min 0.0 $axi_out
 
 # Egress links
-# The links' registers are the partitions' own. The top has no register on clk_quarter, so
-# at_mean_arrival gives the bare clock, whose edge is taken at the clock gate's output. The
-# alignment buffers and the tree put the partitions' clk_quarter pins about 1.2 ns (fast) to
-# 2.5 ns (slow) later than that, which turned the zero hold budget of egress_ready into 1.8 ns
-# (fast) of delay cells, and those missed scan shift setup by 1.36 ns (run record r10). Each
-# link counts from its own partition's clk_quarter pin instead, once the tree is built. The
-# partition's own insertion comes after that pin and is not added.
-set link_ports {}
-foreach port [get_ports {egress_*}] {
-  regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> bus_name bit
-  set bus [expr {$bus_name eq "egress_data" ? $bit / 32 : $bit}]
-  dict lappend link_ports [expr {$bus / 4}],[expr {$bus_name eq "egress_ready" ? "in" : "out"}] $port
-}
-# Where the partitions are read as netlists, for flat timing, their link registers are the
-# top's own clk_quarter registers, and the links count from their mean arrival.
-set partition_views [llength [get_lib_cells -quiet */pdr_egress]]
+# The links' registers are the partitions' own, so the links count from their mean clock
+# arrival, as every other port counts from its registers: each partition's clk_quarter pin
+# plus the insertion that the partition's view gives for that pin, the midpoint of its two
+# clock tree arcs (1.608 ns at slow and 0.865 ns at fast in the views of run record r13).
+# Counted from the pin alone, the links' output hold left out that insertion. Output setup
+# and input hold still count from the pin, as sign-off requires (set_link_budgets).
+source [file join [file dirname [info script]] pdr_top_links.sdc]
 foreach partition {0 1 2 3} {
-  set links [list -clock clk_quarter]
-  if {!$partition_views} {
-    set links [at_mean_arrival clk_quarter]
-  } elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    lappend links -reference_pin [get_pins u_egress_$partition/clk_quarter]
-  }
-  set_input_delay {*}$links -max 14.3 [dict get $link_ports $partition,in]
-  set_input_delay {*}$links -min 0.0 [dict get $link_ports $partition,in]
-  set_output_delay {*}$links -max 14.3 [dict get $link_ports $partition,out]
-  set_output_delay {*}$links -min 0.0 [dict get $link_ports $partition,out]
+  set_link_budgets clk_quarter clk_quarter $partition 14.3 0.0
 }
 
 # Scan ports
