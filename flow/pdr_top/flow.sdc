@@ -17,3 +17,19 @@ set_output_delay {*}[at_mean_arrival clk_core] -min -0.15 [get_ports {scan_out[*
 # 0.09 ns less hold slack at the fast corner than in the functional mode, and ingress_last
 # missed by 0.021 ns (run record r11), so the flow asks 0.1 ns more of these ports.
 set_input_delay {*}[at_mean_arrival clk_core] -min -0.1 [get_ports {ingress_data[*] ingress_valid ingress_last}]
+
+# Repair the egress outputs' hold for scan shift too
+# In shift the egress outputs count from the mean arrival at the top's registers, which the
+# trunk puts up to 0.32 ns (slow) after the link registers of partitions 1 and 2, and 82 of
+# them missed hold by up to 0.085 ns at slow (run record r15). With two corners loaded the flow
+# cannot time that reference, because the clocks' latency up to their gates mixes the corners
+# (-1.33 ns at slow and -1.27 ns at fast on r15, against -0.085 and +0.067 at sign-off). In the
+# flow these outputs' hold binds at fast, and the delay that its repair adds there is about
+# twice as long at slow, so the flow asks 0.1 ns more of them, which covers the shift miss.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set fastest [lindex [partition_insertions clk_quarter] 0]
+  foreach partition {0 1 2 3} {
+    set_output_delay -clock clk_quarter -reference_pin [get_pins u_egress_$partition/clk_quarter] \
+      -min [expr {-$fastest - 0.1}] [link_ports $partition out]
+  }
+}
