@@ -44,9 +44,9 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins {u_route_table.u_table_0.u_macro/A_DOUT[*] u_route_table.u_table_1.u_macro/A_DOUT[*]}]
 
 # Port budgets
-set core [at_mean_arrival clk_core]
-set half [at_mean_arrival clk_half]
-set quarter [at_mean_arrival clk_quarter]
+source [file join [file dirname [info script]] pdr_top_links.sdc]
+set core [top_registers clk_core]
+set half [top_registers clk_half]
 
 # Ingress stream and network time
 set ingress_in [get_ports {ingress_data[*] ingress_valid ingress_last net_time[*]}]
@@ -79,7 +79,6 @@ set_output_delay {*}$half -min 0.0 $axi_out
 # clock tree arcs (1.608 ns at slow and 0.865 ns at fast in the views of run record r13).
 # Counted from the pin alone, the links' output hold left out that insertion. Output setup
 # and input hold still count from the pin, as sign-off requires (set_link_budgets).
-source [file join [file dirname [info script]] pdr_top_links.sdc]
 foreach partition {0 1 2 3} {
   set_link_budgets clk_quarter clk_quarter $partition 14.3 0.0
 }

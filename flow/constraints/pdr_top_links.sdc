@@ -26,50 +26,61 @@ proc partition_insertions {clock_pin} {
   return [lsort -real $insertions]
 }
 
-# Return the words '-clock CLOCK -reference_pin PIN' for the link register of one partition
-# nearest the links' mean arrival, where the partitions are read as netlists
+# Return the words '-clock CLOCK -reference_pin PIN' for the register nearest the mean arrival
+# of the registers whose clock pins match one pattern and not another
 # Before the tree this is '-clock CLOCK'.
-proc link_registers {clock partition} {
+proc nearest_register {clock pattern exclude} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
     return [list -clock $name]
   }
 
-  # Average the link registers' arrival at each corner
-  set prefix "u_egress_$partition/gen_link\\\[*"
-  set links {}
+  # Average the chosen registers' arrival at each corner
+  set chosen {}
   set times {}
   dict for {pin corners} $pins {
-    if {![string match $prefix [get_full_name $pin]]} continue
-    dict set links $pin 1
+    set pin_name [get_full_name $pin]
+    if {![string match $pattern $pin_name] || [string match $exclude $pin_name]} continue
+    dict set chosen $pin 1
     dict for {corner time} $corners {
       dict lappend times $corner $time
     }
   }
-  if {![dict size $links]} {
-    error "no link register of u_egress_$partition is clocked by $name"
+  if {![dict size $chosen]} {
+    error "no register that matches $pattern is clocked by $name"
   }
-  set link_means [dict map {corner values} $times {
+  set chosen_means [dict map {corner values} $times {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
   }]
 
   # Take the register nearest that mean at every corner
   set nearest {}
-  dict for {pin _} $links {
+  dict for {pin _} $chosen {
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $rising $name]} continue
     set off 0
     dict for {corner time} [dict get $rising $name] {
-      set off [expr {max($off, abs($time - [dict get $link_means $corner]))}]
+      set off [expr {max($off, abs($time - [dict get $chosen_means $corner]))}]
     }
     if {$nearest eq "" || $off < [lindex $nearest 0]} {
       set nearest [list $off $pin]
     }
   }
   if {$nearest eq ""} {
-    error "every link register of u_egress_$partition takes $name inverted"
+    error "every register that matches $pattern takes $name inverted"
   }
   return [list -clock $name -reference_pin [lindex $nearest 1]]
+}
+
+# Return the reference of the top's own ports
+# Sign-off times the top with the partitions as views, so at_mean_arrival averages the top's
+# registers alone. Where the partitions are read as netlists, for flat timing, their registers
+# would outnumber the top's and move every port's reference, so they are left out here too.
+proc top_registers {clock} {
+  if {[llength [get_lib_cells -quiet */pdr_egress]]} {
+    return [at_mean_arrival $clock]
+  }
+  return [nearest_register $clock * u_egress_*]
 }
 
 # Return the egress ports of one partition, inputs or outputs
@@ -101,7 +112,7 @@ proc set_link_budgets {clock pin partition max min} {
   set inputs [link_ports $partition in]
   set outputs [link_ports $partition out]
   if {![llength [get_lib_cells -quiet */pdr_egress]]} {
-    set links [link_registers $clock $partition]
+    set links [nearest_register $clock u_egress_$partition/gen_link\\\[* {}]
     set early 0.0
     set late 0.0
   } else {

@@ -32,7 +32,8 @@ set_max_capacitance 0.064 [get_pins {u_route_table.u_table_0.u_macro/A_DOUT[*] u
 
 # Port budgets
 # Every data port, the functional ones included, gives half of the shift period to the outside.
-set scan [at_mean_arrival scan_clk]
+source [file join [file dirname [info script]] pdr_top_links.sdc]
+set scan [top_registers scan_clk]
 
 set data_in [get_ports {scan_in[*] ingress_data[*] ingress_valid ingress_last net_time[*] div_sync s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready egress_ready[*]}]
 set data_out [get_ports {scan_out[*] ingress_ready half_phase quarter_phase s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid egress_data[*] egress_valid[*] egress_last[*] egress_abort[*]}]
