@@ -21,11 +21,12 @@ set_input_delay {*}[at_mean_arrival clk_core] -min -0.1 [get_ports {ingress_data
 # Repair the egress outputs' hold for scan shift too
 # In shift the egress outputs count from the mean arrival at the top's registers, which the
 # trunk puts up to 0.32 ns (slow) after the link registers of partitions 1 and 2, and 82 of
-# them missed hold by up to 0.085 ns at slow (run record r15). With two corners loaded the flow
-# cannot time that reference, because the clocks' latency up to their gates mixes the corners
-# (-1.33 ns at slow and -1.27 ns at fast on r15, against -0.085 and +0.067 at sign-off). In the
-# flow these outputs' hold binds at fast, and the delay that its repair adds there is about
-# twice as long at slow, so the flow asks 0.1 ns more of them, which covers the shift miss.
+# them missed hold by up to 0.085 ns at slow (run record r15). The flow cannot ask for that
+# hold directly: with two corners loaded, a reference on another clock's tree takes the slow
+# corner's latency up to the clock gates at the fast corner too, 0.76 ns late on r15, and the
+# tree step's repair then stopped on RSZ-0060. In the flow these outputs' hold binds at fast,
+# and the delay that its repair adds there comes out about twice as long at slow, so the flow
+# asks 0.1 ns more of them at every corner.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set fastest [lindex [partition_insertions clk_quarter] 0]
   foreach partition {0 1 2 3} {
