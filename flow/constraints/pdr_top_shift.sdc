@@ -31,7 +31,12 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins {u_route_table.u_table_0.u_macro/A_DOUT[*] u_route_table.u_table_1.u_macro/A_DOUT[*]}]
 
 # Port budgets
-# Every data port, the functional ones included, gives half of the shift period to the outside.
+# Every data port, the functional ones included, gives half of the shift period to the outside,
+# counted from the mean arrival at the top's registers. The egress links count from there too,
+# not from their registers in the partitions as in the functional mode: sign-off judges every
+# shift budget against that mean, which the trunk puts up to 0.42 ns (slow) after the link
+# registers of partitions 1 and 2 (run record r15), so a budget counted from them would read as
+# a hold budget 0.42 ns short.
 source [file join [file dirname [info script]] pdr_top_links.sdc]
 set scan [top_registers scan_clk]
 
