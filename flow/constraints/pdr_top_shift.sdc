@@ -31,8 +31,14 @@ set_load 0.010 [all_outputs]
 set_max_capacitance 0.064 [get_pins {u_route_table.u_table_0.u_macro/A_DOUT[*] u_route_table.u_table_1.u_macro/A_DOUT[*]}]
 
 # Port budgets
-# Every data port, the functional ones included, gives half of the shift period to the outside.
-set scan [at_mean_arrival scan_clk]
+# Every data port, the functional ones included, gives half of the shift period to the outside,
+# counted from the mean arrival at the top's registers. The egress links count from there too,
+# not from their registers in the partitions as in the functional mode: sign-off judges every
+# shift budget against that mean, which the trunk puts up to 0.42 ns (slow) after the link
+# registers of partitions 1 and 2 (run record r15), so a budget counted from them would read as
+# a hold budget 0.42 ns short.
+source [file join [file dirname [info script]] pdr_top_links.sdc]
+set scan [top_registers scan_clk]
 
 set data_in [get_ports {scan_in[*] ingress_data[*] ingress_valid ingress_last net_time[*] div_sync s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready egress_ready[*]}]
 set data_out [get_ports {scan_out[*] ingress_ready half_phase quarter_phase s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid egress_data[*] egress_valid[*] egress_last[*] egress_abort[*]}]
