@@ -86,7 +86,7 @@
       "+test=deadline",
       "+test=backpressure",
       "+test=overload",
-      "+test=reset",
+      "+test=reset,reset_cut",
       "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=div_sync",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8"

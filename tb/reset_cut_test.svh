@@ -13,6 +13,9 @@
   localparam int CUT_LOST = -1;
   localparam int CUT_WHOLE = 1000;
   localparam int CUT_BROKEN = 1001;
+  localparam int CUT_OPEN = 2000;
+
+  localparam bit [15:0] REG_RESET_DROPS = 16'h134;
 
   bit cut_watch;
   longint cut_edge_count;
@@ -20,24 +23,51 @@
   bit [1:0] cut_flags[BUSES][$];
   longint cut_edge[BUSES][$];
   int cut_budget[BUSES];
-  int cut_at_pin[BUSES];
   Pdu cut_pdus[$];
-  int cut_problems;
+
+  // Edges of the reset against the links, as core edge numbers: the last clk_quarter edge at
+  // which a beat can be taken (n+3), the quiet span (n+4 to h) and the last edge at which a
+  // closing beat owed after the reset is first offered. The specification's edges are those
+  // at which the link launches a value, which the controller samples one quarter edge later.
+  longint cut_stop_edge;
+  longint cut_quiet_from;
+  longint cut_quiet_to;
+  longint cut_close_by;
+  int cut_at_pin[BUSES];
+  longint cut_offer_edge[BUSES];
+  bit cut_offer_abort[BUSES];
+  int cut_valid_in_reset[BUSES];
+  int cut_lost_bus[BUSES];
+
+  // Counter values after the last event
+  bit [31:0] cut_sent_seen[BUSES];
+  bit [31:0] cut_deadline_seen[BUSES];
+  bit [31:0] cut_drops_seen[BUSES];
 
   // Coverage of the cut positions, for each reset combination
   bit cut_seen_stall[CUT_COMBOS][CUT_POSITIONS];
   bit cut_seen_flow[CUT_COMBOS][CUT_FLOW_POSITIONS];
   int cut_closings[CUT_COMBOS];
   int cut_lost[CUT_COMBOS];
-  int cut_event_fates[3];
+  int cut_event_fates[4];
 
-  // Record every beat that a controller takes, and hold ready once a bus has taken its budget.
-  // The pins are sampled here as the port monitor samples them, before the edge's updates.
-  // The edge count equals the bench's cycle once both have moved past an edge.
+  // Record every beat that a controller takes and the first beat offered after the stop, and
+  // hold ready once a bus has taken its budget. The pins are sampled here as the port monitor
+  // samples them, before the edge's updates, and the edge count equals the bench's cycle once
+  // both have moved past an edge.
   always @(posedge clk_core) begin
     cut_edge_count++;
     if (cut_watch && quarter_phase) begin
       for (int b = 0; b < BUSES; b++) begin
+        if (egress_valid[b]) begin
+          if (cut_edge_count >= cut_quiet_from && cut_edge_count <= cut_quiet_to) begin
+            cut_valid_in_reset[b]++;
+          end
+          if (cut_offer_edge[b] < 0 && cut_edge_count > cut_stop_edge) begin
+            cut_offer_edge[b] = cut_edge_count;
+            cut_offer_abort[b] = egress_abort[b];
+          end
+        end
         if (egress_valid[b] && egress_ready[b]) begin
           cut_stream[b].push_back(egress_data[32*b +: 32]);
           cut_flags[b].push_back({egress_last[b], egress_abort[b]});
@@ -138,8 +168,10 @@
   endfunction
 
   // Read what the controller of one bus saw as PDUs: each one whole, ended by a closing beat
-  // after some beats, or not seen. Anything else is a fault that the controller can't reject.
-  function automatic void cut_parse(int b, string where, output int fate[CUT_STREAM_PDUS], output int closings, output int stray);
+  // after some beats, left open, or not seen. Anything else is a fault that a controller can't
+  // reject.
+  function automatic void cut_parse(int b, string where, output int fate[CUT_STREAM_PDUS], output longint close_edge[CUT_STREAM_PDUS],
+                                    output int closings, output int stray);
     int current;
     int next;
     int beat;
@@ -147,6 +179,7 @@
     stray = 0;
     for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
       fate[i] = CUT_LOST;
+      close_edge[i] = -1;
     end
     current = -1;
     next = 0;
@@ -169,13 +202,14 @@
           stray++;
         end else begin
           fate[current] = beat;
+          close_edge[current] = cut_edge[b][i];
           current = -1;
           beat = 0;
         end
         continue;
       end
 
-      // A header opens the next PDU, and a header within a PDU joins two
+      // A header inside a PDU joins two PDUs
       if (current >= 0 && !cut_beat_matches(current, beat, data)) begin
         int joined;
         joined = cut_header_of(data, current + 1);
@@ -191,14 +225,12 @@
         current = -1;
         beat = 0;
       end
+
+      // A header opens one of the PDUs still owed
       if (current < 0) begin
         current = cut_header_of(data, next);
         if (current < 0) begin
           fail($sformatf("%s, bus %0d: beat %08h opens none of the PDUs still owed", where, b, data));
-          continue;
-        end
-        if (fate[current] == CUT_BROKEN) begin
-          current = -1;
           continue;
         end
         next = current + 1;
@@ -221,111 +253,263 @@
       beat++;
     end
     if (current >= 0) begin
-      fail($sformatf("%s, bus %0d: PDU %s left open after %0d beats, with no closing beat", where, b, cut_pdu_name(current), beat));
-      fate[current] = CUT_BROKEN;
+      fate[current] = CUT_OPEN + beat;
     end
   endfunction
 
-  // Judge one bus after one reset against what the interface specification states
+  function automatic string cut_fate_text(int fate);
+    if (fate == CUT_WHOLE) begin
+      return "sent whole";
+    end
+    if (fate == CUT_LOST) begin
+      return "never seen";
+    end
+    if (fate == CUT_BROKEN) begin
+      return "broken";
+    end
+    if (fate >= CUT_OPEN) begin
+      return $sformatf("left open after %0d beats", fate - CUT_OPEN);
+    end
+    return $sformatf("closed after %0d beats", fate);
+  endfunction
+
+  function automatic bit cut_is_closed(int fate);
+    return fate >= 0 && fate < CUT_WHOLE;
+  endfunction
+
+  // Data beats taken up to an edge
+  function automatic int cut_taken_by(int b, longint edge_index);
+    int count;
+    count = 0;
+    foreach (cut_stream[b][i]) begin
+      if (cut_edge[b][i] <= edge_index && !cut_flags[b][i][0]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Judge one bus after one reset against the interface specification, Resets
   function automatic void cut_judge(int combo, bit flow, int b, string where);
     int fate[CUT_STREAM_PDUS];
+    longint close_edge[CUT_STREAM_PDUS];
     int closings;
     int stray;
-    int taken;
-    int open_index;
-    int open_beats;
+    int at_pin;
+    int at_stop;
+    int first_short;
     bit core;
     bit half;
     bit quarter;
+    bit all_three;
+    bit close_owed;
+    string head;
     {core, half, quarter} = cut_combo_resets(combo);
+    all_three = core && half && quarter;
 
-    cut_parse(b, where, fate, closings, stray);
+    cut_parse(b, where, fate, close_edge, closings, stray);
     for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
       if (fate[i] == CUT_WHOLE) begin
         cut_event_fates[0]++;
-      end else if (fate[i] == CUT_LOST) begin
-        cut_event_fates[2]++;
-      end else if (fate[i] != CUT_BROKEN) begin
+      end else if (cut_is_closed(fate[i])) begin
         cut_event_fates[1]++;
+      end else if (fate[i] >= CUT_OPEN) begin
+        cut_event_fates[2]++;
+      end else if (fate[i] == CUT_LOST) begin
+        cut_event_fates[3]++;
       end
     end
 
-    // PDU open on the link when the reset pin fell, and its beats taken by then
-    taken = cut_at_pin[b];
-    open_index = -1;
-    open_beats = 0;
-    for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
-      if (taken >= cut_base_of(i) && taken < cut_base_of(i) + cut_beats_of(i)) begin
-        open_index = i;
-        open_beats = taken - cut_base_of(i);
-      end
+    at_pin = cut_at_pin[b];
+    at_stop = cut_taken_by(b, cut_stop_edge);
+    head = $sformatf("%s, bus %0d (%0d beats taken at the reset pin)", where, b, at_pin);
+    if (quarter) begin
+      head = $sformatf("%s, bus %0d (%0d beats taken at the reset pin, %0d by edge n+3)", where, b, at_pin, at_stop);
+    end
+    cut_lost_bus[b] = 0;
+    if (!flow && at_pin < CUT_POSITIONS) begin
+      cut_seen_stall[combo][at_pin] = 1'b1;
     end
 
     if (stray > 0) begin
-      fail($sformatf("%s, bus %0d: %0d closing beats with no PDU open (%0d beats taken at the reset)", where, b, stray, taken));
+      fail($sformatf("%s: %0d closing beats with no PDU open", head, stray));
     end
     if (closings > 1) begin
-      fail($sformatf("%s, bus %0d: %0d closing beats after one reset", where, b, closings));
+      fail($sformatf("%s: %0d closing beats after one reset", head, closings));
+    end
+    if (quarter && cut_valid_in_reset[b] > 0) begin
+      fail($sformatf("%s: egress_valid high at %0d clk_quarter edges from n+4 to h", head, cut_valid_in_reset[b]));
     end
 
     for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
-      string name;
-      name = $sformatf("%s, bus %0d (%0d beats taken at the reset): PDU %s", where, b, taken, cut_pdu_name(i));
-      if (fate[i] == CUT_BROKEN) begin
-        continue;
-      end
-
-      // Taken whole before the reset
-      if (taken >= cut_base_of(i) + cut_beats_of(i)) begin
-        if (fate[i] != CUT_WHOLE) begin
-          fail($sformatf("%s, taken whole before the reset, reads as %0d", name, fate[i]));
-        end
-        continue;
-      end
-
-      // Cut at a beat, with the position counted for coverage
-      if (fate[i] != CUT_WHOLE && fate[i] != CUT_LOST) begin
+      if (cut_is_closed(fate[i])) begin
         int position;
         position = cut_base_of(i) + fate[i];
         cut_closings[combo]++;
         if (flow && position < CUT_FLOW_POSITIONS) begin
           cut_seen_flow[combo][position] = 1'b1;
         end
-        if (!core && !quarter) begin
-          fail($sformatf("%s cut after %0d beats by a half reset, which leaves the links running", name, fate[i]));
-        end else if (!flow && i != open_index) begin
-          fail($sformatf("%s cut after %0d beats, although it was not open on the link at the reset", name, fate[i]));
-        end else if (!flow && !core && fate[i] != open_beats) begin
-          fail($sformatf("%s cut after %0d beats, but %0d were taken before the quarter reset", name, fate[i], open_beats));
-        end else if (!flow && fate[i] < open_beats) begin
-          fail($sformatf("%s cut after %0d beats, fewer than the %0d taken before the reset", name, fate[i], open_beats));
-        end
-        continue;
-      end
-
-      // Open on the link at the reset in a held stream: a core or quarter reset must close it
-      if (!flow && i == open_index && open_beats > 0 && (core || quarter)) begin
-        string outcome;
-        outcome = "was then lost";
-        if (fate[i] == CUT_WHOLE) begin
-          outcome = "was then sent whole";
-        end
-        fail($sformatf("%s was open with %0d of %0d beats taken and %s, with no closing beat",
-                       name, open_beats, cut_beats_of(i), outcome));
-        continue;
-      end
-
-      // Lost: only a core reset takes queued PDUs without a count
-      if (fate[i] == CUT_LOST) begin
-        cut_lost[combo]++;
-        if (!core) begin
-          fail($sformatf("%s never reached the controller, and a %s reset names no counter for it", name, cut_combo_name(combo)));
-        end
       end
     end
 
-    if (!flow && taken < CUT_POSITIONS) begin
-      cut_seen_stall[combo][taken] = 1'b1;
+    // Half reset alone: the links run on
+    if (!core && !quarter) begin
+      for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
+        if (fate[i] != CUT_WHOLE && fate[i] != CUT_BROKEN) begin
+          fail($sformatf("%s: PDU %s %s under a half reset, which leaves the links running", head, cut_pdu_name(i), cut_fate_text(fate[i])));
+        end
+      end
+      return;
+    end
+
+    // Quarter reset without the core reset. PDUs taken whole by n+3 are sent, the one open
+    // after n+3 ends with the closing beat that the link offers first after the reset, those
+    // taken for the link with no beat taken are dropped and counted, and those behind them wait.
+    if (!core) begin
+      bit sent_behind;
+      sent_behind = 1'b0;
+      close_owed = 1'b0;
+      for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
+        string name;
+        int base;
+        name = $sformatf("%s: PDU %s", head, cut_pdu_name(i));
+        base = cut_base_of(i);
+        if (fate[i] == CUT_BROKEN) begin
+          continue;
+        end
+        if (at_stop >= base + cut_beats_of(i)) begin
+          if (fate[i] != CUT_WHOLE) begin
+            fail($sformatf("%s, taken whole by n+3, %s", name, cut_fate_text(fate[i])));
+          end
+        end else if (at_stop > base) begin
+          close_owed = 1'b1;
+          if (fate[i] != at_stop - base) begin
+            fail($sformatf("%s was open after n+3 with %0d of %0d beats taken, and %s", name, at_stop - base, cut_beats_of(i),
+                           cut_fate_text(fate[i])));
+          end
+        end else if (fate[i] == CUT_LOST) begin
+          cut_lost_bus[b]++;
+          if (sent_behind) begin
+            fail($sformatf("%s was dropped although a PDU queued behind it was sent", name));
+          end
+        end else if (fate[i] == CUT_WHOLE) begin
+          sent_behind = 1'b1;
+        end else begin
+          fail($sformatf("%s, not started by n+3, %s", name, cut_fate_text(fate[i])));
+        end
+      end
+      if (cut_lost_bus[b] > 3) begin
+        fail($sformatf("%s: %0d PDUs dropped, more than the three that a link can hold", head, cut_lost_bus[b]));
+      end
+      if (close_owed) begin
+        if (cut_offer_edge[b] < 0 || !cut_offer_abort[b]) begin
+          fail($sformatf("%s: the first beat offered after the reset is not the closing beat", head));
+        end else if (cut_offer_edge[b] > cut_close_by) begin
+          fail($sformatf("%s: closing beat first offered at edge %0d, after edge %0d (h+7)", head, cut_offer_edge[b], cut_close_by));
+        end
+      end
+      cut_lost[combo] += cut_lost_bus[b];
+      return;
+    end
+
+    // Core reset, alone or with others. It discards every PDU held in the partition, so once
+    // one PDU is cut or missing, no later one may arrive. A PDU open on the link is closed by
+    // one closing beat, except after a reset of all three domains, which closes nothing after
+    // the reset.
+    first_short = -1;
+    close_owed = 1'b0;
+    for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
+      string name;
+      int base;
+      name = $sformatf("%s: PDU %s", head, cut_pdu_name(i));
+      base = cut_base_of(i);
+      if (fate[i] == CUT_BROKEN) begin
+        continue;
+      end
+      if (fate[i] == CUT_LOST) begin
+        cut_lost[combo]++;
+      end
+      if (at_pin >= base + cut_beats_of(i)) begin
+        if (fate[i] != CUT_WHOLE) begin
+          fail($sformatf("%s, taken whole before the reset, %s", name, cut_fate_text(fate[i])));
+        end
+        continue;
+      end
+      if (first_short >= 0 && fate[i] != CUT_LOST) begin
+        fail($sformatf("%s %s after PDU %s was cut or discarded by the core reset", name, cut_fate_text(fate[i]), cut_pdu_name(first_short)));
+        continue;
+      end
+      if (fate[i] != CUT_WHOLE) begin
+        first_short = i;
+      end
+
+      // Held stream: the PDU open at the pin is closed after exactly its beats under a quarter
+      // reset, after at least them under a core reset alone, and not after all three
+      if (!flow) begin
+        if (at_pin > base) begin
+          if (all_three) begin
+            if (fate[i] != CUT_OPEN + at_pin - base) begin
+              fail($sformatf("%s was open with %0d beats taken and %s, where a reset of all three domains closes nothing",
+                             name, at_pin - base, cut_fate_text(fate[i])));
+            end
+          end else if (!cut_is_closed(fate[i]) || fate[i] < at_pin - base || (quarter && fate[i] != at_pin - base)) begin
+            fail($sformatf("%s was open with %0d of %0d beats taken and %s", name, at_pin - base, cut_beats_of(i), cut_fate_text(fate[i])));
+          end
+          if (quarter && !all_three) begin
+            close_owed = 1'b1;
+          end
+        end else if (fate[i] != CUT_LOST) begin
+          fail($sformatf("%s, not started at the reset, %s, although the core reset discards it", name, cut_fate_text(fate[i])));
+        end
+        continue;
+      end
+
+      // Flowing stream with the quarter reset: nothing of the PDU is taken after n+3 but its
+      // closing beat, which is taken by n+3 or is the first beat offered after the reset
+      if (quarter && at_stop > base && at_stop < base + cut_beats_of(i)) begin
+        if (cut_is_closed(fate[i]) && close_edge[i] <= cut_stop_edge) begin
+          continue;
+        end
+        if (all_three) begin
+          if (fate[i] != CUT_OPEN + at_stop - base) begin
+            fail($sformatf("%s was open after n+3 with %0d beats taken and %s, where a reset of all three domains closes nothing",
+                           name, at_stop - base, cut_fate_text(fate[i])));
+          end
+        end else begin
+          close_owed = 1'b1;
+          if (fate[i] != at_stop - base) begin
+            fail($sformatf("%s was open after n+3 with %0d of %0d beats taken, and %s", name, at_stop - base, cut_beats_of(i),
+                           cut_fate_text(fate[i])));
+          end
+        end
+        continue;
+      end
+      if (quarter && at_stop <= base && fate[i] != CUT_LOST) begin
+        fail($sformatf("%s, not started by n+3, %s, although the core reset discards it", name, cut_fate_text(fate[i])));
+        continue;
+      end
+      if (fate[i] >= CUT_OPEN) begin
+        fail($sformatf("%s %s, with no closing beat", name, cut_fate_text(fate[i])));
+      end
+    end
+
+    // A closing beat owed after the reset is the first beat offered, in time, and nothing at
+    // all is offered after a reset of all three domains or when no closing beat is owed
+    if (quarter) begin
+      if (close_owed) begin
+        if (cut_offer_edge[b] < 0 || !cut_offer_abort[b]) begin
+          fail($sformatf("%s: the first beat offered after the resets is not the closing beat", head));
+        end else if (cut_offer_edge[b] > cut_close_by) begin
+          fail($sformatf("%s: closing beat first offered at edge %0d, after edge %0d", head, cut_offer_edge[b], cut_close_by));
+        end
+      end else if (cut_offer_edge[b] >= 0) begin
+        string offered;
+        offered = "data";
+        if (cut_offer_abort[b]) begin
+          offered = "closing";
+        end
+        fail($sformatf("%s: a %s beat offered at edge %0d after the resets, with nothing owed", head, offered, cut_offer_edge[b]));
+      end
     end
   endfunction
 
@@ -333,7 +517,30 @@
     return 16'h0F0 + 16'(index);
   endfunction
 
-  // Queue A, B and C on every bus, with each link taking its budget of beats (-1 for all)
+  // Wait until the links are quiet and the model owes nothing that a reset did not allow to go
+  task automatic cut_wait_quiet(int limit);
+    longint start;
+    int quiet;
+    start = cycle;
+    quiet = 0;
+    wait_ingress_idle();
+    while (1) begin
+      tick();
+      quiet = (egress_valid == 0) ? quiet + 1 : 0;
+      if (quiet >= 40 && model.pending_count() == 0) begin
+        break;
+      end
+      if (quiet >= 200 && model.only_droppable()) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("reset_cut: links not quiet after %0d cycles, %0d copies pending", limit, model.pending_count()));
+        break;
+      end
+    end
+  endtask
+
+  // Queue A, B and C on every bus
   task automatic cut_send_stream();
     cut_pdus.delete();
     for (int i = 0; i < CUT_STREAM_PDUS; i++) begin
@@ -345,15 +552,60 @@
     wait_ingress_idle();
   endtask
 
+  // Read the counters of every bus after an event. Under a quarter reset alone every PDU of
+  // the stream is counted exactly once in SENT, DEADLINE_DROPS, RESET_DROPS or CUT.
+  task automatic cut_counters(int combo, string where, bit [31:0] early[BUSES]);
+    bit core;
+    bit half;
+    bit quarter;
+    {core, half, quarter} = cut_combo_resets(combo);
+    for (int b = 0; b < BUSES; b++) begin
+      bit [31:0] cut_value;
+      bit [31:0] drops;
+      bit [31:0] sent;
+      bit [31:0] late;
+      string name;
+      name = $sformatf("%s, bus %0d", where, b);
+      axi_read(bus_register(b, REG_CUT), cut_value);
+      axi_read(bus_register(b, REG_RESET_DROPS), drops);
+      axi_read(bus_register(b, REG_SENT), sent);
+      axi_read(bus_register(b, REG_DEADLINE_DROPS), late);
+      if (cut_value != model.cut[b]) begin
+        fail($sformatf("%s: CUT reads %0d, and %0d closing beats were taken since the quarter reset", name, cut_value, model.cut[b]));
+      end
+      if (core) begin
+        if (drops != 0) begin
+          fail($sformatf("%s: RESET_DROPS reads %0d after a core reset", name, drops));
+        end
+      end else begin
+        if (drops - cut_drops_seen[b] != cut_lost_bus[b]) begin
+          fail($sformatf("%s: RESET_DROPS moved by %0d, and %0d PDUs never reached the controller", name, drops - cut_drops_seen[b],
+                         cut_lost_bus[b]));
+        end
+        if (quarter && drops != early[b]) begin
+          fail($sformatf("%s: RESET_DROPS read %0d after the pin rose, and %0d later", name, early[b], drops));
+        end
+        if (quarter && (sent - cut_sent_seen[b]) + (late - cut_deadline_seen[b]) + (drops - cut_drops_seen[b]) + cut_value != CUT_STREAM_PDUS) begin
+          fail($sformatf("%s: %0d PDUs queued, counted %0d in SENT, %0d in DEADLINE_DROPS, %0d in RESET_DROPS and %0d in CUT",
+                         name, CUT_STREAM_PDUS, sent - cut_sent_seen[b], late - cut_deadline_seen[b], drops - cut_drops_seen[b], cut_value));
+        end
+      end
+      cut_sent_seen[b] = sent;
+      cut_deadline_seen[b] = late;
+      cut_drops_seen[b] = drops;
+    end
+  endtask
+
   // One reset against the stream. A held stream stops each bus at its budget of beats and keeps
-  // ready low until the reset is over. A flowing stream lets bus b run from quarter edge b, so
-  // that the reset falls at a different beat on each bus.
+  // ready low until the reset is over. A flowing stream lets bus b run from the b-th quarter
+  // edge, so that the reset falls at a different beat on each bus.
   task automatic cut_event(int combo, bit flow, int round, int length);
     bit core;
     bit half;
     bit quarter;
     int waited;
     longint released;
+    bit [31:0] early[BUSES];
     string where;
     string kind;
     {core, half, quarter} = cut_combo_resets(combo);
@@ -363,12 +615,19 @@
     end
     where = $sformatf("%s reset, %s stream %0d", cut_combo_name(combo), kind, round);
 
-    wait_idle(4000);
+    // Hold every link at its budget, then queue the stream
+    cut_wait_quiet(4000);
     ticks(8);
+    cut_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    cut_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    cut_quiet_to = -1;
     for (int b = 0; b < BUSES; b++) begin
       cut_stream[b].delete();
       cut_flags[b].delete();
       cut_edge[b].delete();
+      cut_offer_edge[b] = -1;
+      cut_offer_abort[b] = 1'b0;
+      cut_valid_in_reset[b] = 0;
       cut_budget[b] = 0;
       if (!flow) begin
         cut_budget[b] = (b + 16 * round + 5 * combo) % CUT_POSITIONS;
@@ -383,14 +642,14 @@
     // Wait until every bus holds its budget with the next beat offered, and the FIFOs are full
     waited = 0;
     while (waited < 2000) begin
-      bit ready_all;
-      ready_all = 1'b1;
+      bit holding;
+      holding = 1'b1;
       for (int b = 0; b < BUSES; b++) begin
         if (cut_stream[b].size() != cut_budget[b] || !egress_valid[b]) begin
-          ready_all = 1'b0;
+          holding = 1'b0;
         end
       end
-      if (ready_all) begin
+      if (holding) begin
         break;
       end
       tick();
@@ -401,7 +660,8 @@
     end
     ticks(48);
 
-    // Reset in a given phase of clk_quarter, with the links running from staggered edges
+    // Reset in a given phase of clk_quarter. A flowing stream starts its links one quarter edge
+    // apart and meets the reset 10 or 26 quarter cycles later.
     tick_until(quarter_at_or_after(cycle + 2) + (combo + round) % 4);
     if (half) begin
       axi_pause();
@@ -412,71 +672,88 @@
       if (flow) begin
         for (int step = 0; step < BUSES; step++) begin
           tick_quarter();
-          ready_mode[step] = READY_ON;
           cut_budget[step] = -1;
+          ready_mode[step] = READY_ON;
         end
       end
       begin
+        longint first_quarter;
+        longint high_quarter;
         if (flow) begin
           ticks(4 * (round == 0 ? 10 : 26));
         end
         for (int b = 0; b < BUSES; b++) begin
           cut_at_pin[b] = cut_stream[b].size();
         end
+
+        // Edges n, n+3 and h of the interface specification, and the time of the closing beat
+        first_quarter = quarter_at_or_after(cycle + 1);
+        high_quarter = quarter_at_or_after(cycle + length + 1);
+        if (quarter) begin
+          cut_stop_edge = first_quarter + 12;
+          cut_quiet_from = first_quarter + 16;
+          cut_quiet_to = high_quarter;
+        end
+        cut_close_by = high_quarter + 28;
+        if (core && cycle + length + 1 + 38 > cut_close_by) begin
+          cut_close_by = cycle + length + 1 + 38;
+        end
         $display("[%0d] reset_cut: %s, %0d cycles from quarter phase %0d", cycle, where, length, (cycle + 1 - last_quarter_edge) % 4);
-        fork
-          pulse_resets(core, half, quarter, length);
-          begin
-            // Allow no PDU to vanish on the link
-            #(drive_delay_ns / 4.0);
-            for (int b = 0; b < BUSES; b++) begin
-              model.lose_allowance[b] = 0;
-            end
-          end
-        join
+        pulse_resets(core, half, quarter, length);
         released = core_sampled_high - 1;
         after_reset(core, half, quarter, released);
       end
     join
 
-    // Hand the links back well after the reset, and reopen the ingress after a half reset
+    // RESET_DROPS has its final value once the pin has risen
+    if (half) begin
+      axi_paused = 1'b0;
+    end
+    if (quarter && !core) begin
+      for (int b = 0; b < BUSES; b++) begin
+        axi_read(bus_register(b, REG_RESET_DROPS), early[b]);
+      end
+    end
+    if (core && half && quarter) begin
+      for (int b = 0; b < BUSES; b++) begin
+        partial_abandon[b] = 1'b1;
+      end
+    end
+
+    // Hand the links back after the reset, and reopen the ingress after a half reset
     ticks(40);
     for (int b = 0; b < BUSES; b++) begin
       cut_budget[b] = -1;
       ready_mode[b] = READY_ON;
     end
     if (half) begin
-      axi_paused = 1'b0;
       enable_ingress(1'b1);
     end
-    wait_idle(4000);
+    cut_wait_quiet(4000);
     ticks(120);
     timing_quiet = 1'b0;
     egress_hold_check = 1'b1;
     cut_watch = 1'b0;
 
-    // What each controller saw, and each bus's CUT counter. A quarter reset clears CUT at the
-    // quarter edge at which its logic enters reset, so a closing beat taken up to that edge
-    // is no longer counted.
-    cut_event_fates = '{0, 0, 0};
+    // What each controller saw. A quarter reset clears CUT with the reset, so only the closing
+    // beats taken after n+3 stay counted.
+    cut_event_fates = '{0, 0, 0, 0};
     for (int b = 0; b < BUSES; b++) begin
       cut_judge(combo, flow, b, where);
       if (quarter) begin
         int counted;
         counted = 0;
         foreach (cut_flags[b][i]) begin
-          if (cut_flags[b][i][0] && cut_edge[b][i] >= quarter_low_from) begin
+          if (cut_flags[b][i][0] && cut_edge[b][i] > cut_stop_edge) begin
             counted++;
           end
         end
         model.cut[b] = counted;
       end
     end
-    $display("[%0d] reset_cut: %s: %0d PDUs whole, %0d closed by a closing beat, %0d lost", cycle, where,
-             cut_event_fates[0], cut_event_fates[1], cut_event_fates[2]);
-    for (int b = 0; b < BUSES; b++) begin
-      axi_expect(bus_register(b, REG_CUT), model.cut[b], $sformatf("%s: CUT(%0d)", where, b));
-    end
+    $display("[%0d] reset_cut: %s: %0d PDUs whole, %0d closed by a closing beat, %0d left open, %0d not seen", cycle, where,
+             cut_event_fates[0], cut_event_fates[1], cut_event_fates[2], cut_event_fates[3]);
+    cut_counters(combo, where, early);
   endtask
 
   task automatic cut_report(int combo);
@@ -531,7 +808,9 @@
     enable_ingress(1'b1);
     ticks(30);
     for (int b = 0; b < BUSES; b++) begin
-      model.lose_allowance[b] = 0;
+      axi_read(bus_register(b, REG_SENT), cut_sent_seen[b]);
+      axi_read(bus_register(b, REG_DEADLINE_DROPS), cut_deadline_seen[b]);
+      axi_read(bus_register(b, REG_RESET_DROPS), cut_drops_seen[b]);
     end
     $display("[%0d] reset_cut: PDUs of 8, 1 and 8 words on every bus, cut under each reset and each combination", cycle);
 
