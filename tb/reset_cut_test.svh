@@ -51,6 +51,29 @@
   int cut_lost[CUT_COMBOS];
   int cut_event_fates[4];
 
+  // Start idle whatever the simulator puts in the bench's variables
+  initial begin
+    cut_watch = 1'b0;
+    cut_edge_count = 0;
+    cut_stop_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    cut_quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    cut_quiet_to = -1;
+    for (int b = 0; b < BUSES; b++) begin
+      cut_budget[b] = -1;
+      cut_offer_edge[b] = -1;
+    end
+    for (int combo = 0; combo < CUT_COMBOS; combo++) begin
+      cut_closings[combo] = 0;
+      cut_lost[combo] = 0;
+      for (int k = 0; k < CUT_POSITIONS; k++) begin
+        cut_seen_stall[combo][k] = 1'b0;
+      end
+      for (int k = 0; k < CUT_FLOW_POSITIONS; k++) begin
+        cut_seen_flow[combo][k] = 1'b0;
+      end
+    end
+  end
+
   // Record every beat that a controller takes and the first beat offered after the stop, and
   // hold ready once a bus has taken its budget. The pins are sampled here as the port monitor
   // samples them, before the edge's updates, and the edge count equals the bench's cycle once
