@@ -157,12 +157,16 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        is taken. Each link counts the PDUs taken for it and not yet started, and a quarter
        reset drops them into ``RESET_DROPS(b)``. The interface specification, Resets of an
        egress link, gives what the controller sees.
-     - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
-       cut PDU. A cut exactly one beat before the end is not forced, no run resets the core
-       and quarter domains without the half domain, and no run reads ``RESET_DROPS``, so the
-       two fixed gaps (a core and a quarter reset together left the link without a closing
-       beat, and a quarter reset lost up to three PDUs a bus, already taken for the link,
-       without counting them) are not yet shown closed by the bench.
+     - ``+test=reset,reset_cut``, after ``+test=reset`` in one run: PDUs of 8, 1 and 8 words on
+       all sixteen links are cut at every beat from 0 to 18 with the controllers holding ready
+       low, and at beats 1 to 28 with the links running, under each reset alone, each pair and
+       all three. It checks each controller's beats, the time of the closing beat, ``CUT``,
+       ``RESET_DROPS`` and that a quarter reset counts every PDU once. The quarter reset alone
+       or with the half reset and the joint core and quarter reset pass. The run fails under a
+       core reset alone or with the half reset, with the link held: a PDU whose first beat is
+       offered and not taken sends that beat after the reset and is left open, and a PDU with
+       only its last beat missing is finished whole with no closing beat. This miss is listed
+       in ``signoff/pending``. ``+test=reset_min`` also ends every cut PDU with an abort beat.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle

@@ -579,9 +579,12 @@ package pdr_model_pkg;
       resolve(copy);
       copy.first_edge = first_edge;
       copy.end_edge = end_edge;
+      // A copy queued before a core reset was counted in ENQUEUED before the reset cleared it
       if (cut_beat) begin
         copy.fate = CUT_SEEN;
-        enqueued[bus/4]++;
+        if (!copy.may_lose) begin
+          enqueued[bus/4]++;
+        end
       end else begin
         copy.fate = DELIVERED;
         enqueued[bus/4]++;

@@ -774,6 +774,8 @@
         model.cut[b] = counted;
       end
     end
+    // Settle the copies that the reset dropped or discarded before the next reset
+    model.finish();
     $display("[%0d] reset_cut: %s: %0d PDUs whole, %0d closed by a closing beat, %0d left open, %0d not seen", cycle, where,
              cut_event_fates[0], cut_event_fates[1], cut_event_fates[2], cut_event_fates[3]);
     cut_counters(combo, where, early);
@@ -815,10 +817,10 @@
   task automatic test_reset_cut();
     int only;
     if (!judge) begin
-      watchdog_cycles = 60000;
+      watchdog_cycles = 100000;
       start_run(20);
     end else begin
-      watchdog_cycles = cycle + 60000;
+      watchdog_cycles = cycle + 100000;
     end
     cut_edge_count = cycle;
     if (!$value$plusargs("cut_combo=%d", only)) begin
