@@ -164,11 +164,11 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        low, and at beats 1 to 28 with the links running, under each reset alone, each pair and
        all three. It checks each controller's beats, the time of the closing beat, ``CUT``,
        ``RESET_DROPS`` and that a quarter reset counts every PDU once. The quarter reset alone
-       or with the half reset and the joint core and quarter reset pass. The run fails under a
-       core reset alone or with the half reset, with the link held: a PDU whose first beat is
-       offered and not taken sends that beat after the reset and is left open, and a PDU with
-       only its last beat missing is finished whole with no closing beat. This miss is listed
-       in ``signoff/pending``. ``+test=reset_min`` also ends every cut PDU with an abort beat.
+       or with the half reset, the joint core and quarter reset and a core reset at a first
+       beat pass. The run fails under a core reset alone or with the half reset when the link
+       is held one beat before the end of a PDU: the controller takes the last beat after the
+       reset and no closing beat comes. This miss is listed in ``signoff/pending``.
+       ``+test=reset_min`` also ends every cut PDU with an abort beat.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle
