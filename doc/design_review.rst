@@ -159,12 +159,16 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        a core reset is withdrawn, since a directed simulation of one partition showed a core
        reset alone joining that beat to the next PDU. The interface specification, Resets of
        an egress link, gives what the controller sees.
-     - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
-       cut PDU. A cut exactly one beat before the end is not forced, no run resets the core
-       and quarter domains without the half domain, and no run reads ``RESET_DROPS``, so the
-       two fixed gaps (a core and a quarter reset together left the link without a closing
-       beat, and a quarter reset lost up to three PDUs a bus, already taken for the link,
-       without counting them) are not yet shown closed by the bench.
+     - ``+test=reset,reset_cut``, after ``+test=reset`` in one run: PDUs of 8, 1 and 8 words on
+       all sixteen links are cut at every beat from 0 to 18 with the controllers holding ready
+       low, and at beats 1 to 28 with the links running, under each reset alone, each pair and
+       all three. It checks each controller's beats, the time of the closing beat, ``CUT``,
+       ``RESET_DROPS`` and that a quarter reset counts every PDU once. The quarter reset alone
+       or with the half reset, the joint core and quarter reset and a core reset at a first
+       beat pass. The run fails under a core reset alone or with the half reset when the link
+       is held one beat before the end of a PDU: the controller takes the last beat after the
+       reset and no closing beat comes. This miss is listed in ``signoff/pending``.
+       ``+test=reset_min`` also ends every cut PDU with an abort beat.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle
