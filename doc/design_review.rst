@@ -155,20 +155,20 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        while the core and half domains are both down, so a core reset that overlaps a quarter
        reset keeps them, and a closing beat loaded from the FIFO holds the link open until it
        is taken. Each link counts the PDUs taken for it and not yet started, and a quarter
-       reset drops them into ``RESET_DROPS(b)``. A first beat still offered when the link sees
-       a core reset is withdrawn, since a directed simulation of one partition showed a core
-       reset alone joining that beat to the next PDU. The interface specification, Resets of
-       an egress link, gives what the controller sees.
+       reset drops them into ``RESET_DROPS(b)``. A data beat still offered when the link sees a
+       core reset is withdrawn, and an open PDU then gets its closing beat: a first beat taken
+       after the reset joined its PDU to the next one (a directed simulation of one partition),
+       and a last beat taken after it closed a cut PDU as whole (``+test=reset_cut``). The
+       interface specification, Resets of an egress link, gives what the controller sees.
      - ``+test=reset,reset_cut``, after ``+test=reset`` in one run: PDUs of 8, 1 and 8 words on
        all sixteen links are cut at every beat from 0 to 18 with the controllers holding ready
        low, and at beats 1 to 28 with the links running, under each reset alone, each pair and
        all three. It checks each controller's beats, the time of the closing beat, ``CUT``,
        ``RESET_DROPS`` and that a quarter reset counts every PDU once. The quarter reset alone
-       or with the half reset, the joint core and quarter reset and a core reset at a first
-       beat pass. The run fails under a core reset alone or with the half reset when the link
-       is held one beat before the end of a PDU: the controller takes the last beat after the
-       reset and no closing beat comes. This miss is listed in ``signoff/pending``.
-       ``+test=reset_min`` also ends every cut PDU with an abort beat.
+       or with the half reset and the joint core and quarter reset pass since the first fix. A
+       core reset alone or with the half reset failed at a first beat and at a held last beat
+       until those beats were withdrawn, and passes since. ``+test=reset_min`` also ends every
+       cut PDU with an abort beat.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle

@@ -66,8 +66,9 @@ any reset.
        when its ``ingress_last`` is accepted.
      - Every queued PDU is lost. A PDU that was being sent on a link ends with one closing
        beat that has ``egress_last`` and ``egress_abort`` high, and is counted in the bus's
-       ``CUT`` counter. A first beat that a link offers and you have not taken when the link
-       sees the core reset is withdrawn, and its PDU is lost with the others.
+       ``CUT`` counter. A data beat that a link offers and you have not taken when the link
+       sees the core reset is withdrawn. If its PDU was open on the link, the closing beat
+       follows, and otherwise the PDU is lost with the others.
      - Core-domain counters clear. AXI4-Lite holds ``AWREADY`` and ``ARREADY`` low for the
        counters, the routing table and the partitions. The blocking and ``STATUS`` bit 0
        follow the half domain's view of the core reset, so they end two ``clk_half`` cycles

@@ -209,9 +209,10 @@ module pdr_egress_link (
 
   // Register the link outputs
   // A beat still waiting when the quarter domain goes down is withdrawn at the next edge, so
-  // that no beat is accepted after the core side has frozen its open-PDU flag. A first beat
+  // that no beat is accepted after the core side has frozen its open-PDU flag. A data beat
   // still waiting when the core domain goes down is withdrawn too, since the core reset
-  // discards its PDU, and a later take would join it to the next one.
+  // discards its PDU: a first beat taken later would join it to the next PDU, and a last beat
+  // taken later would close a cut PDU as whole. An open PDU then gets its closing beat.
   always_ff @(posedge clk_quarter or negedge quarter_rst_n) begin
     if (!quarter_rst_n) begin
       egress_valid <= 1'b0;
@@ -220,7 +221,7 @@ module pdr_egress_link (
       egress_data <= '0;
     end else if (quarter_down) begin
       egress_valid <= 1'b0;
-    end else if (core_down_quarter && !link_open && !accept) begin
+    end else if (core_down_quarter && !egress_abort && !accept) begin
       egress_valid <= 1'b0;
     end else if (free) begin
       egress_valid <= load;

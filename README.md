@@ -99,10 +99,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   the partitions, where the top's clock offsets meet the partition's own spread.
 - Two reset cases left a PDU without a closing beat or uncounted (a core and a quarter reset
   together, and a quarter reset alone). The RTL now closes both, with the new `RESET_DROPS`
-  counters, and the bench run `+test=reset,reset_cut` shows them closed at every beat. The
-  same run still fails under a core reset, alone or with the half reset, on a link held one
-  beat before the end of a PDU, where the last beat is taken after the reset and no closing
-  beat comes.
+  counters, and the bench run `+test=reset,reset_cut` shows them closed at every beat, under
+  each reset, each pair of resets and all three.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
