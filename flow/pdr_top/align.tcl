@@ -1,16 +1,10 @@
-# Clock alignment at the partitions' registers
+# Delay of the top's local trees to the partitions' insertion
 
-# The tree builder balances each clock on its own. The partitions' core clock tree is deeper
-# than their divided clock trees, so the divided clocks would reach the registers that
-# exchange data with the core clock's some tenths of a nanosecond early, at both levels.
-# Buffers after a divided clock's gate delay its whole tree, the partitions' pins with it,
-# until its mean arrival at the partitions' registers is within a buffer's delay of the core
-# clock's.
-#
-# With the partition's clk_half tree delayed inside it (run record r13), its view gives 2.361,
-# 2.061 and 1.930 ns for the three clocks, and this takes 0.3 to 0.4 ns at the pins. Aligning
-# the pins alone left the top's clk_half port registers 0.66 ns ahead of the mean in shift and
-# the egress outputs 0.42 ns short of hold in shift (a stopped sign-off run in run record r14).
+# The trunks bring each clock to the four partitions' pins together, and each partition's
+# registers see it after the insertion that its view gives. The top's own registers hang on
+# the trunks behind taps, and delay cells ahead of each tap bring the mean arrival of its
+# registers to the partitions'. This step shrinks as the partition's trees approach one
+# target latency, and it is the only place where the top waits for the partition.
 set block [ord::get_db_block]
 
 # Read each clock pin's insertion from the partition's slow view
@@ -34,7 +28,7 @@ foreach clock {clk_core clk_half clk_quarter} {
 }
 
 # Return the mean arrival of a clock at the partitions' registers
-proc register_arrival {clock} {
+proc partition_arrival {clock} {
   set total 0.0
   set pins [get_pins u_egress_*/$clock]
   foreach pin $pins {
@@ -43,26 +37,60 @@ proc register_arrival {clock} {
   return [expr {$total / [llength $pins] + $::partition_insertion($clock)}]
 }
 
-# Put a buffer between a clock's gate and everything that the gate drives
-proc delay_clock {block clock step} {
-  set source [lindex [get_property [get_clocks $clock] sources] 0]
-  set gate [$block findInst [get_full_name [get_cells -of_objects $source]]]
-  set root [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  set dbu [$block getDefUnits]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [$root getName] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${clock}_align_$step -net_name ${clock}_aligned_$step
+# Return the clock pins of the registers and SRAMs below a net, through buffers and gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } elseif {[string match sg13g2_* $master] && ![string match sg13g2_antenna* $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match RM_* $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
 }
 
-foreach clock {clk_half clk_quarter} {
-  set step 0
-  while {1} {
-    estimate_parasitics -placement
-    set gap [expr {[register_arrival clk_core] - [register_arrival $clock]}]
-    if {$gap < 0.06 || $step >= 20} break
-    delay_clock $block $clock [incr step]
+# Return the mean arrival at the registers below a tap
+proc tap_arrival {tap} {
+  set block [ord::get_db_block]
+  set sinks [tree_sinks [$block findNet $tap]]
+  set total 0.0
+  foreach name $sinks {
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
   }
-  puts [format "Delayed %s by %d buffers, %.3f ns from clk_core at the partitions' registers" $clock $step $gap]
+  return [list [expr {$total / max(1, [llength $sinks])}] [llength $sinks]]
+}
+
+# Put delay cells ahead of each tap until its registers meet the partitions' mean arrival
+# Long delay cells take the bulk, and one short one the rest.
+foreach entry $::trunk_taps {
+  lassign $entry clock tap
+  set inst [$block findInst $tap]
+  set steps {}
+  while {[llength $steps] < 20} {
+    estimate_parasitics -placement
+    lassign [tap_arrival $tap] arrival count
+    set gap [expr {[partition_arrival $clock] - $arrival}]
+    if {$gap < $::env(TRUNK_MATCH_TOLERANCE)} break
+    set cell [expr {$gap > $::env(TRUNK_LONG_DELAY) ? $::env(TRUNK_DELAY_CELL) : $::env(TRUNK_SHORT_CELL)}]
+    set feed [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $cell -net [$feed getName] -load_pins [list $tap/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${tap}_delay_[llength $steps] -net_name ${tap}_delay_[llength $steps]
+    lappend steps $cell
+  }
+  puts [format "Delayed %s by %d cells, %.3f ns short of the partitions' registers on %d sinks" \
+    $tap [llength $steps] $gap $count]
 }
 global_connect

@@ -1,10 +1,10 @@
 # Top level timing repair after the clock trees
 
 # Hang the table SRAMs on the register tree
-# Each SRAM takes its clock from the net that feeds the nearest leaf buffer of its clock's
-# register tree, one buffer ahead of the registers around it. That lead of a tenth or two of
-# a nanosecond goes to the SRAMs' 1 ns hold time and keeps them within the skew budget of
-# the registers that they exchange data with.
+# Each SRAM takes its clock from the net that feeds the nearest leaf buffer of its tap's local
+# tree, one buffer ahead of the registers around it. That lead of a tenth or two of a
+# nanosecond goes to the SRAMs' 1 ns hold time and keeps them within the skew budget of the
+# registers that they exchange data with.
 set block [ord::get_db_block]
 foreach entry $::table_clocks {
   lassign $entry name net_name
@@ -12,7 +12,7 @@ foreach entry $::table_clocks {
   lassign [$pin getAvgXY] found x y
   set nearest ""
   foreach buffer [$block getInsts] {
-    if {![string match clkbuf_leaf_*_${net_name}_regs [$buffer getName]]} continue
+    if {![string match clkbuf_leaf_*_${net_name}* [$buffer getName]]} continue
     set feed [[$buffer findITerm A] getNet]
     if {[llength [$feed getITerms]] > 8} continue
     lassign [$buffer getLocation] bx by
@@ -22,19 +22,12 @@ foreach entry $::table_clocks {
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 230 "no net of the register tree of $net_name has a load to spare for $name"
+    utl::error FLW 230 "no net of the local tree of $net_name has a load to spare for $name"
   }
   set feed_name [[lindex $nearest 1] getName]
   connect_pin $feed_name $name/A_CLK
   puts "Clocked $name from $feed_name"
 }
-
-# Cut long clock wires
-# The tree builder cuts clock wires at about 1.5 mm. One such wire ran 1.4 mm along the
-# partitions' north edges to a u_reg_master register, whose clock pin then saw 223 ps of slew
-# at the typical corner against 150 (run record r10), so clock wires are cut at 500 um.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 500
 
 # Read the constraints again on the built trees
 # The port budgets then count from the mean arrival of each clock at its registers, and the
@@ -42,7 +35,7 @@ repair_clock_nets -max_wire_length 500
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Align the clocks at the partitions' registers
+# Delay the local trees to the partitions' insertion
 source [file join [file dirname [info script]] align.tcl]
 estimate_parasitics -placement
 
@@ -53,4 +46,4 @@ source [file join [file dirname [info script]] balance.tcl]
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
-check_placement
+check_placement -verbose

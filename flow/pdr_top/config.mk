@@ -99,18 +99,39 @@ export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.1
 
 # Clock trees
-# The cells' fanout limit of 8 binds the trees too. The tree builder reads each partition's
-# clock insertion from the clock tree arcs of its Liberty view and balances the top's
-# registers to it. The table SRAMs are left out of the trees and hung on the register tree
-# afterwards, and the divided clocks are delayed to meet the core clock at the partitions'
-# registers. Timing is repaired once the constraints are read again on the built trees.
-export PRE_CTS_TCL = $(TOP_DIR)/tables.tcl
+# Each clock has a trunk built by script (trunk.tcl) from its gate in the clock generator to
+# the four partitions' clock pins, with buffers of one size at mirrored positions and
+# segments of equal length on a wide, spaced rule. The top's own registers hang on the trunks
+# behind tap buffers, and the tree builder builds only their local trees. The table SRAMs are
+# left out of those and hung on them afterwards, and delay cells ahead of each tap bring its
+# registers to the partitions' insertion (align.tcl). Timing is repaired once the constraints
+# are read again on the built trees.
+export PRE_CTS_TCL = $(TOP_DIR)/trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export FLOW_SDC = $(TOP_DIR)/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
+
+# Trunks
+# A buffer of the largest size every 470 to 570 um gives about 0.3 ns/mm at the slow corner
+# (doc/specification.rst, Clocking). The lines run 40 um above the partitions, three rows
+# apart, and registers up to 250 um above the partitions hang beside the nearest pin.
+export TRUNK_BUFFER = sg13g2_buf_16
+export TRUNK_TAP_BUFFER = sg13g2_buf_8
+export TRUNK_ROOT_DEPTH = 40
+export TRUNK_LINE_HEIGHT = 40
+export TRUNK_LINE_ROWS = 3
+export TRUNK_RUN_SEGMENTS = 3
+export TRUNK_BAND_HEIGHT = 250
+export TRUNK_TAP_LOADS = 8
+export TRUNK_NDR_WIDTH = Metal4 0.4 Metal5 0.4
+export TRUNK_NDR_SPACING = Metal4 0.42 Metal5 0.42
+export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export TRUNK_SHORT_CELL = sg13g2_buf_2
+export TRUNK_LONG_DELAY = 0.5
+export TRUNK_MATCH_TOLERANCE = 0.08
 
 # Routing
 # The floorplan stores the layer settings, and they are read again before global routing,

@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 # value, a net that runs around a table SRAM on Metal5 was estimated at 113 fF at global
 # routing and extracted at 214 fF, so its 3.2 ns slew was never repaired (run record r10).
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.1E-04
+
+# Keep the clock trunks on Metal4 and Metal5
+set_routing_layers -clock Metal4-$::env(MAX_ROUTING_LAYER)

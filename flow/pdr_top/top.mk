@@ -4,7 +4,9 @@
 #   top-floorplan  outline, partitions, table SRAMs, pins, scan flops and power grid
 #   top-place      global placement, scan stitching, repair_design, timing repair, legalization
 #   top-timing     placed slack at the slow corner, worst paths in reports/.../3_place_timing_slow.rpt
-#   top-cts        clock trees balanced to the partitions' insertion, then timing repair
+#   top-cts        clock trunks to the partitions' pins, local trees, then timing repair
+#   top-trunk      clock arrival along the trunks and at the pins, both modes and corners
+#                  (TRUNK_STAGE=4_cts by default, 6_final reads the final extraction)
 #   top-route      antenna diodes at the partitions, global and detailed routing
 #   top-final      fill, parasitics, GDS and final reports, then top-checks and top-final-timing
 #   top-final-timing  slack of the final top in func, one session a corner (6_final_timing_*.rpt)
@@ -70,6 +72,16 @@ top-final-timing: $(TOP_FINAL)
 
 top-cts: top-place
 	$(TOP_ORFS) cts
+
+# Report the trunks in one session for each mode and corner
+TRUNK_STAGE ?= 4_cts
+.PHONY: top-trunk
+top-trunk:
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_ORFS) CORNERS=$$corner TIMING_STAGE=$(TRUNK_STAGE) TRUNK_MODE=$$mode \
+	    RUN_SCRIPT=$(TOP_FLOW_DIR)/trunk_report.tcl RUN_LOG_NAME_STEM=$(TRUNK_STAGE)_trunk_$${mode}_$$corner run \
+	    | grep -E '^Trunks|^trunk_|^clk_|top registers|^worst' || exit 1; \
+	done; done
 
 top-route: top-cts
 	$(TOP_ORFS) route
