@@ -60,9 +60,9 @@ proc tree_sinks {net} {
 }
 
 # Return the mean arrival at the registers below a tap
-proc tap_arrival {tap} {
+proc tap_arrival {tap_net} {
   set block [ord::get_db_block]
-  set sinks [tree_sinks [$block findNet $tap]]
+  set sinks [tree_sinks [$block findNet $tap_net]]
   set total 0.0
   foreach name $sinks {
     set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
@@ -73,12 +73,12 @@ proc tap_arrival {tap} {
 # Put delay cells ahead of each tap until its registers meet the partitions' mean arrival
 # Long delay cells take the bulk, and one short one the rest.
 foreach entry $::trunk_taps {
-  lassign $entry clock tap
+  lassign $entry clock tap tap_net
   set inst [$block findInst $tap]
   set steps {}
   while {[llength $steps] < 20} {
     estimate_parasitics -placement
-    lassign [tap_arrival $tap] arrival count
+    lassign [tap_arrival $tap_net] arrival count
     set gap [expr {[partition_arrival $clock] - $arrival}]
     if {$gap < $::env(TRUNK_MATCH_TOLERANCE)} break
     set cell [expr {$gap > $::env(TRUNK_LONG_DELAY) ? $::env(TRUNK_DELAY_CELL) : $::env(TRUNK_SHORT_CELL)}]
@@ -87,7 +87,7 @@ foreach entry $::trunk_taps {
     set dbu [$block getDefUnits]
     insert_buffer -buffer_cell $cell -net [$feed getName] -load_pins [list $tap/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${tap}_delay_[llength $steps] -net_name ${tap}_delay_[llength $steps]
+      -buffer_name ${tap}_delay_[llength $steps] -net_name ${tap}_delayed_[llength $steps]
     lappend steps $cell
   }
   puts [format "Delayed %s by %d cells, %.3f ns short of the partitions' registers on %d sinks" \

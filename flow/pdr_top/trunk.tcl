@@ -48,12 +48,14 @@ proc place_at {inst x y status} {
   $inst setPlacementStatus $status
 }
 
-# Create a buffer at a point that drives a new net of the same name
+# Create a buffer at a point and the net that it drives
+# The net's name must differ from the buffer's, since a parasitics file names the net's
+# nodes NET:INDEX, as it names an instance's pins.
 proc add_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   place_at $inst $x $y FIRM
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -216,7 +218,7 @@ foreach clock {core half quarter} {
     foreach iterm $members {
       $iterm connect $tap
     }
-    lappend ::trunk_taps [list clk_$clock tap_${clock}_$group]
+    lappend ::trunk_taps [list clk_$clock tap_${clock}_$group [$tap getName]]
     puts "Hung [llength $members] loads of clk_$clock on tap_${clock}_$group"
   }
 
@@ -224,7 +226,7 @@ foreach clock {core half quarter} {
   set ::table_clocks [lmap entry $::table_clocks {
     lassign $entry table net_name
     if {$net_name eq [$root getName]} {
-      set net_name tap_${clock}_centre
+      set net_name tap_${clock}_centre_net
     }
     list $table $net_name
   }]
@@ -239,9 +241,16 @@ foreach net $trunk_nets {
 }
 set ::trunk_nets [lmap net $trunk_nets { $net getName }]
 
+# Estimate clock wires as they are extracted
+# The platform's 2.49 ohm/um and 0.145 fF/um made the local trees that reach far from their
+# tap, those of the AXI4-Lite registers on the west edge, 1.2 ns slower than extracted, so
+# their delay cells were too many. A fit over the extracted local clock nets of 100 um and
+# more gave 1.75 ohm/um and 0.150 fF/um; the trunks came to 0.75 ohm/um and 0.119 fF/um.
+set_wire_rc -clock -resistance $::env(TRUNK_CLOCK_WIRE_R) -capacitance $::env(TRUNK_CLOCK_WIRE_C)
+
 # Build the local trees from the taps
 # Nets behind the top's own clock gates get a tree only when they are listed too.
-set local_nets [lmap tap $::trunk_taps { lindex $tap 1 }]
+set local_nets [lmap tap $::trunk_taps { lindex $tap 2 }]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match $generator.* [$inst getName]]} continue
   lappend local_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -16,6 +16,7 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
   set parasitics extracted
 } else {
+  set_wire_rc -clock -resistance $::env(TRUNK_CLOCK_WIRE_R) -capacitance $::env(TRUNK_CLOCK_WIRE_C)
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
