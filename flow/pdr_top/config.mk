@@ -132,8 +132,8 @@ export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export TRUNK_SHORT_CELL = sg13g2_buf_2
 export TRUNK_LONG_DELAY = 0.5
 export TRUNK_MATCH_TOLERANCE = 0.08
-export TRUNK_CLOCK_WIRE_R = 1.75E-03
-export TRUNK_CLOCK_WIRE_C = 1.50E-04
+export TRUNK_CLOCK_WIRE_R = 0.65E-03
+export TRUNK_CLOCK_WIRE_C = 1.20E-04
 
 # Routing
 # The floorplan stores the layer settings, and they are read again before global routing,

@@ -242,10 +242,11 @@ foreach net $trunk_nets {
 set ::trunk_nets [lmap net $trunk_nets { $net getName }]
 
 # Estimate clock wires as they are extracted
-# The platform's 2.49 ohm/um and 0.145 fF/um made the local trees that reach far from their
-# tap, those of the AXI4-Lite registers on the west edge, 1.2 ns slower than extracted, so
-# their delay cells were too many. A fit over the extracted local clock nets of 100 um and
-# more gave 1.75 ohm/um and 0.150 fF/um; the trunks came to 0.75 ohm/um and 0.119 fF/um.
+# Clock nets route on Metal4 and Metal5, and the long ones set the local trees' latency. With
+# the platform's 2.49 ohm/um and 0.145 fF/um, the tap wire to the far AXI4-Lite registers
+# took 0.80 ns against 0.34 extracted, so that tree got too many delay cells and its registers
+# came 0.6 ns early. The trunks and the long local wires were extracted at about 0.65 ohm/um
+# and 0.12 fF/um, and with those the estimate meets the extraction at the pins within 30 ps.
 set_wire_rc -clock -resistance $::env(TRUNK_CLOCK_WIRE_R) -capacitance $::env(TRUNK_CLOCK_WIRE_C)
 
 # Build the local trees from the taps
