@@ -3,8 +3,13 @@
 # The trunks bring each clock to the four partitions' pins together, and each partition's
 # registers see it after the insertion that its view gives. The top's own registers hang on
 # the trunks behind taps, and delay cells ahead of each tap bring the mean arrival of its
-# registers to the partitions'. This step shrinks as the partition's trees approach one
-# target latency, and it is the only place where the top waits for the partition.
+# registers to that of the partitions' clk_core registers, for every clock. This step shrinks
+# as the partition's trees approach one target latency, and it is the only place where the
+# top waits for the partition.
+#
+# The r13 views give 2.361, 2.061 and 1.930 ns for the three trees. With each of the top's
+# clocks taken to its own, the top's clk_half registers stood 0.96 ns from clk_core registers
+# that they exchange data with (limit 0.5), and missed hold into the table SRAMs by 0.07 ns.
 set block [ord::get_db_block]
 
 # Read each clock pin's insertion from the partition's slow view
@@ -71,7 +76,8 @@ proc tap_arrival {tap_net} {
 }
 
 # Put delay cells ahead of each tap until its registers meet the partitions' mean arrival
-# Long delay cells take the bulk, and one short one the rest.
+# Long delay cells take the bulk, and short ones the rest. The first goes on a trunk net,
+# which is held against the repairs only.
 foreach entry $::trunk_taps {
   lassign $entry clock tap tap_net
   set inst [$block findInst $tap]
@@ -79,15 +85,18 @@ foreach entry $::trunk_taps {
   while {[llength $steps] < 20} {
     estimate_parasitics -placement
     lassign [tap_arrival $tap_net] arrival count
-    set gap [expr {[partition_arrival $clock] - $arrival}]
+    set gap [expr {[partition_arrival clk_core] - $arrival}]
     if {$gap < $::env(TRUNK_MATCH_TOLERANCE)} break
     set cell [expr {$gap > $::env(TRUNK_LONG_DELAY) ? $::env(TRUNK_DELAY_CELL) : $::env(TRUNK_SHORT_CELL)}]
     set feed [[$inst findITerm A] getNet]
     lassign [$inst getLocation] x y
     set dbu [$block getDefUnits]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     insert_buffer -buffer_cell $cell -net [$feed getName] -load_pins [list $tap/A] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name ${tap}_delay_[llength $steps] -net_name ${tap}_delayed_[llength $steps]
+    $feed setDoNotTouch $held
     lappend steps $cell
   }
   puts [format "Delayed %s by %d cells, %.3f ns short of the partitions' registers on %d sinks" \

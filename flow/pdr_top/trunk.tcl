@@ -180,7 +180,10 @@ foreach clock {core half quarter} {
 
   # Hang the top's own registers on the trunk
   # Registers in the band above the partitions take their clock beside the nearest pin, where
-  # there are at least TRUNK_TAP_LOADS of them, and the rest beside the root. Each group has a tap buffer, whose net the tree builder then
+  # there are at least TRUNK_TAP_LOADS of them, and the rest beside the root. Each of the
+  # top's own clock gates outside the band gets a tap of its own, because the tree builder
+  # does not balance a gated branch against the free ones: in one tree, the registers behind
+  # a gate came up to 0.5 ns after the others. Each group has a tap buffer, whose net the tree builder then
   # buffers as a local tree.
   set groups {}
   foreach iterm $loads {
@@ -188,6 +191,9 @@ foreach clock {core half quarter} {
     lassign [[$iterm getInst] getLocation] x y
     set x [to_um $x]
     set group centre
+    if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      set group gate_[incr gate_count($clock)]
+    }
     if {[to_um $y] < $partition_top + $::env(TRUNK_BAND_HEIGHT)} {
       set nearest ""
       foreach partition {0 1 2 3} {
@@ -201,15 +207,16 @@ foreach clock {core half quarter} {
     dict lappend groups $group $iterm
   }
   dict for {group members} $groups {
-    if {$group ne "centre" && [llength $members] < $::env(TRUNK_TAP_LOADS)} {
+    if {[string is integer $group] && [llength $members] < $::env(TRUNK_TAP_LOADS)} {
       dict lappend groups centre {*}$members
       dict unset groups $group
     }
   }
+  set column 0
   dict for {group members} $groups {
-    if {$group eq "centre"} {
+    if {![string is integer $group]} {
       set feed $root_net
-      set point [list [expr {$down_x + 12.0}] [expr {$top_y - [to_um $row_height]}]]
+      set point [list [expr {$port_x + 30.0 + 12.0 * [incr column]}] [expr {$top_y - [to_um $row_height]}]]
     } else {
       set feed [dict get $leaf_nets $clock $group]
       set point [list [expr {[lindex $pin_x $group] + 12.0}] [expr {$line_y - [to_um $row_height]}]]
@@ -241,6 +248,16 @@ foreach net $trunk_nets {
 }
 set ::trunk_nets [lmap net $trunk_nets { $net getName }]
 
+# Keep the repairs off the trunks
+foreach net $trunk_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # Estimate clock wires as they are extracted
 # Clock nets route on Metal4 and Metal5, and the long ones set the local trees' latency. With
 # the platform's 2.49 ohm/um and 0.145 fF/um, the tap wire to the far AXI4-Lite registers
@@ -256,6 +273,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match $generator.* [$inst getName]]} continue
   lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
 }
+# The tree builder also cuts long wires of the trees that it builds. A local tree left a
+# single wire of over 1 mm to a far register without it, whose clock pin then saw 568 ps of
+# slew at the typical corner, against 150.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets $local_nets]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none -clk_nets $local_nets]
 puts "Local trees on [llength $local_nets] nets: $local_nets"
