@@ -47,3 +47,10 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+# Free the trunk nets again
+# The antenna step puts a diode on each partition clock pin's net, which a held net refuses
+# (ODB-0373). The trunk buffers stay held.
+foreach net_name $::trunk_nets {
+  [[ord::get_db_block] findNet $net_name] setDoNotTouch 0
+}
