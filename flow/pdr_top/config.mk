@@ -117,7 +117,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # Trunks
 # A buffer of the largest size every 470 to 570 um gives about 0.3 ns/mm at the slow corner
 # (doc/specification.rst, Clocking). The lines run 40 um above the partitions, three rows
-# apart, and registers up to 250 um above the partitions hang beside the nearest pin.
+# apart, and registers up to 250 um above the partitions hang beside the nearest pin, however
+# few. Four clk_half registers there hung on the root tap once had a 1.6 mm clock wire.
 export TRUNK_BUFFER = sg13g2_buf_16
 export TRUNK_TAP_BUFFER = sg13g2_buf_8
 export TRUNK_ROOT_DEPTH = 40
@@ -125,7 +126,7 @@ export TRUNK_LINE_HEIGHT = 40
 export TRUNK_LINE_ROWS = 3
 export TRUNK_RUN_SEGMENTS = 3
 export TRUNK_BAND_HEIGHT = 250
-export TRUNK_TAP_LOADS = 8
+export TRUNK_TAP_LOADS = 1
 export TRUNK_NDR_WIDTH = Metal4 0.4 Metal5 0.4
 export TRUNK_NDR_SPACING = Metal4 0.42 Metal5 0.42
 export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
