@@ -501,6 +501,67 @@ built to one target latency to keep that skew within 0.5 ns.
 
 In ``shift`` mode ``test_mode`` is high, the multiplexer selects ``scan_clk`` and the gates' test
 enable is held high, so every flop and every clock port of the partitions sees ``scan_clk``.
+``scan_clk`` therefore reaches the partitions through the same gates and trunks as the
+functional clocks.
+
+Clock trunks
+~~~~~~~~~~~~
+
+Each of the three clocks runs from its gate to the four partitions' clock pins on a trunk of its
+own, which ``flow/pdr_top/trunk.tcl`` builds before the tree builder runs. The multiplexer and
+the gates stand under the clock ports on the north edge. From its gate a trunk runs down, east
+of the table SRAMs, to a line 40 um above the partitions, and along that line to its centre,
+halfway between the outer partitions' pins. There it splits twice, first into the centres of
+the west and east pairs of partitions (1,142.88 um each way) and then into the four pins
+(571.44 um each way). A clock pin stands at the same place in every partition, so every pin
+is 3,143 um of trunk from its gate and the branches of one level have equal length and load.
+
+.. list-table:: Trunk of one clock
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Wire after each buffer
+   * - root, beside the gate, and two on the run down
+     - 3
+     - 463 um, 1,388 um in all
+   * - centre of the line
+     - 1
+     - 571.44 um to each side
+   * - middle of each side, one row above the line
+     - 2
+     - 571.44 um
+   * - centre of each pair
+     - 2
+     - 571.44 um to each side
+   * - above each partition's pin
+     - 4
+     - 40 um down to the pin
+
+Every trunk buffer is an ``sg13g2_buf_16``, placed at its mirrored position and fixed there.
+Trunk wires take a rule of 0.4 um width and 0.42 um spacing on Metal4 (vertical) and Metal5
+(horizontal), twice the minimum, and global routing keeps clock nets on those two layers. The
+three trunks are copies of one another, shifted by the offset of their pins from ``clk_core``'s
+(4.80 and 10.08 um) and three rows (11.34 um) apart in height.
+
+A buffer of this size every 450 to 570 um of wire gives about 0.32 ns/mm at the slow corner
+and 0.16 ns/mm at the fast corner on the extracted trunk. The multiplexer and the gate take
+about 0.5 ns at the slow corner, so the pins see each clock 1.71 to 1.85 ns after the port
+in both modes, under the 2.3 ns that the budget gives the top, and within 0.03 ns of each
+other (run record r16).
+
+The top's own registers hang on the trunks behind tap buffers, and the tree builder builds
+only their local trees, from the taps' nets. Where at least eight registers of one clock stand
+in the band up to 250 um above the partitions, they take their tap beside the nearest pin's
+buffer. The others take a tap beside the root, and each of the top's own clock gates takes a
+tap of its own there, because the tree builder does not balance a gated branch against the
+free ones. Delay cells ahead of each tap bring the mean arrival of its registers to that of the
+partitions' ``clk_core`` registers, that is, to the pins' arrival plus the ``clk_core``
+insertion that the partition's view gives (``flow/pdr_top/align.tcl``). All three clocks take
+that one target, as the partition's three trees are to. This is the only step that depends on
+the partition's insertion, and it shrinks as the partition's trees approach their target. The
+table SRAMs hang on the local tree of ``clk_core``'s root tap, one buffer ahead of the
+registers around them.
 
 Resets
 ------
