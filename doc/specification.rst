@@ -546,8 +546,8 @@ three trunks are copies of one another, shifted by the offset of their pins from
 
 A buffer of this size every 450 to 570 um of wire gives about 0.32 ns/mm at the slow corner
 and 0.16 ns/mm at the fast corner on the extracted trunk. The multiplexer and the gate take
-about 0.5 ns at the slow corner, so the pins see each clock 1.71 to 1.85 ns after the port
-in both modes, under the 2.3 ns that the budget gives the top, and within 0.03 ns of each
+about 0.5 ns at the slow corner, so the pins see each clock 1.65 to 1.83 ns after the port
+in both modes, under the 2.3 ns that the budget gives the top, and within 0.05 ns of each
 other (run record r16).
 
 The top's own registers hang on the trunks behind tap buffers, and the tree builder builds

@@ -174,9 +174,9 @@ means the stage did not produce the figure.
    * - :doc:`r16_top_clock_trunks`
      - top on r13's views, scripted clock trunks
      - GDS, sign-off's slack and clocks groups only
-     - +0.310 (flow)
+     - +0.316 (flow); func met at sign-off
      - -
-     - -0.467 (output hold in shift)
+     - -0.463 (output hold in shift)
      - 0
      - not run
      - -

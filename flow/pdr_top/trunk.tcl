@@ -262,7 +262,7 @@ foreach net $trunk_nets {
 # Clock nets route on Metal4 and Metal5, and the long ones set the local trees' latency. At
 # 1.75 ohm/um, a fit over the many short leaf nets (the platform has 2.49), the tap wire to
 # the far AXI4-Lite registers was estimated at 0.80 ns against 0.34 extracted, so that tree
-# got too many delay cells and its registers came 0.37 ns early. The trunks and the long local wires were extracted at about 0.65 ohm/um
+# got too few delay cells and its registers came 0.37 ns early. The trunks and the long local wires were extracted at about 0.65 ohm/um
 # and 0.12 fF/um, and with those the estimate meets the extraction at the pins within 30 ps.
 set_wire_rc -clock -resistance $::env(TRUNK_CLOCK_WIRE_R) -capacitance $::env(TRUNK_CLOCK_WIRE_C)
 
