@@ -560,7 +560,7 @@ A buffer of this size every 450 to 570 um of wire gives about 0.32 ns/mm at the 
 and 0.16 ns/mm at the fast corner on the extracted trunk. The multiplexer and the gate take
 about 0.5 ns at the slow corner, so the pins see each clock 1.65 to 1.83 ns after the port
 in both modes, under the 2.3 ns that the budget gives the top, and within 0.05 ns of each
-other (run record r16).
+other (run record r18).
 
 The top's own registers hang on the trunks behind tap buffers, and the tree builder builds
 only their local trees, from the taps' nets. Where at least eight registers of one clock stand

@@ -171,7 +171,7 @@ means the stage did not produce the figure.
      - 0
      - drc pass, no marker
      - 212,379
-   * - :doc:`r16_top_clock_trunks`
+   * - :doc:`r18_top_clock_trunks`
      - top on r13's views, scripted clock trunks
      - GDS, sign-off's slack and clocks groups only
      - +0.316 (flow); func met at sign-off
