@@ -121,7 +121,10 @@ proc extract_routed {pass} {
     lappend saved $cut [$cut getResistance]
     $cut setResistance $ohms
   }
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::rcx_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::rcx_corner X
+  }
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   set base $::env(REPORTS_DIR)/eco_pass_$pass
   write_spef $base.spef
