@@ -10,6 +10,8 @@
 #   egress-eco         one timing ECO round on the routed partition, from sign-off's extraction
 #   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
+#   egress-antennas    the antenna areas of the abstract's pins against the layout of that stage
+#   egress-antennas-bad the antenna check on tests/cases/lef_antenna_dropped.sed, which must fail
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
@@ -167,12 +169,37 @@ egress-views: $(EGRESS_VIEWS)
 $(EGRESS_RESULTS)/%.odb:
 	@echo "$@ is missing: take the partition's flow to that stage first"; exit 1
 
+# OpenROAD's abstract has no antenna values, so the pins' gate and diffusion areas are added
+# from the layout. Without them the top's antenna check skips every partition input.
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
-  flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
+  flow/lib/views.tcl flow/lib/lef_antennas.py $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
 	mkdir -p $(EGRESS_VIEWS_DIR)
 	$(call egress_view,fast)
 	$(call egress_view,typ)
 	$(call egress_view,slow)
+	ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef \
+	  openroad -python -no_init -exit flow/lib/lef_antennas.py 2>&1 | tee -a $(EGRESS_VIEWS_DIR)/pdr_egress_slow.log \
+	  | grep -E '^(Wrote|FAIL)'; test $${PIPESTATUS[0]} -eq 0
+
+# Antenna areas in the partition's abstract against its layout
+EGRESS_ANTENNAS = ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  openroad -python -no_init -exit scripts/check_lef_antennas.py
+
+.PHONY: egress-antennas egress-antennas-bad
+egress-antennas: $(EGRESS_VIEWS)
+	set -o pipefail; LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef $(EGRESS_ANTENNAS) 2>&1 \
+	  | tee $(EGRESS_VIEWS_DIR)/pdr_egress_antennas.log | grep -E '^(FAIL|pass|lef_antennas)'
+
+# The abstract with the gate area of bc_valid left out
+egress-antennas-bad: $(EGRESS_VIEWS)
+	mkdir -p $(EGRESS_BUILD)/bad
+	sed -f tests/cases/lef_antenna_dropped.sed $(EGRESS_VIEWS_DIR)/pdr_egress.lef > $(EGRESS_BUILD)/bad/pdr_egress.lef
+	if LEF=$(EGRESS_BUILD)/bad/pdr_egress.lef $(EGRESS_ANTENNAS) > $(EGRESS_BUILD)/bad/antennas.log 2>&1; then \
+	  cat $(EGRESS_BUILD)/bad/antennas.log; echo "the antenna check passed an abstract without a pin's area"; exit 1; \
+	fi
+	grep '^FAIL: pin bc_valid has no ANTENNAGATEAREA' $(EGRESS_BUILD)/bad/antennas.log
+	grep '^lef_antennas: 1 failures' $(EGRESS_BUILD)/bad/antennas.log
+	@echo "the antenna check rejects tests/cases/lef_antenna_dropped.sed, as it must"
 
 .PHONY: egress-timing egress-check egress-check-bad egress-targets egress-targets-bad
 egress-timing: egress-place

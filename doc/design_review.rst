@@ -172,3 +172,32 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        with B measured from its first beat on an idle link (at most 10 up to cycle 7). Every
        copy that nothing else delays is also held to 10 cycles in the workload and short runs.
        On the RTL before the copy, the sweep read 11 to 16 cycles.
+
+Findings from the first full pass
+---------------------------------
+
+Findings P1 to P7 come from reading the first full pass, run records r13 (partition) and r15
+(top). They are covered by a run or a check on the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P7
+     - The partition's LEF abstract carries no antenna values. The top's antenna check in r15
+       skipped every one of the 180 partition inputs, so a top-level wire into a partition
+       could break the kit's ratio with no check reporting it.
+     - medium
+     - ``make egress-views`` adds to each pin of the abstract the gate area that its net
+       reaches inside the partition and the diffusion area of its drivers and diodes, read
+       from the cells' LEF on the routed layout. For the r13 layout the 180 inputs reach
+       32.29 um2 of gate in all. Two inputs (``bc_prio[1:0]``) reach no gate and state 0.
+     - ``make egress-antennas`` compares every signal pin of the abstract with the layout, and
+       ``make egress-antennas-bad`` shows it failing on an abstract without the gate area of
+       ``bc_valid``. The top's antenna check covers the inputs once the top is built on the
+       new abstract (not yet run).
