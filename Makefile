@@ -43,6 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
 	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
+	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -185,13 +186,16 @@ $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/
 EGRESS_ANTENNAS = ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   openroad -python -no_init -exit scripts/check_lef_antennas.py
 
+# make signoff empties EGRESS_VIEWS_NEEDED to check the views that it judged as they are.
+EGRESS_VIEWS_NEEDED ?= $(EGRESS_VIEWS)
+
 .PHONY: egress-antennas egress-antennas-bad
-egress-antennas: $(EGRESS_VIEWS)
+egress-antennas: $(EGRESS_VIEWS_NEEDED)
 	set -o pipefail; LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef $(EGRESS_ANTENNAS) 2>&1 \
 	  | tee $(EGRESS_VIEWS_DIR)/pdr_egress_antennas.log | grep -E '^(FAIL|pass|lef_antennas)'
 
 # The abstract with the gate area of bc_valid left out
-egress-antennas-bad: $(EGRESS_VIEWS)
+egress-antennas-bad: $(EGRESS_VIEWS_NEEDED)
 	mkdir -p $(EGRESS_BUILD)/bad
 	sed -f tests/cases/lef_antenna_dropped.sed $(EGRESS_VIEWS_DIR)/pdr_egress.lef > $(EGRESS_BUILD)/bad/pdr_egress.lef
 	if LEF=$(EGRESS_BUILD)/bad/pdr_egress.lef $(EGRESS_ANTENNAS) > $(EGRESS_BUILD)/bad/antennas.log 2>&1; then \
@@ -283,3 +287,6 @@ include flow/pdr_top/top.mk
 
 # Checks of other parts of the project
 -include scripts/checks.mk
+
+# Sign-off of both levels with the project's checks, and the hand-off views
+include scripts/signoff.mk

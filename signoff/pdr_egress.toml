@@ -5,10 +5,14 @@ design = "designs/pdr_egress.json"
 # the three clocks leave matched gates on one root, so every divided edge is a core edge
 related_clocks = [["clk_core", "clk_half", "clk_quarter"]]
 
+# the flow's results; make signoff can point this at other databases
+[vars]
+egress_results = "build/orfs/results/ihp-sg13g2/pdr_egress/base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/pdr_egress/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds"
+synth = "$egress_results/1_2_yosys.v"
+odb = "$egress_results/6_final.odb"
+gds = "$egress_results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,14 +6,17 @@ design = "design.json"
 # the stock time-out on a die of 13 mm2 (run record r08)
 patience = 4
 
-# the partition's views; an early run points this at the views of the placed partition
+# the partition's views, and the flow's results of both levels; an early run points the views
+# at those of the placed partition, and make signoff can point the results at other databases
 [vars]
 egress_views = "build/views"
+egress_results = "build/orfs/results/ihp-sg13g2/pdr_egress/base"
+top_results = "build/orfs/results/ihp-sg13g2/pdr_top/base"
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/pdr_top/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,7 +35,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "pdr_egress"
 lef = "$egress_views/pdr_egress.lef"
-gds = "build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds"
+gds = "$egress_results/6_final.gds"
 lib = { slow = "$egress_views/pdr_egress_slow.lib", typical = "$egress_views/pdr_egress_typ.lib", fast = "$egress_views/pdr_egress_fast.lib" }
 
 # the table SRAMs' read data: the kit's Liberty gives a load limit of 6.4e-14 in a library

@@ -1,0 +1,34 @@
+# Sign-off of both levels
+#
+#   signoff          builds both levels to GDS where needed, then runs signoff on the partition and
+#                    the top and every project check in both modes at both corners, and prints one
+#                    summary (build/summary/summary.txt); fails where any result is over its target
+#   signoff-summary  prints the summary of the last make signoff again
+#
+# SIGNOFF_RUN names the run in the record of judged files (for example r16), which the hand-off
+# manifest quotes. SIGNOFF_BUILD names what is built before the runs. Set it empty to judge the databases as they
+# are, and set SIGNOFF_EGRESS_RESULTS, SIGNOFF_TOP_RESULTS and SIGNOFF_VIEWS to judge databases
+# and partition views kept elsewhere.
+
+SIGNOFF_EGRESS_RESULTS ?= $(EGRESS_RESULTS)
+SIGNOFF_TOP_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_top/base
+SIGNOFF_VIEWS ?= $(VIEWS_DIR)
+SIGNOFF_SUMMARY := $(CURDIR)/build/summary
+SIGNOFF_JOBS ?= 4
+SIGNOFF_BUILD ?= signoff-build
+SIGNOFF_RUN ?= make signoff
+
+# Build the partition, its views and the top in turn
+.PHONY: signoff-build
+signoff-build:
+	$(MAKE) --no-print-directory egress-final
+	$(MAKE) --no-print-directory egress-views
+	$(MAKE) --no-print-directory top-final
+
+.PHONY: signoff signoff-summary
+signoff: $(SIGNOFF_BUILD) views
+	SUMMARY=$(SIGNOFF_SUMMARY) EGRESS_RESULTS=$(SIGNOFF_EGRESS_RESULTS) TOP_RESULTS=$(SIGNOFF_TOP_RESULTS) \
+	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) MAKE="$(MAKE)" RUN="$(SIGNOFF_RUN)" bash scripts/signoff.sh
+
+signoff-summary:
+	python3 scripts/signoff_summary.py $(SIGNOFF_SUMMARY)
