@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
 	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
-	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk
+	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk scripts/handoff.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -153,9 +153,14 @@ CORNER_LIBERTY_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CORNER_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(addprefix $(VIEWS_DIR)/,$(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS)))
 
+# Reference of the views' arcs
+LIBERTY_COMMENT := Arcs count from the clock pins, with the block's own clock trees propagated and no \
+  source latency. The integration notes give the port budgets and their reference.
+
 # Write the view of one corner in a session of its own, and the LEF with the slow one
 define egress_view
 	DESIGN_NAME=pdr_egress CORNER=$(1) LIBERTY="$(CORNER_LIBERTY_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBERTY_COMMENT="$(LIBERTY_COMMENT)" \
 	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(EGRESS_VIEWS_SPEF) \
 	  SDC=flow/constraints/pdr_egress_func.sdc SCAN_ENABLE=scan_en VIEWS_OUT=$(EGRESS_VIEWS_DIR) \
 	  WRITE_LEF=$(if $(filter slow,$(1)),1,0) \
@@ -181,6 +186,7 @@ $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/
 	ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef \
 	  openroad -python -no_init -exit flow/lib/lef_antennas.py 2>&1 | tee -a $(EGRESS_VIEWS_DIR)/pdr_egress_slow.log \
 	  | grep -E '^(Wrote|FAIL)'; test $${PIPESTATUS[0]} -eq 0
+	sha256sum $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb > $(EGRESS_VIEWS_DIR)/pdr_egress.source.sha256
 
 # Antenna areas in the partition's abstract against its layout
 EGRESS_ANTENNAS = ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -290,3 +296,4 @@ include flow/pdr_top/top.mk
 
 # Sign-off of both levels with the project's checks, and the hand-off views
 include scripts/signoff.mk
+include scripts/handoff.mk

@@ -184,6 +184,13 @@ level. Liberty and SPEF come for each corner, and the constraints for each mode.
    * - SDC
      - the constraints of ``func`` and ``shift``, as used for sign-off
 
+.. manifest-start
+
+``make handoff`` writes the manifest of the views here, once ``make signoff`` has judged the
+final databases.
+
+.. manifest-end
+
 Scan
 ----
 

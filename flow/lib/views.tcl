@@ -9,6 +9,7 @@ file mkdir $out
 # With several corners loaded, write_timing_model gives every view the slow corner's clock to
 # output, which would hide hold misses at the top.
 foreach liberty $::env(LIBERTY) {
+  puts "reading $liberty"
   read_liberty $liberty
 }
 read_db $::env(ODB)
@@ -50,8 +51,23 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the view
-write_timing_model -library_name ${name}_${corner} $out/${name}_${corner}.lib
-puts "Wrote $out/${name}_${corner}.lib"
+set liberty_file $out/${name}_${corner}.lib
+write_timing_model -library_name ${name}_${corner} $liberty_file
+
+# State the arcs' reference in the library's comment
+if {[info exists ::env(LIBERTY_COMMENT)] && $::env(LIBERTY_COMMENT) ne ""} {
+  set liberty_in [open $liberty_file]
+  set liberty_text [read $liberty_in]
+  close $liberty_in
+  if {![regsub {comment *: *"";} $liberty_text "comment : \"$::env(LIBERTY_COMMENT)\";" liberty_text]} {
+    puts "Error: no library comment in $liberty_file"
+    exit 1
+  }
+  set liberty_out [open $liberty_file w]
+  puts -nonewline $liberty_out $liberty_text
+  close $liberty_out
+}
+puts "Wrote $liberty_file"
 if {[info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $out/${name}.lef
   puts "Wrote $out/${name}.lef"
