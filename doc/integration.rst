@@ -2,35 +2,65 @@ Integration notes
 =================
 
 jaleo-pdr is delivered as one hardened block, ``pdr_top``, which contains four placed copies of
-the hardened egress partition ``pdr_egress``. You place it in the zonal gateway SoC between the
-ingress source, the SoC clock generator and clock controller, the AXI4-Lite interconnect and the
-bus controller cluster. The ports, the register map and the behaviour at the ports are given in
-the interface specification, and the design behind them in the specification.
+the hardened egress partition ``pdr_egress`` and the two SRAMs of the routing table. You place it
+in the zonal gateway SoC between the ingress source, the SoC clock generator and clock
+controller, the AXI4-Lite interconnect and the bus controller cluster. The ports, the register
+map and the behaviour at the ports are given in the interface specification, and the design
+behind them in the specification.
 
-Placement
----------
+The figures below come from the latest whole runs, run record r13 for the partition and r15 for
+the top, which are not signed off. Each figure names its run.
 
-The block's outline is about 1.6:1, roughly 3,800 um wide, and its pins are grouped by interface
-on four sides.
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline
+     - Run
+   * - ``pdr_top``
+     - 4,602.16 x 2,876.35 um (13.24 mm2)
+     - r15
+   * - ``pdr_egress``, four copies inside ``pdr_top``
+     - 1,103.04 x 1,500.66 um
+     - r13
+
+The block's pins sit on all four edges, grouped by interface. Positions are the pin centres
+along the edge in um, counted from the south-west corner of the outline, as the abstract of
+r15 gives them.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer
+     - Position
      - Neighbour
-   * - north, near the centre line
-     - ``clk_core``, ``scan_clk``, the three reset pins, ``div_sync``, ``ingress_*``,
-       ``net_time``
+   * - north
+     - ``clk_core``, ``scan_clk``, ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``,
+       ``div_sync``, ``ingress_valid``, ``ingress_last``, ``ingress_ready``,
+       ``ingress_data[63:0]``, ``net_time[47:0]``, in this order from the west
+     - Metal2
+     - x = 2,301.08 to 2,603.48
      - SoC clock generator and clock controller, ingress source, network-time counter
    * - west
-     - ``s_axi_*``, ``half_phase``
+     - ``s_axi_*`` (114 pins), then ``half_phase``
+     - Metal3
+     - y = 2,064.39 to 2,351.68
      - AXI4-Lite interconnect
-   * - south, bus 0 at the west end
-     - ``egress_*`` in bus order, ``quarter_phase``
+   * - south
+     - ``egress_data``, ``egress_valid``, ``egress_last``, ``egress_abort`` and
+       ``egress_ready`` of each bus, bus 0 at the west end, and ``quarter_phase``
+     - Metal4, ``quarter_phase`` on Metal2
+     - x = 44.64 to 4,557.12, ``quarter_phase`` at 2,301.08
      - bus controller cluster
    * - east
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - Metal3
+     - y = 2,161.41 to 2,254.65
      - test controller
 
 Place the block with its south edge facing the bus controller cluster. The four partitions stand
@@ -39,13 +69,26 @@ link leaves next to the partition that drives it. Put the ingress source and the
 north of the block, close to the middle of its north edge, where the block's clock root and
 routing table stand. The AXI4-Lite interconnect belongs on the west side.
 
-The block routes signals on Metal1 to Metal5 and its power grid on TopMetal1 and TopMetal2, with
-its supply pins on TopMetal2. Treat the outline as blocked on every layer that its LEF obstructs.
-A TopMetal2 line of yours that is wider than 5 um and runs beside one of the block's for more
-than 50 um must keep 5 um from it (the kit's TM2.bR).
+Power
+-----
 
-The block's static IR drop is at most 3% of the supply, counted from its own supply pins. The
-drop of the SoC grid down to those pins adds to it, so budget your grid separately.
+The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Its supply pins are the
+horizontal TopMetal2 straps of its own grid, 8 um wide, which run across the block from x =
+10.08 to 4,592.16 um. A ``VDD`` and a ``VSS`` strap form a pair 8 um apart, and the pairs repeat
+at a pitch of 75.6 um, which gives 39 ``VDD`` and 38 ``VSS`` pins (r15). The block's TopMetal1
+straps, 4 um wide at the same pitch, and its Metal1 rails hang from them. Inside, each partition
+has its own TopMetal1 supply pins, which the top's TopMetal2 straps join.
+
+Join the block from the west and east ends of its straps with TopMetal2 straps of the chip grid
+at the same height and pitch, or with a TopMetal2 ring that touches every strap's ends. Your
+TopMetal2 lines that are wider than 5 um must keep 5 um from the block's straps wherever they run
+beside them for more than 50 um (the kit's TM2.bR).
+
+The specification allows a static IR drop of 3% of the supply for the block, shared as 2% in a
+partition and 1% in the top, counted from the block's own supply pins. Measured with ideal
+supplies at those pins, the drop is 0.082% (0.98 mV) in the top at 188.6 mW (r15) and 0.149%
+(1.79 mV) in a partition at 40.1 mW (r13). The drop of your grid down to the block's pins adds
+to these, so budget it separately.
 
 Clocks and phases
 -----------------
@@ -72,45 +115,89 @@ Send one ``div_sync`` pulse after power-up, before you release the resets. The p
 no reset and keeps running through every reset, so the pulse is what brings the block into the
 zone's phase. Without it the phase is arbitrary, and in a four-state simulation it stays unknown.
 
-The insertion delay from the clock port to any flop or SRAM clock pin is at most 5.1 ns at the
-slow corner, the divided clocks included. Build the clocks of the AXI4-Lite interconnect and the
-bus controller cluster to the same delay, because the port budgets below count from the mean
-clock arrival at the block's port registers.
+The specification caps the insertion delay from the clock port to any flop or SRAM clock pin at
+5.1 ns at the slow corner, the divided clocks included. It also allows 0.7 ns of skew within one
+clock across the four partitions, and 0.5 ns between ``clk_core`` and a divided clock at
+registers that exchange data. Build the clocks of the AXI4-Lite interconnect and the bus
+controller cluster to the same insertion, because the port budgets count from the block's
+registers.
 
-Resets
-------
+The table gives the insertion and skew measured on the flat layout of r13 and r15 by ``make
+clock-tree``. The typical corner was not measured. These figures miss the targets, and the
+closure work is expected to change them.
 
-The three reset pins are active low and have no timing relation to any clock or to each other.
-Each is sampled by its own domain's clock inside the block, and the block has no asynchronous
-reset path, so the clocks must run while a reset is applied, power-up included. Hold a reset pin
-low for at least 12 ``clk_core`` cycles. Any low level that a domain samples starts a whole reset
-sequence in it, so drive the pins free of glitches. The sequence, with its quiesce period before
-the logic resets, is described in the specification, Resets.
+.. list-table:: Clock insertion and skew, r13 and r15
+   :header-rows: 1
 
-You can reset each domain alone. The block closes the affected ports first, so no port accepts a
-transfer while the logic behind it is in reset. The interface specification, Resets, gives what
-each reset does to traffic at the ports. In short:
+   * - Mode, corner
+     - Clock
+     - Insertion
+     - Skew across partitions
+     - Skew to ``clk_core``
+   * - func, slow
+     - ``clk_core``
+     - 4.324 to 5.987 ns
+     - 1.460 ns
+     -
+   * - func, slow
+     - ``clk_half``
+     - 5.135 to 6.437 ns
+     - 0.535 ns
+     - 1.183 ns
+   * - func, slow
+     - ``clk_quarter``
+     - 4.879 to 5.997 ns
+     - 1.119 ns
+     - 1.153 ns
+   * - func, fast
+     - ``clk_core``
+     - 1.915 to 2.671 ns
+     - 0.609 ns
+     -
+   * - func, fast
+     - ``clk_half``
+     - 2.246 to 2.810 ns
+     - 0.239 ns
+     - 0.499 ns
+   * - func, fast
+     - ``clk_quarter``
+     - 2.194 to 2.772 ns
+     - 0.578 ns
+     - 0.578 ns
+   * - shift, slow
+     - ``scan_clk``
+     - 4.957 to 7.070 ns
+     - 1.673 ns
+     -
+   * - shift, fast
+     - ``scan_clk``
+     - 2.104 to 3.000 ns
+     - 0.858 ns
+     -
 
-* A core reset loses every queued PDU and closes the ingress. A PDU cut at the ingress has its
-  remaining words discarded after the release, and a PDU cut on a link ends with one beat that
-  has ``egress_last`` and ``egress_abort`` high.
-* A half reset returns every register to its reset value. ``CTRL.INGRESS_EN`` clears with it, so
-  software must set it again.
-* A quarter reset stops the links. A PDU cut on a link ends with an abort beat after the reset.
-
-The routing table and the payload store are not cleared by any reset. After power-up, pulse
-``div_sync``, reset all three domains, load the routing table over AXI4-Lite and then set
-``CTRL.INGRESS_EN``. The bus controllers must reject every PDU that ends with ``egress_abort``
-high.
-
-In test mode (``test_mode`` high) every domain is held out of reset.
+Sign-off's clock check reads 83.7 ps of slew at the clock pins of the top (r15) and 117.9 ps at
+those of a partition (r13), against 150 ps at the typical corner.
 
 Port timing
 -----------
 
 Every port is constrained with an ``sg13g2_buf_4`` driver and a 10 fF load. Budgets are the
-delay outside the block, counted from the mean clock arrival at its port registers, at the slow
-corner. Hold is checked against a minimum outside delay of zero, at the fast corner as well.
+delay outside the block at the slow corner. Hold is checked against a minimum outside delay of
+zero, at the fast corner as well.
+
+Each budget counts from the mean clock arrival at the registers that launch or capture the
+port, at the corner being checked. For the ingress, phase and AXI4-Lite ports these are the
+block's own top-level registers. The registers of the egress links sit inside the four egress
+partitions, so each link counts from its own partition: the arrival of ``clk_quarter`` at that
+partition's clock pin plus the partition's insertion on that clock, which is the midpoint of the
+clock tree arcs in the partition's timing view (1.61 ns at the slow corner and 0.86 ns at the
+fast corner). Output hold and ``egress_ready`` setup are checked against that arrival. Output
+setup and ``egress_ready`` hold are checked against the clock pin itself, which is the stricter
+of the two for them, so your capture and launch clock for the links can arrive anywhere between
+a partition's ``clk_quarter`` pin and its link registers. In run record r15 the pins see
+``clk_quarter`` 3.3 to 3.7 ns after the ``clk_core`` port at the slow corner. In scan shift every
+port, the egress links included, counts from the mean arrival of ``scan_clk`` at the top-level
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +232,12 @@ corner. Hold is checked against a minimum outside delay of zero, at the fast cor
      -
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - scan_clk in ``shift``
-     -
-     -
+     - 10.0 ns
+     - 10.0 ns
+
+The Liberty views count their arcs from the clock pins, with the block's own clock trees
+propagated and no source latency, so the block's insertion is inside every arc. Each view says
+so in its library comment.
 
 A transfer on ``clk_half`` or ``clk_quarter`` is launched and captured on divided edges, so your
 side has the full divided period less the block's share. This only holds when both sides agree
@@ -158,11 +249,107 @@ The block uses only bits 27:10 of ``net_time``, the network time in units of 1,0
 ``2^18``. The other bits have no function inside, and neither have ``s_axi_wstrb`` and the two
 low address bits of AXI4-Lite.
 
+Resets
+------
+
+The three reset pins are active low and have no timing relation to any clock or to each other.
+Each is sampled by its own domain's clock inside the block, and the block has no asynchronous
+reset path, so the clocks must run while a reset is applied, power-up included. Hold a reset pin
+low for at least 12 ``clk_core`` cycles, which makes sure that ``clk_quarter`` samples it even
+during a re-phase. Any low level that a domain samples starts a whole reset sequence in it, so
+drive the pins free of glitches.
+
+Two of its own edges after a domain first samples its pin low, it gives notice to the domains it
+exchanges data with, and its logic enters reset 16 ``clk_core``, 4 ``clk_half`` or 2
+``clk_quarter`` cycles later. The neighbours close their side of every transfer in that time.
+
+The interface specification, Resets, gives what each reset does to traffic at the ports. In
+short:
+
+* A core reset loses every queued PDU and closes the ingress. A PDU cut at the ingress has its
+  remaining words discarded after the release, and a PDU cut on a link ends with one beat that
+  has ``egress_last`` and ``egress_abort`` high.
+* A half reset returns every register to its reset value. ``CTRL.INGRESS_EN`` clears with it, so
+  software must set it again.
+* A quarter reset stops the links. A PDU cut on a link ends with an abort beat after the reset.
+
+The routing table and the payload store are not cleared by any reset. Bring the block up in
+this order:
+
+#. Run ``clk_core`` and hold all three reset pins low.
+#. Pulse ``div_sync``.
+#. Release the resets, each at least 12 ``clk_core`` cycles after it went low.
+#. Load the routing table over AXI4-Lite.
+#. Set ``CTRL.INGRESS_EN``.
+
+The bus controllers must reject every PDU that ends with ``egress_abort`` high. In test mode
+(``test_mode`` high) every domain is held out of reset.
+
+Test mode and scan
+------------------
+
+The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, shifted by ``scan_clk``
+with ``scan_en`` high. ``test_mode`` must be high in scan and low in functional mode, and it is
+static in either. In test mode ``scan_clk`` drives every clock tree of the block in place of
+``clk_core``, the clock generator's gates pass every edge, and every reset synchronizer is held
+inactive.
+
+Chains 0 to 15 lie in the partitions, ``4p`` to ``4p+3`` in partition ``p``, and chains 16 and 17
+in the top's own logic. The lengths below were traced on sign-off's netlists of r13 and r15 by
+``make scan-shift``, which shifted a pattern through every chain. A full load takes 1,305
+``scan_clk`` cycles, 26.1 us at 50 MHz.
+
+.. list-table:: Scan chains, r13 and r15 netlists
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+   * - ``4p``, ``4p+1``, ``4p+2`` of partition ``p``
+     - 1,304
+   * - ``4p+3`` of partition ``p``
+     - 1,305
+   * - 16
+     - 710
+   * - 17
+     - 709
+
+The chains hold 22,287 scan flops in all.
+
+SRAMs
+-----
+
+The block holds 14 single-port SRAMs of the kit: the two 256 x 64 routing-table SRAMs in the top
+and, in each partition, two 256 x 64 payload banks and one 256 x 48 descriptor SRAM. Their BIST
+ports are tied off inside the block, so the SRAMs are not tested through any port of the block.
+
+.. list-table:: SRAM pins tied inside the block
+   :header-rows: 1
+
+   * - Pin
+     - Tied to
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+   * - ``A_BM``
+     - all 1, so every write stores the whole word
+   * - ``A_DLY``
+     - 1, as the SRAM's datasheet asks
+
+Blockages and keep-outs
+-----------------------
+
+The abstract obstructs Metal1 to TopMetal2 over the whole outline, so route nothing of yours
+across the block. Its signal pins touch the outline, so reach each from outside on its own
+layer. Keep the TopMetal2 spacing above to the block's straps, and leave room at the west and
+east edges for the straps or ring that join its supply pins.
+
 Hand-off views
 --------------
 
-The block is handed over with the following views, taken from the signed-off layout of each
-level. Liberty and SPEF come for each corner, and the constraints for each mode.
+The block is handed over with the following views, taken from the layouts that ``make signoff``
+judged at each level. Liberty and SPEF come for each corner, and the constraints for each mode.
+``make handoff`` builds them and fails when a view is missing or differs from what was judged.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +357,22 @@ level. Liberty and SPEF come for each corner, and the constraints for each mode.
    * - View
      - Contents
    * - GDS
-     - the top with the four partitions and the SRAMs in place
+     - the top with the four partitions and the table SRAMs in place, and the partition with its
+       SRAMs
    * - LEF
-     - the abstract of ``pdr_top``, with its pins on their edges and its obstructions
+     - the abstracts of ``pdr_top`` and ``pdr_egress``, with their pins on their edges, their
+       obstructions and each pin's antenna gate and diffusion area
    * - Liberty
-     - timing models of ``pdr_top`` at the slow (1.08 V, 125 C), typical and fast corners, each
-       written in a session of its own
-   * - netlist
-     - the gate-level netlist of the top, with the partitions as instances of ``pdr_egress``,
-       and the partition's own netlist
+     - timing models of ``pdr_top`` and ``pdr_egress`` at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session that had only
+       its own corner loaded
+   * - Verilog
+     - the gate-level netlists of the top, with the partitions as instances of ``pdr_egress``,
+       and of the partition, each once without and once with supply pins
    * - SPEF
-     - parasitics of the top and of the partition, one file for each corner
+     - parasitics of the top and of the partition at each extraction corner
    * - SDC
-     - the constraints of ``func`` and ``shift``, as used for sign-off
+     - the constraints of ``func`` and ``shift`` of each level, as signed off
 
 .. manifest-start
 
@@ -191,10 +381,24 @@ final databases.
 
 .. manifest-end
 
-Scan
-----
+Open items
+----------
 
-The block has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``, shifted by ``scan_clk``
-with ``scan_en`` high. ``test_mode`` must be high in scan and low in functional mode, and it is
-static in either. The SRAMs' BIST ports are tied off inside the block, so the SRAMs are not
-tested through these ports.
+The block is not signed off. ``signoff/pending`` lists every miss with its figure, and the main
+ones for integration are these:
+
+* The clock targets are not met (table above). Insertion reaches 6.437 ns at the slow corner
+  against 5.1 ns, and the skews across partitions and between ``clk_core`` and the divided
+  clocks exceed their limits (r13, r15).
+* Flat timing across the hierarchy misses setup by 1.328 ns and hold by 0.890 ns at the slow
+  corner in ``func`` (r13, r15).
+* The partition misses setup by 1.023 ns at the slow corner and hold by 0.018 ns at the fast
+  corner (r13). The top misses output hold in ``shift`` by 0.085 ns on 82 egress outputs (r15).
+* Two reset cases leave a PDU uncounted or a link without its closing beat: a quarter reset
+  alone, and a core and a quarter reset together.
+* The abstract of r15 had no antenna values, so the top's antenna check skipped the partitions'
+  inputs. The views are now written with them, and the top must be built again on them.
+* The block's supply straps end 10 um inside the outline, where the abstract obstructs
+  TopMetal2. A chip router that honours the obstruction cannot reach the straps' ends, so either
+  the straps are extended to the outline or the obstruction is cut back at their ends.
+* The clock figures above were not measured at the typical corner.

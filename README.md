@@ -65,6 +65,8 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
+| `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
+| `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
@@ -102,7 +104,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
-flow check and the floorplan and scan targets check. Each has a make target and a bad input
+flow check, the floorplan and scan targets check, the antenna areas of the partition's abstract
+and the hand-off views' check. Each has a make target and a bad input
 under `tests/cases/` on which it was seen to fail. The static IR drop that the first full pass
 called for is measured by `signoff`'s own `ir` check, so the project has no script of its own
 for it.
