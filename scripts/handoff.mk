@@ -73,15 +73,27 @@ handoff-bad:
 	$(call checks_run_bad,$(HANDOFF_BAD)/stale.log,python3 scripts/handoff.py check $(HANDOFF_ARGS) \
 	  --judged $(HANDOFF_BAD)/judged_stale.sha256,^FAIL: pdr_top.lef was not written from .*pdr_top.* as it was judged)
 	$(call handoff_copy,corner)
-	rm $(HANDOFF_BAD)/corner/pdr_top_typ.lib
+	rm $(HANDOFF_BAD)/corner/pdr_top_typ.lib $(HANDOFF_BAD)/corner/logs/pdr_top_typ.log
 	sed -f tests/cases/handoff_liberty_corner.sed $(HANDOFF)/pdr_top_typ.lib > $(HANDOFF_BAD)/corner/pdr_top_typ.lib
+	sed -f tests/cases/handoff_session_two_corners.sed $(HANDOFF_WORK)/pdr_top_typ.log > $(HANDOFF_BAD)/corner/logs/pdr_top_typ.log
 	$(call checks_run_bad,$(HANDOFF_BAD)/corner.log,python3 scripts/handoff.py check $(HANDOFF_ARGS) \
-	  --handoff $(HANDOFF_BAD)/corner,^FAIL: pdr_top_typ.lib: nom_voltage 1.08)
+	  --handoff $(HANDOFF_BAD)/corner,^FAIL: pdr_top_typ.lib: nom_voltage 1.08,^FAIL: pdr_top_typ.lib: the library comment)
+	grep '^FAIL: pdr_top_typ.lib: its session read .* 1 of another corner' $(HANDOFF_BAD)/corner.log
 	python3 tests/cases/handoff_gds_unmerged.py $(HANDOFF_BAD)/unmerged.gds
 	$(call checks_run_bad,$(HANDOFF_BAD)/unmerged.log,python3 scripts/handoff.py gds $(HANDOFF_BAD)/unmerged.gds, \
 	  ^FAIL: unmerged.gds: cell pdr_egress is empty)
 	$(call checks_run_bad,$(HANDOFF_BAD)/unpowered.log,python3 scripts/handoff.py netlists \
 	  tests/cases/handoff_unpowered.v tests/cases/handoff_unpowered.v,^FAIL: handoff_unpowered.v: no cell supply pins)
+	$(if $(filter final,$(HANDOFF_STAGE)),$(call handoff_spef_bad))
+
+# The partition's parasitics given as the top's
+define handoff_spef_bad
+	$(call handoff_copy,spef)
+	rm $(HANDOFF_BAD)/spef/pdr_top_slow.spef
+	ln -s $(HANDOFF)/pdr_egress_slow.spef $(HANDOFF_BAD)/spef/pdr_top_slow.spef
+	$(call checks_run_bad,$(HANDOFF_BAD)/spef.log,python3 scripts/handoff.py check $(HANDOFF_ARGS) \
+	  --handoff $(HANDOFF_BAD)/spef,^FAIL: pdr_top_slow.spef: no .DESIGN pdr_top)
+endef
 
 # Views of the placed levels
 # The record of judged files is made here from the placed databases, in place of make signoff's.

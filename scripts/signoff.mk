@@ -28,7 +28,7 @@ signoff-build:
 .PHONY: signoff signoff-summary
 signoff: $(SIGNOFF_BUILD) views
 	SUMMARY=$(SIGNOFF_SUMMARY) EGRESS_RESULTS=$(SIGNOFF_EGRESS_RESULTS) TOP_RESULTS=$(SIGNOFF_TOP_RESULTS) \
-	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) MAKE="$(MAKE)" RUN="$(SIGNOFF_RUN)" bash scripts/signoff.sh
+	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) RUN="$(SIGNOFF_RUN)" bash scripts/signoff.sh
 
 signoff-summary:
 	python3 scripts/signoff_summary.py $(SIGNOFF_SUMMARY)
