@@ -199,5 +199,7 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        32.29 um2 of gate in all. Two inputs (``bc_prio[1:0]``) reach no gate and state 0.
      - ``make egress-antennas`` compares every signal pin of the abstract with the layout, and
        ``make egress-antennas-bad`` shows it failing on an abstract without the gate area of
-       ``bc_valid``. The top's antenna check covers the inputs once the top is built on the
-       new abstract (not yet run).
+       ``bc_valid``. With these areas put into the r15 top's database, ``check_antennas``
+       judges 712 partition input pins (the 178 that reach a gate in each partition) and finds
+       no violation. Sign-off's own check at the top sees them once the top is built on the new
+       abstract (not yet run).
