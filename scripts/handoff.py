@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 CORNERS = {
@@ -194,9 +195,14 @@ def check_antennas(lef, database, tech_lef):
 def manifest(args, rows):
     """Return the manifest as reStructuredText."""
     run = Path(args.run).read_text().strip() if os.path.isfile(args.run) else args.run
-    lines = [
-        f"The views below were built by ``make handoff`` from the databases that ``make signoff``",
-        f"judged ({run}).",
+    verdicts = []
+    for level in LEVELS:
+        log = Path(args.judged).parent / f"signoff_{level}.log"
+        lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
+        verdict = next((line.split()[1] for line in reversed(lines) if line.startswith("SIGNOFF ")), "no verdict")
+        verdicts.append(f"``{level}`` {verdict}")
+    lines = textwrap.wrap(f"The views below were built by ``make handoff`` from the databases that ``make signoff`` "
+                          f"judged ({run}), with the verdicts {' and '.join(verdicts)}.", 96) + [
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -257,7 +263,9 @@ def check(args):
             check_netlists(handoff / f"{level}.v", path, level)
         elif kind == "SPEF":
             check_spef(path, level)
-        made = f"copied from the judged ``{os.path.relpath(source)}``" if source else "``make handoff``"
+        if source is not None and not os.path.relpath(source).startswith(".."):
+            source = os.path.relpath(source)
+        made = f"copied from the judged ``{source}``" if source else "``make handoff``"
         rows.append((kind, name, made, digest))
     if args.stage != "final":
         print(f"left out at stage {args.stage}: GDS, Verilog and SPEF, which need the final layouts", flush=True)
