@@ -72,8 +72,9 @@ def check_rows(folder, name):
     rows = []
     for match in results:
         rows.append((label, mode, corner, "pass" if match.group(1) == "pass" else "FAIL", match.group(2)))
-    if not results and closing:
-        rows.append((label, mode, corner, "pass" if passed else "FAIL", closing[-1].group(2)))
+    if not results:
+        for match in closing:
+            rows.append((label, mode, corner, "pass" if passed else "FAIL", match.group(2)))
     if not passed and not failed:
         reason = f"exit status {status}" if status else "no result line"
         rows.append((label, mode, corner, "FAIL", f"the check did not finish ({reason}), see {log}"))
