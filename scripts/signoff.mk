@@ -5,15 +5,21 @@
 #                    summary (build/summary/summary.txt); fails where any result is over its target
 #   signoff-summary  prints the summary of the last make signoff again
 #
+# SIGNOFF_ONLY passes --only to both runs, which then need a SIGNOFF_OUT of their own, and
+# the summary counts every check left out as failed. The top's levels check still reads the
+# partition's report in build/signoff.
+#
 # SIGNOFF_RUN names the run in the record of judged files (for example r16), which the hand-off
-# manifest quotes. SIGNOFF_BUILD names what is built before the runs. Set it empty to judge the databases as they
-# are, and set SIGNOFF_EGRESS_RESULTS, SIGNOFF_TOP_RESULTS and SIGNOFF_VIEWS to judge databases
-# and partition views kept elsewhere.
+# manifest quotes. SIGNOFF_BUILD names what is built before the runs. Set it empty to judge the
+# databases as they are, and set SIGNOFF_EGRESS_RESULTS, SIGNOFF_TOP_RESULTS and SIGNOFF_VIEWS to
+# judge databases and partition views kept elsewhere.
 
 SIGNOFF_EGRESS_RESULTS ?= $(EGRESS_RESULTS)
 SIGNOFF_TOP_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_top/base
 SIGNOFF_VIEWS ?= $(VIEWS_DIR)
 SIGNOFF_SUMMARY := $(CURDIR)/build/summary
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+SIGNOFF_ONLY ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILD ?= signoff-build
 SIGNOFF_RUN ?= make signoff
@@ -28,7 +34,8 @@ signoff-build:
 .PHONY: signoff signoff-summary
 signoff: $(SIGNOFF_BUILD) views
 	SUMMARY=$(SIGNOFF_SUMMARY) EGRESS_RESULTS=$(SIGNOFF_EGRESS_RESULTS) TOP_RESULTS=$(SIGNOFF_TOP_RESULTS) \
-	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) RUN="$(SIGNOFF_RUN)" bash scripts/signoff.sh
+	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) RUN="$(SIGNOFF_RUN)" \
+	  OUT=$(SIGNOFF_OUT) ONLY=$(SIGNOFF_ONLY) bash scripts/signoff.sh
 
 signoff-summary:
 	python3 scripts/signoff_summary.py $(SIGNOFF_SUMMARY)

@@ -9,8 +9,19 @@ top_results=${TOP_RESULTS:?}
 views=${VIEWS:?}
 jobs=${JOBS:-4}
 make=${MAKE:-make}
+out=${OUT:-$PWD/build/signoff}
 rm -rf "$summary"
 mkdir -p "$summary"
+
+# Keep a partial run out of the folders that the top and the hand-off read
+only=()
+if [ -n "${ONLY:-}" ]; then
+  if [ "$(realpath -m "$out")" = "$(realpath -m build/signoff)" ]; then
+    echo "make signoff: SIGNOFF_ONLY needs a SIGNOFF_OUT of its own"
+    exit 1
+  fi
+  only=(--only "$ONLY")
+fi
 
 # Record the judged files
 # Each is hashed before and after the runs, and the hand-off compares its views with these.
@@ -52,9 +63,10 @@ step() {
 
 # Judge the partition, then the top
 # The top's levels and drc items read the partition's report in build/signoff/pdr_egress.
-step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml -D egress_results="$egress_results"
-step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml -D egress_results="$egress_results" \
-  -D top_results="$top_results" -D egress_views="$views"
+step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml "${only[@]}" --out "$out/pdr_egress" \
+  -D egress_results="$egress_results"
+step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" --out "$out/pdr_top" \
+  -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views"
 
 # Run the project's checks on sign-off's netlists and parasitics
 # Without them the checks would fall back on estimates of the flow's databases, so they fail
@@ -69,9 +81,9 @@ checks+=(topmetal2-spacing utilization)
 settings=(
   EGRESS_RESULTS="$egress_results" EGRESS_VIEWS_DIR="$views" EGRESS_VIEWS_NEEDED=
   CHECKS_EGRESS_DB="$egress_results/6_final.odb" CHECKS_TOP_DB="$top_results/6_final.odb"
-  CHECKS_TOP_RESULTS="$top_results"
+  CHECKS_TOP_RESULTS="$top_results" CHECKS_SIGNOFF_EGRESS="$out/pdr_egress" CHECKS_SIGNOFF_TOP="$out/pdr_top"
 )
-netlists=(build/signoff/pdr_egress/layout/final.v build/signoff/pdr_top/layout/final.v)
+netlists=("$out/pdr_egress/layout/final.v" "$out/pdr_top/layout/final.v")
 for check in "${checks[@]}"; do
   name=$(basename "$check" .log)
   if [ "$check" != egress-antennas ] && ! ls "${netlists[@]}" > /dev/null 2>&1; then
@@ -97,12 +109,12 @@ grep -q '^missing' "$summary/judged_after.sha256" && echo 1 > "$summary/judged.s
 # Add the netlists and parasitics that sign-off wrote from the judged layouts
 cp "$summary/judged_after.sha256" "$summary/judged.sha256"
 for level in pdr_egress pdr_top; do
-  for file in build/signoff/$level/layout/final.v build/signoff/$level/layout/final.pg.v \
-    build/signoff/$level/parasitics/{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef; do
+  for file in "$out/$level/layout/final.v" "$out/$level/layout/final.pg.v" \
+    "$out/$level/parasitics/"{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.spef; do
     if [ -f "$file" ]; then
-      sha256sum "$PWD/$file"
+      sha256sum "$file"
     else
-      echo "missing  $PWD/$file"
+      echo "missing  $file"
     fi
   done
 done >> "$summary/judged.sha256"
