@@ -74,7 +74,7 @@ step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" --
 checks=(egress-antennas scan-shift reset-outputs)
 for mode in func shift; do
   for corner in slow fast; do
-    checks+=("build/checks/clock_tree_${mode}_${corner}.log" "build/checks/flat_timing_${mode}_${corner}.log")
+    checks+=("$PWD/build/checks/clock_tree_${mode}_${corner}.log" "$PWD/build/checks/flat_timing_${mode}_${corner}.log")
   done
 done
 checks+=(topmetal2-spacing utilization)
