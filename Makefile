@@ -12,6 +12,8 @@
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
 #   egress-wires       placement and global-route wire estimates against sign-off's extraction of the
 #                      routed partition (build/egress/wires/table.txt)
+#   egress-antennas    the antenna areas of the abstract's pins against the layout of that stage
+#   egress-antennas-bad the antenna check on tests/cases/lef_antenna_dropped.sed, which must fail
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
@@ -43,6 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
 	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
+	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk scripts/handoff.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -192,9 +195,14 @@ CORNER_LIBERTY_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CORNER_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(addprefix $(VIEWS_DIR)/,$(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS)))
 
+# Reference of the views' arcs
+LIBERTY_COMMENT := Arcs count from the clock pins, with the block's own clock trees propagated and no \
+  source latency. The integration notes give the port budgets and their reference.
+
 # Write the view of one corner in a session of its own, and the LEF with the slow one
 define egress_view
 	DESIGN_NAME=pdr_egress CORNER=$(1) LIBERTY="$(CORNER_LIBERTY_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBERTY_COMMENT="$(LIBERTY_COMMENT)" \
 	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(call egress_view_spef,$(1)) \
 	  SDC=flow/constraints/pdr_egress_func.sdc SCAN_ENABLE=scan_en VIEWS_OUT=$(EGRESS_VIEWS_DIR) \
 	  WRITE_LEF=$(if $(filter slow,$(1)),1,0) \
@@ -209,14 +217,43 @@ egress-views: $(EGRESS_VIEWS)
 $(EGRESS_RESULTS)/%.odb:
 	@echo "$@ is missing: take the partition's flow to that stage first"; exit 1
 
+# OpenROAD's abstract has no antenna values, so the pins' gate and diffusion areas are added
+# from the layout. Without them the top's antenna check skips every partition input.
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
-  flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
+  flow/lib/views.tcl flow/lib/lef_antennas.py $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
 	mkdir -p $(EGRESS_VIEWS_DIR) $(EGRESS_BUILD)
 	$(if $(filter 6_final,$(EGRESS_VIEWS_STAGE)),$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics \
 	  --out $(EGRESS_VIEWS_EXTRACTION),$(EGRESS_BUILD)/extraction_views.log))
 	$(call egress_view,fast)
 	$(call egress_view,typ)
 	$(call egress_view,slow)
+	ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef \
+	  openroad -python -no_init -exit flow/lib/lef_antennas.py 2>&1 | tee -a $(EGRESS_VIEWS_DIR)/pdr_egress_slow.log \
+	  | grep -E '^(Wrote|FAIL)'; test $${PIPESTATUS[0]} -eq 0
+	sha256sum $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb > $(EGRESS_VIEWS_DIR)/pdr_egress.source.sha256
+
+# Antenna areas in the partition's abstract against its layout
+EGRESS_ANTENNAS = ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  openroad -python -no_init -exit scripts/check_lef_antennas.py
+
+# make signoff empties EGRESS_VIEWS_NEEDED to check the views that it judged as they are.
+EGRESS_VIEWS_NEEDED ?= $(EGRESS_VIEWS)
+
+.PHONY: egress-antennas egress-antennas-bad
+egress-antennas: $(EGRESS_VIEWS_NEEDED)
+	set -o pipefail; LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef $(EGRESS_ANTENNAS) 2>&1 \
+	  | tee $(EGRESS_VIEWS_DIR)/pdr_egress_antennas.log | grep -E '^(FAIL|pass|lef_antennas)'
+
+# The abstract with the gate area of bc_valid left out
+egress-antennas-bad: $(EGRESS_VIEWS_NEEDED)
+	mkdir -p $(EGRESS_BUILD)/bad
+	sed -f tests/cases/lef_antenna_dropped.sed $(EGRESS_VIEWS_DIR)/pdr_egress.lef > $(EGRESS_BUILD)/bad/pdr_egress.lef
+	if LEF=$(EGRESS_BUILD)/bad/pdr_egress.lef $(EGRESS_ANTENNAS) > $(EGRESS_BUILD)/bad/antennas.log 2>&1; then \
+	  cat $(EGRESS_BUILD)/bad/antennas.log; echo "the antenna check passed an abstract without a pin's area"; exit 1; \
+	fi
+	grep '^FAIL: pin bc_valid has no ANTENNAGATEAREA' $(EGRESS_BUILD)/bad/antennas.log
+	grep '^lef_antennas: 1 failures' $(EGRESS_BUILD)/bad/antennas.log
+	@echo "the antenna check rejects tests/cases/lef_antenna_dropped.sed, as it must"
 
 .PHONY: egress-timing egress-check egress-check-bad egress-targets egress-targets-bad
 egress-timing: egress-place
@@ -300,3 +337,7 @@ include flow/pdr_top/top.mk
 
 # Checks of other parts of the project
 -include scripts/checks.mk
+
+# Sign-off of both levels with the project's checks, and the hand-off views
+include scripts/signoff.mk
+include scripts/handoff.mk
