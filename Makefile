@@ -8,6 +8,7 @@
 #   egress-route       global and detailed routing (5_route.odb)
 #   egress-final       fill, parasitics, GDS and final reports (6_final.odb, 6_final.gds)
 #   egress-eco         one timing ECO round on the routed partition, from sign-off's extraction
+#   egress-closed      the partition to GDS with one ECO round, which a second call does not repeat
 #   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
 #   egress-wires       placement and global-route wire estimates against sign-off's extraction of the
@@ -170,6 +171,18 @@ egress-wires: views
 	  --extracted-paths $(WIRES_BUILD)/extracted/worst.rpt --table $(WIRES_BUILD)/table.txt
 	grep -H "worst slack\|tns\|below zero" $(WIRES_BUILD)/*.log
 	cat $(WIRES_BUILD)/table.txt
+
+# Routed partition with its timing ECO
+# make signoff takes the partition through one ECO round, whose passes are in the script. The
+# stamp holds the checksum of the routed database that the round started from, so that the
+# round is not repeated on its own result.
+EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
+
+.PHONY: egress-closed
+egress-closed: egress-final
+	if ! { test -f $(EGRESS_ECO_STAMP) && sha256sum --check --status $(EGRESS_ECO_STAMP); }; then \
+	  $(MAKE) --no-print-directory egress-eco && sha256sum $(EGRESS_RESULTS)/5_route.odb > $(EGRESS_ECO_STAMP); \
+	fi
 
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, from the routed partition unless

@@ -24,10 +24,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILD ?= signoff-build
 SIGNOFF_RUN ?= make signoff
 
-# Build the partition, its views and the top in turn
+# Build the partition with its ECO, its views and the top in turn
 .PHONY: signoff-build
 signoff-build:
-	$(MAKE) --no-print-directory egress-final
+	$(MAKE) --no-print-directory egress-closed
 	$(MAKE) --no-print-directory egress-views
 	$(MAKE) --no-print-directory top-final
 
