@@ -23,19 +23,20 @@ SIGNOFF_ONLY ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILD ?= signoff-build
 SIGNOFF_RUN ?= make signoff
+# The top is built while the partition is judged, unless SIGNOFF_BUILD is empty.
+SIGNOFF_TOP_BUILD ?= $(if $(SIGNOFF_BUILD),top-final)
 
-# Build the partition with its ECO, its views and the top in turn
+# Build the partition with its ECO and its views
 .PHONY: signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory egress-closed
 	$(MAKE) --no-print-directory egress-views
-	$(MAKE) --no-print-directory top-final
 
 .PHONY: signoff signoff-summary
 signoff: $(SIGNOFF_BUILD) views
 	SUMMARY=$(SIGNOFF_SUMMARY) EGRESS_RESULTS=$(SIGNOFF_EGRESS_RESULTS) TOP_RESULTS=$(SIGNOFF_TOP_RESULTS) \
 	  VIEWS=$(SIGNOFF_VIEWS) JOBS=$(SIGNOFF_JOBS) RUN="$(SIGNOFF_RUN)" \
-	  OUT=$(SIGNOFF_OUT) ONLY=$(SIGNOFF_ONLY) bash scripts/signoff.sh
+	  OUT=$(SIGNOFF_OUT) ONLY=$(SIGNOFF_ONLY) TOP_BUILD="$(SIGNOFF_TOP_BUILD)" bash scripts/signoff.sh
 
 signoff-summary:
 	python3 scripts/signoff_summary.py $(SIGNOFF_SUMMARY)

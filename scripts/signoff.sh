@@ -44,11 +44,6 @@ judged() {
     fi
   done
 }
-echo "make signoff: hashing the databases to be judged"
-judged > "$summary/judged_before.sha256"
-if grep -q '^missing' "$summary/judged_before.sha256"; then
-  grep '^missing' "$summary/judged_before.sha256"
-fi
 
 # Run one step and keep its exit status
 # $1 is the step's name, the rest its command.
@@ -61,10 +56,20 @@ step() {
   grep -E '^(SIGNOFF |FAIL|[a-z_0-9]+: )' "$summary/$name.log" | tail -n 4
 }
 
-# Judge the partition, then the top
+# Judge the partition while the top is built on its views, then the top
 # The top's levels and drc items read the partition's report in build/signoff/pdr_egress.
 step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml "${only[@]}" --out "$out/pdr_egress" \
-  -D egress_results="$egress_results"
+  -D egress_results="$egress_results" &
+egress_run=$!
+if [ -n "${TOP_BUILD:-}" ]; then
+  step top_build "$make" --no-print-directory $TOP_BUILD
+fi
+echo "make signoff: hashing the databases to be judged"
+judged > "$summary/judged_before.sha256"
+if grep -q '^missing' "$summary/judged_before.sha256"; then
+  grep '^missing' "$summary/judged_before.sha256"
+fi
+wait $egress_run
 step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" --out "$out/pdr_top" \
   -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views"
 

@@ -85,6 +85,12 @@ def main():
     folder = Path(sys.argv[1])
     rows = []
     failed = []
+    build = status_of(folder, "top_build")
+    if (folder / "top_build.log").is_file():
+        rows.append(("top build", "", "", "pass" if build == 0 else "FAIL",
+                     "make top-final" if build == 0 else f"exit status {build}, see {folder / 'top_build.log'}"))
+        if build != 0:
+            failed.append("top build")
     for level in ("pdr_egress", "pdr_top"):
         passed, level_rows = signoff_rows(folder, level)
         rows += level_rows
