@@ -23,9 +23,10 @@ set sdc_text [read $sdc_in]
 close $sdc_in
 set sdc_file $out/${name}_${corner}.sdc
 set sdc_out [open $sdc_file w]
+set sdc_folder [file dirname [file normalize $::env(SDC)]]
 foreach line [split $sdc_text "\n"] {
   if {![string match "set_driving_cell *" $line]} {
-    puts $sdc_out $line
+    puts $sdc_out [string map [list {[file dirname [info script]]} "{$sdc_folder}"] $line]
   }
 }
 close $sdc_out
