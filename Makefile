@@ -111,7 +111,9 @@ EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
 EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_HOLD_MARGIN ?= 0.05
-EGRESS_ECO_PASSES ?= 2
+# A round makes up to four passes, and ends early at a pass that changes no net. In run r19,
+# two passes left setup at -0.08 ns on 156 changed nets, so the round goes on while nets change.
+EGRESS_ECO_PASSES ?= 4
 # The tree step delays the divided clocks to the core clock's latency, so the ECO adds no
 # clock delay unless this names a port and a number of buffers (run record r13 used clk_half 10).
 EGRESS_ECO_CLOCK_DELAY ?=
