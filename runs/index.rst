@@ -180,3 +180,21 @@ means the stage did not produce the figure.
      - 0
      - not run
      - -
+   * - :doc:`r19_partition_final_rtl`
+     - partition, final RTL, clock fixes, ECO round of two passes
+     - GDS; sign-off stopped with the machine
+     - -0.08 (in-session extraction)
+     - -0.31
+     - +0.04 (fast)
+     - 0
+     - 0 after detailed routing
+     - 55% placed utilization
+   * - :doc:`r19_partition_final_rtl` (r20)
+     - top on r19's views
+     - stopped with the machine, no reports kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
