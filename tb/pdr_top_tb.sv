@@ -4063,6 +4063,8 @@ module pdr_top_tb;
     egress_hold_check = 1'b1;
   endtask
 
+  `include "concurrency_tests.svh"
+
   // ---------------------------------------------------------------------------
   // Run selection
 
@@ -4173,6 +4175,7 @@ module pdr_top_tb;
       "reset": test_reset();
       "reset_min": test_reset_min();
       "div_sync": test_div_sync();
+      "concurrency": test_concurrency();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
