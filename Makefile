@@ -8,8 +8,13 @@
 #   egress-route       global and detailed routing (5_route.odb)
 #   egress-final       fill, parasitics, GDS and final reports (6_final.odb, 6_final.gds)
 #   egress-eco         one timing ECO round on the routed partition, from sign-off's extraction
+#   egress-closed      the partition to GDS with one ECO round, which a second call does not repeat
 #   egress-views       LEF and Liberty (slow, typ, fast) of the routed partition in build/views,
 #                      or of an earlier stage with EGRESS_VIEWS_STAGE=3_place (build/egress/views_3_place)
+#   egress-wires       placement and global-route wire estimates against sign-off's extraction of the
+#                      routed partition (build/egress/wires/table.txt)
+#   egress-antennas    the antenna areas of the abstract's pins against the layout of that stage
+#   egress-antennas-bad the antenna check on tests/cases/lef_antenna_dropped.sed, which must fail
 #   egress-timing      placed setup slack at the slow corner in func, worst paths in
 #                      build/orfs/reports/ihp-sg13g2/pdr_egress/base/3_7_timing_clk_core.rpt
 #   egress-check       constraints, macros and supplies of the placed partition, in both modes
@@ -41,6 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
 	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
+	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk scripts/handoff.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -105,11 +111,15 @@ EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
 EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_HOLD_MARGIN ?= 0.05
-# The clk_half registers were clocked about 0.9 ns ahead of the clk_core registers in the
-# routed partition, which broke the scan ports' skew and the register bus outputs' hold in
-# shift (run record r09).
-EGRESS_ECO_CLOCK_DELAY ?= clk_half 10
+# A round makes up to four passes, and ends early at a pass that changes no net. In run r19,
+# two passes left setup at -0.08 ns on 156 changed nets, so the round goes on while nets change.
+EGRESS_ECO_PASSES ?= 4
+# The tree step delays the divided clocks to the core clock's latency, so the ECO adds no
+# clock delay unless this names a port and a number of buffers (run record r13 used clk_half 10).
+EGRESS_ECO_CLOCK_DELAY ?=
 EGRESS_ECO_CLOCK_SLEW ?= 0.16
+PDK_ROOT ?= /opt/pdk
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 .PHONY: egress-eco
 egress-eco: views
@@ -123,22 +133,72 @@ egress-eco: views
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
+	  ECO_PASSES=$(EGRESS_ECO_PASSES) ECO_RCX_RULES=$(RCX_RULES) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
 	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(EGRESS_ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef run
 	test -f $(EGRESS_ECO)/6_1_fill.odb
 	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) do-6_report do-6_final.sdc do-gds
 
+# Wire correlation
+# Compares the placement and global-route estimates of a routed partition, with the platform's
+# and the partition's wire values, against sign-off's slow extraction, net by net and on the
+# worst 100 setup endpoints. The reroute step routes the nets afresh in place of the guides
+# kept in the database. The table goes to build/egress/wires/table.txt.
+WIRES_RESULTS ?= $(EGRESS_RESULTS)
+WIRES_SPEF ?= $(CURDIR)/build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef
+WIRES_BUILD := $(EGRESS_BUILD)/wires
+WIRES_RC := platform:$(PLATFORM_DIR)/setRC.tcl fitted:$(CURDIR)/flow/lib/wire_rc.tcl
+WIRES_STEPS := place:placement groute:global_routing reroute:global_routing
+WIRES_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY="$(EGRESS_LIBERTY)" ODB=$(WIRES_RESULTS)/6_final.odb \
+  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc $(OPENROAD) scripts/wire_correlation.tcl
+wires_word = $(word $(2),$(subst :, ,$(1)))
+wires_name = $(call wires_word,$(1),1)-$(call wires_word,$(2),1)
+
+.PHONY: egress-wires
+egress-wires: views
+	@test -f $(WIRES_SPEF) || { echo "no extraction at $(WIRES_SPEF)"; exit 1; }
+	mkdir -p $(WIRES_BUILD)
+	PARASITICS=extracted SPEF=$(WIRES_SPEF) OUT=$(WIRES_BUILD)/extracted $(WIRES_RUN) > $(WIRES_BUILD)/extracted.log
+	python3 scripts/wire_correlation.py --extracted-paths $(WIRES_BUILD)/extracted/worst.rpt \
+	  --write-endpoints $(WIRES_BUILD)/paths.txt
+	$(foreach rc,$(WIRES_RC),$(foreach step,$(WIRES_STEPS), \
+	  PARASITICS=$(call wires_word,$(step),2) REROUTE=$(if $(filter reroute:%,$(step)),1,0) \
+	  RC_TCL=$(call wires_word,$(rc),2) ENDPOINTS=$(WIRES_BUILD)/paths.txt \
+	  OUT=$(WIRES_BUILD)/$(call wires_name,$(rc),$(step)) \
+	  $(WIRES_RUN) > $(WIRES_BUILD)/$(call wires_name,$(rc),$(step)).log &&)) true
+	python3 scripts/wire_correlation.py --def $(WIRES_RESULTS)/6_final.def --extracted $(WIRES_SPEF) \
+	  $(foreach rc,$(WIRES_RC),$(foreach step,$(WIRES_STEPS),$(call wires_name,$(rc),$(step)):$(call wires_word,$(step),2))) \
+	  --guides $(WIRES_BUILD)/fitted-reroute/guides.tsv --folder $(WIRES_BUILD) \
+	  --extracted-paths $(WIRES_BUILD)/extracted/worst.rpt --table $(WIRES_BUILD)/table.txt
+	grep -H "worst slack\|tns\|below zero" $(WIRES_BUILD)/*.log
+	cat $(WIRES_BUILD)/table.txt
+
+# Routed partition with its timing ECO
+# make signoff takes the partition through one ECO round, whose passes are in the script. The
+# stamp holds the checksum of the routed database that the round started from, so that the
+# round is not repeated on its own result.
+EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
+
+.PHONY: egress-closed
+egress-closed: egress-final
+	if ! { test -f $(EGRESS_ECO_STAMP) && sha256sum --check --status $(EGRESS_ECO_STAMP); }; then \
+	  $(MAKE) --no-print-directory egress-eco && sha256sum $(EGRESS_RESULTS)/5_route.odb > $(EGRESS_ECO_STAMP); \
+	fi
+
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, from the routed partition unless
 # EGRESS_VIEWS_STAGE names an earlier stage (whose views go to a folder of their own).
 EGRESS_VIEWS_STAGE ?= 6_final
+# A routed partition's views read sign-off's extraction of their own corner, which scales the
+# capacitance by corner (1.12 slow, 0.88 fast), from a parasitics run on the final database.
+EGRESS_VIEWS_EXTRACTION := $(EGRESS_BUILD)/extraction_views
 ifeq ($(EGRESS_VIEWS_STAGE),6_final)
 EGRESS_VIEWS_DIR ?= $(VIEWS_DIR)
-EGRESS_VIEWS_SPEF ?= $(EGRESS_RESULTS)/6_final.spef
+egress_view_spef = $(EGRESS_VIEWS_EXTRACTION)/parasitics/$(filter $(1)_%,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C).spef
 else
 EGRESS_VIEWS_DIR ?= $(EGRESS_BUILD)/views_$(EGRESS_VIEWS_STAGE)
-EGRESS_VIEWS_SPEF ?=
+egress_view_spef =
 endif
 EGRESS_VIEWS := $(addprefix $(EGRESS_VIEWS_DIR)/pdr_egress,.lef _slow.lib _typ.lib _fast.lib)
 
@@ -150,10 +210,15 @@ CORNER_LIBERTY_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CORNER_LIBERTY_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(addprefix $(VIEWS_DIR)/,$(filter %_fast_1p32V_m55C.lib,$(SRAM_LIBS)))
 
+# Reference of the views' arcs
+LIBERTY_COMMENT := Arcs count from the clock pins, with the block's own clock trees propagated and no \
+  source latency. The integration notes give the port budgets and their reference.
+
 # Write the view of one corner in a session of its own, and the LEF with the slow one
 define egress_view
 	DESIGN_NAME=pdr_egress CORNER=$(1) LIBERTY="$(CORNER_LIBERTY_$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(EGRESS_VIEWS_SPEF) \
+	  LIBERTY_COMMENT="$(LIBERTY_COMMENT)" \
+	  ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb SPEF=$(call egress_view_spef,$(1)) \
 	  SDC=flow/constraints/pdr_egress_func.sdc SCAN_ENABLE=scan_en VIEWS_OUT=$(EGRESS_VIEWS_DIR) \
 	  WRITE_LEF=$(if $(filter slow,$(1)),1,0) \
 	  $(OPENROAD) flow/lib/views.tcl > $(EGRESS_VIEWS_DIR)/pdr_egress_$(1).log 2>&1 \
@@ -167,12 +232,43 @@ egress-views: $(EGRESS_VIEWS)
 $(EGRESS_RESULTS)/%.odb:
 	@echo "$@ is missing: take the partition's flow to that stage first"; exit 1
 
+# OpenROAD's abstract has no antenna values, so the pins' gate and diffusion areas are added
+# from the layout. Without them the top's antenna check skips every partition input.
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
-  flow/lib/views.tcl $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
-	mkdir -p $(EGRESS_VIEWS_DIR)
+  flow/lib/views.tcl flow/lib/lef_antennas.py $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
+	mkdir -p $(EGRESS_VIEWS_DIR) $(EGRESS_BUILD)
+	$(if $(filter 6_final,$(EGRESS_VIEWS_STAGE)),$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics \
+	  --out $(EGRESS_VIEWS_EXTRACTION),$(EGRESS_BUILD)/extraction_views.log))
 	$(call egress_view,fast)
 	$(call egress_view,typ)
 	$(call egress_view,slow)
+	ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef \
+	  openroad -python -no_init -exit flow/lib/lef_antennas.py 2>&1 | tee -a $(EGRESS_VIEWS_DIR)/pdr_egress_slow.log \
+	  | grep -E '^(Wrote|FAIL)'; test $${PIPESTATUS[0]} -eq 0
+	sha256sum $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb > $(EGRESS_VIEWS_DIR)/pdr_egress.source.sha256
+
+# Antenna areas in the partition's abstract against its layout
+EGRESS_ANTENNAS = ODB=$(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  openroad -python -no_init -exit scripts/check_lef_antennas.py
+
+# make signoff empties EGRESS_VIEWS_NEEDED to check the views that it judged as they are.
+EGRESS_VIEWS_NEEDED ?= $(EGRESS_VIEWS)
+
+.PHONY: egress-antennas egress-antennas-bad
+egress-antennas: $(EGRESS_VIEWS_NEEDED)
+	set -o pipefail; LEF=$(EGRESS_VIEWS_DIR)/pdr_egress.lef $(EGRESS_ANTENNAS) 2>&1 \
+	  | tee $(EGRESS_VIEWS_DIR)/pdr_egress_antennas.log | grep -E '^(FAIL|pass|lef_antennas)'
+
+# The abstract with the gate area of bc_valid left out
+egress-antennas-bad: $(EGRESS_VIEWS_NEEDED)
+	mkdir -p $(EGRESS_BUILD)/bad
+	sed -f tests/cases/lef_antenna_dropped.sed $(EGRESS_VIEWS_DIR)/pdr_egress.lef > $(EGRESS_BUILD)/bad/pdr_egress.lef
+	if LEF=$(EGRESS_BUILD)/bad/pdr_egress.lef $(EGRESS_ANTENNAS) > $(EGRESS_BUILD)/bad/antennas.log 2>&1; then \
+	  cat $(EGRESS_BUILD)/bad/antennas.log; echo "the antenna check passed an abstract without a pin's area"; exit 1; \
+	fi
+	grep '^FAIL: pin bc_valid has no ANTENNAGATEAREA' $(EGRESS_BUILD)/bad/antennas.log
+	grep '^lef_antennas: 1 failures' $(EGRESS_BUILD)/bad/antennas.log
+	@echo "the antenna check rejects tests/cases/lef_antenna_dropped.sed, as it must"
 
 .PHONY: egress-timing egress-check egress-check-bad egress-targets egress-targets-bad
 egress-timing: egress-place
@@ -256,3 +352,7 @@ include flow/pdr_top/top.mk
 
 # Checks of other parts of the project
 -include scripts/checks.mk
+
+# Sign-off of both levels with the project's checks, and the hand-off views
+include scripts/signoff.mk
+include scripts/handoff.mk

@@ -65,6 +65,8 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
+| `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
+| `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
@@ -97,12 +99,16 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   1 ns, from the control region to the link registers at its south edge, and the top's trunk
   adds about 3 ns of insertion. Flat timing across the hierarchy misses setup and hold inside
   the partitions, where the top's clock offsets meet the partition's own spread.
-- Two reset cases leave a PDU without a closing beat or uncounted.
+- Two reset cases left a PDU without a closing beat or uncounted (a core and a quarter reset
+  together, and a quarter reset alone). The RTL now closes both, with the new `RESET_DROPS`
+  counters, and the bench run `+test=reset,reset_cut` shows them closed at every beat, under
+  each reset, each pair of resets and all three.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
-flow check and the floorplan and scan targets check. Each has a make target and a bad input
+flow check, the floorplan and scan targets check, the antenna areas of the partition's abstract
+and the hand-off views' check. Each has a make target and a bad input
 under `tests/cases/` on which it was seen to fail. The static IR drop that the first full pass
 called for is measured by `signoff`'s own `ir` check, so the project has no script of its own
 for it.
