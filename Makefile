@@ -30,7 +30,8 @@
 #   early-top          signoff --early on the placed top, with views of the placed partition
 #                      (build/top/early/signoff)
 #
-# The top level's targets are in flow/pdr_top/top.mk.
+# The top level's targets are in flow/pdr_top/top.mk, and the bad case of the bench's
+# concurrency tests (concurrency-bad) is in tb/concurrency.mk.
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -356,3 +357,6 @@ include flow/pdr_top/top.mk
 # Sign-off of both levels with the project's checks, and the hand-off views
 include scripts/signoff.mk
 include scripts/handoff.mk
+
+# Bad case of the bench's concurrency tests
+include tb/concurrency.mk

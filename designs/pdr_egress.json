@@ -82,7 +82,7 @@
       "+test=short",
       "+test=multicast",
       "+test=sched",
-      "+test=axi",
+      "+test=axi +concurrency",
       "+test=deadline",
       "+test=backpressure",
       "+test=overload",

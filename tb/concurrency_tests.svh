@@ -77,7 +77,7 @@
   // ---------------------------------------------------------------------------
   // AXI4-Lite transfers placed on given edges
   //
-  // The requests are driven after the core edge start_value 'present', so the slave first sees them
+  // The requests are driven after the core edge before 'present', so the slave first sees them
   // at 'present'. Every handshake edge and the edge at which BVALID or RVALID rises is kept.
 
   class AxiPlan;
@@ -768,7 +768,7 @@
   // ---------------------------------------------------------------------------
   // Counters read while counting
 
-  // Read a counter with its handshake at H and return the change since a read start_value
+  // Read a counter with its handshake at H and return the change since an earlier read
   task automatic counter_change(bit [15:0] address, longint handshake, bit [31:0] start_value, output longint change);
     bit [31:0] value;
     longint rise;
@@ -936,7 +936,7 @@
     set_config(2, 1'b0, 16);
     drain(3000);
 
-    // REFS falls at least 10 cycles start_value the last beat (bus 3)
+    // REFS falls at least 10 cycles before the last beat (bus 3)
     $display("[%0d] concurrency counters: REFS before the last beat", cycle);
     begin
       longint handback;
@@ -1327,7 +1327,7 @@
       ticks(20);
     end
 
-    // Late heads are dropped one in each cycle start_value the bus takes a PDU (bus 14)
+    // Late heads are dropped one in each cycle before the bus takes a PDU (bus 14)
     $display("[%0d] concurrency queues: late heads against a take", cycle);
     begin
       Pdu late[$];
@@ -1362,7 +1362,7 @@
       reset_settings(14);
     end
 
-    // A PDU taken start_value its deadline is sent whole, with the lifetime past it (bus 15)
+    // A PDU taken before its deadline is sent whole, with the lifetime past it (bus 15)
     $display("[%0d] concurrency queues: PDU taken before it turns late", cycle);
     begin
       Pdu fillers[$];
@@ -1648,24 +1648,81 @@
     end
     concurrency_checks = 0;
     concurrency_caught = 0;
-    watchdog_cycles = 60000;
-    start_run(20);
+    // Run on from another test when the bench already runs
+    if (!judge) begin
+      start_run(20);
+    end
+    watchdog_cycles = cycle + 60000;
     enable_ingress(1'b1);
     ticks(20);
 
-    if (case_selected("axi")) concurrent_axi();
-    if (case_selected("timing")) concurrent_timing();
-    if (case_selected("table")) concurrent_table();
-    if (case_selected("enable")) concurrent_enable();
-    if (case_selected("counters")) concurrent_counters();
-    if (case_selected("slot_drops")) concurrent_slot_drops();
-    if (case_selected("settings")) concurrent_settings();
-    if (case_selected("queues")) concurrent_queues();
-    if (case_selected("descriptors")) concurrent_descriptors();
-    if (case_selected("payload")) concurrent_payload();
-    if (case_selected("links")) concurrent_links();
-    if (case_selected("partition_bus")) concurrent_partition_bus();
-    if (case_selected("div_sync")) concurrent_div_sync();
+    // Fork each case into a process of its own, so that Verilator builds it as a function of
+    // its own. Inlined into one process, the cases more than double the bench's build time.
+    if (case_selected("axi")) begin
+      fork
+        concurrent_axi();
+      join
+    end
+    if (case_selected("timing")) begin
+      fork
+        concurrent_timing();
+      join
+    end
+    if (case_selected("table")) begin
+      fork
+        concurrent_table();
+      join
+    end
+    if (case_selected("enable")) begin
+      fork
+        concurrent_enable();
+      join
+    end
+    if (case_selected("counters")) begin
+      fork
+        concurrent_counters();
+      join
+    end
+    if (case_selected("slot_drops")) begin
+      fork
+        concurrent_slot_drops();
+      join
+    end
+    if (case_selected("settings")) begin
+      fork
+        concurrent_settings();
+      join
+    end
+    if (case_selected("queues")) begin
+      fork
+        concurrent_queues();
+      join
+    end
+    if (case_selected("descriptors")) begin
+      fork
+        concurrent_descriptors();
+      join
+    end
+    if (case_selected("payload")) begin
+      fork
+        concurrent_payload();
+      join
+    end
+    if (case_selected("links")) begin
+      fork
+        concurrent_links();
+      join
+    end
+    if (case_selected("partition_bus")) begin
+      fork
+        concurrent_partition_bus();
+      join
+    end
+    if (case_selected("div_sync")) begin
+      fork
+        concurrent_div_sync();
+      join
+    end
 
     drain(4000);
     check_counters("concurrency");

@@ -4181,11 +4181,16 @@ module pdr_top_tb;
         test_reset();
         test_reset_cut();
       end
-      "concurrency": test_concurrency();
+      "concurrency": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // Run the concurrency cases alone or after another test, from this one call
+    if (test_name == "concurrency" || $test$plusargs("concurrency")) begin
+      test_concurrency();
+    end
     finish_run();
   end
 
