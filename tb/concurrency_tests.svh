@@ -1378,14 +1378,6 @@
       wait_ingress_idle();
       ticks(30);
       axi_read(bus_register(15, REG_DEADLINE_DROPS), start_value);
-
-      // The model gives zero to a head that turned late after its take, the interface
-      // (D - t) mod 2^17, so its copy's deadline moves by 2^17 for the model to follow.
-      for (int i = 0; i < model.pending[15].size(); i++) begin
-        if (model.pending[15][i].pdu == pdu) begin
-          model.pending[15][i].deadline += 38'h2_0000;
-        end
-      end
       net_time = {grid + 38'd5, 10'd0};
       ticks(20);
       ready_mode[15] = READY_ON;

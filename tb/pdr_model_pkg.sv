@@ -389,7 +389,7 @@ package pdr_model_pkg;
     endfunction
 
     // Whether a lifetime matches the deadline at some grid value within the window. A PDU that
-    // turned late between its take and the read of word 0 carries zero.
+    // turned late between its take and the read of word 0 carries the difference modulo 2^17.
     function bit lifetime_ok(Copy copy, bit [16:0] lifetime, longint from_edge, longint to_edge);
       int start;
       start = 0;
@@ -399,16 +399,12 @@ package pdr_model_pkg;
         end
       end
       for (int i = start; i < grid_edge.size(); i++) begin
-        bit [17:0] left;
+        bit [16:0] left;
         if (i > start && grid_edge[i] > to_edge) begin
           break;
         end
-        if (grid_value[i] >= copy.deadline) begin
-          left = 0;
-        end else begin
-          left = copy.deadline[17:0] - grid_value[i][17:0];
-        end
-        if (left[16:0] == lifetime) begin
+        left = copy.deadline[16:0] - grid_value[i][16:0];
+        if (left == lifetime) begin
           return 1'b1;
         end
       end
