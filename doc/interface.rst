@@ -39,7 +39,9 @@ release is synchronous. Two of its own edges after the pin is first sampled low,
 raises its reset notice, and its logic enters reset a fixed number of its own cycles later (16
 for ``clk_core``, 4 for ``clk_half``, 2 for ``clk_quarter``). In
 the meantime every domain that exchanges data with it has seen the reset coming, has stopped
-accepting transfers from it and has stopped its own transfers into it.
+accepting transfers from it and has stopped its own transfers into it. The logic stays in reset
+for as many of its own cycles as the pin was sampled low, so a core reset ends 19 ``clk_core``
+edges after the last edge that samples ``rst_core_n`` low.
 
 Every reset pin must stay low for at least 12 ``clk_core`` cycles. A shorter pulse that is
 sampled at all still runs the whole sequence, but it is not tested.
@@ -71,8 +73,10 @@ any reset.
        follows, and otherwise the PDU is lost with the others.
      - Core-domain counters clear. AXI4-Lite holds ``AWREADY`` and ``ARREADY`` low for the
        counters, the routing table and the partitions. The blocking and ``STATUS`` bit 0
-       follow the half domain's view of the core reset, so they end two ``clk_half`` cycles
-       after the core reset ends.
+       follow the half domain's view of the core reset and end at the second ``clk_half`` edge
+       after the edge at which the core reset ends. A request that waits for them gets its
+       ready at the next ``clk_half`` edge, so its handshake completes two ``clk_half`` cycles
+       after they end.
    * - ``rst_half_n``
      - Traffic continues. The AXI4-Lite slave and every register return to reset values,
        so ``CTRL.INGRESS_EN`` clears and ``ingress_ready`` falls at the next slot.

@@ -1631,6 +1631,57 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // AXI4-Lite port: a blocked write beside a read that is not blocked, in a core reset
+
+  task automatic concurrent_reset_order();
+    AxiPlan plan;
+    bit [15:0] address;
+    bit [31:0] value;
+    longint reset_end;
+    address = bus_register(3, REG_SLOT_CYCLES);
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("[%0d] concurrency reset order: partition write and STATUS read during a core reset", cycle);
+      axi_write(address, 32'd64);
+      wait_quiet(2000);
+      plan = new();
+      plan.write = 1'b1;
+      plan.read = 1'b1;
+      plan.write_address = address;
+      plan.write_data = 32'd81 + phase;
+      plan.read_address = REG_STATUS;
+      timing_quiet = 1'b1;
+
+      // Start a 40-cycle pulse so that the core reset ends 19 core edges after its last low
+      // sample, on a clk_half edge or between two
+      wait_edge(half_at_or_after(cycle + 80) - phase - 40 - 19);
+      reset_end = cycle + 40 + 19;
+
+      // Present both requests well after the half domain has seen the core reset
+      plan.present = half_at_or_after(cycle + 24) - 2;
+      fork
+        begin
+          pulse_resets(1'b1, 1'b0, 1'b0, 40);
+          after_reset(1'b1, 1'b0, 1'b0, core_sampled_high - 1);
+        end
+        axi_transfer(plan);
+      join
+      ticks(40);
+      timing_quiet = 1'b0;
+
+      expect_number("core reset: STATUS read handshake", plan.ar_edge - plan.present, 2);
+      expect_number("core reset: STATUS bit 0", plan.read_data & 32'h1, 1);
+      expect_number("core reset: blocked write taken after the read", plan.aw_edge > plan.r_edge, 1);
+      expect_number($sformatf("core reset ending %0d core edges before a clk_half edge: write handshake after its end", phase),
+                    plan.aw_edge - reset_end, 8 - phase);
+      axi_read(address, value);
+      expect_number("core reset: value written once the blocking ended", value, 81 + phase);
+      axi_read(REG_STATUS, value);
+      expect_number("core reset: STATUS bit 0 after the reset", value & 32'h1, 0);
+    end
+    axi_write(address, 32'd64);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run of every case, or of the one that +case=NAME names
 
   task automatic test_concurrency();
@@ -1713,6 +1764,11 @@
     if (case_selected("div_sync")) begin
       fork
         concurrent_div_sync();
+      join
+    end
+    if (case_selected("reset_order")) begin
+      fork
+        concurrent_reset_order();
       join
     end
 
