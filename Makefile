@@ -111,6 +111,7 @@ EGRESS_ECO_SOURCE ?= base
 EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
 EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
+EGRESS_ECO_SIGNOFF_ARGS ?= -D egress_results=$(EGRESS_ECO_INPUT)
 EGRESS_ECO_HOLD_MARGIN ?= 0.05
 # A round makes up to four passes, and ends early at a pass that changes no net. In run r19,
 # two passes left setup at -0.08 ns on 156 changed nets, so the round goes on while nets change.

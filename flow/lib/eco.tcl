@@ -1,5 +1,7 @@
 # Timing ECO on a routed block
 
+set ::eco_dir [file dirname [file normalize [info script]]]
+
 # Read both corners with the sign-off extraction
 define_corners slow fast
 foreach corner {slow fast} {
@@ -111,26 +113,17 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
 
 # Extract the routed block as sign-off does
 # Sign-off extracts with the kit's OpenRCX rules and its own via resistances, and scales the
-# capacitance by 1.12 for the slow corner and 0.88 for the fast one. The via resistances are
-# put back afterwards, so that the database keeps the kit's values.
+# capacitance by 1.12 for the slow corner and 0.88 for the fast one. The extraction runs in a
+# session of its own on a copy of the database, because extract_parasitics drops the router's
+# minimum-area patches, which run r21 lost to 34,000 Metal2 and Metal3 area faults.
 proc extract_routed {pass} {
-  set tech [ord::get_db_tech]
-  set saved {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set cut [$tech findLayer $layer]
-    lappend saved $cut [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  if {![info exists ::rcx_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::rcx_corner X
-  }
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   set base $::env(REPORTS_DIR)/eco_pass_$pass
-  write_spef $base.spef
-  foreach {cut ohms} $saved {
-    $cut setResistance $ohms
-  }
+  write_db $base.odb
+  set ::env(EXTRACT_ODB) $base.odb
+  set ::env(EXTRACT_RULES) $::env(ECO_RCX_RULES)
+  set ::env(EXTRACT_SPEF) $base.spef
+  exec openroad -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] $::eco_dir/eco_extract.tcl >& $base.log
+  file delete $base.odb
   foreach {corner scale} {slow 1.12 fast 0.88} {
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > ${base}_$corner.spef
     read_spef -corner $corner ${base}_$corner.spef
