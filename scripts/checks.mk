@@ -25,6 +25,8 @@ CHECKS_CORNER_typ := typ_1p20V_25C
 CHECKS_CORNER_fast := fast_1p32V_m40C
 CHECKS_LIBERTY_slow := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_slow_1p08V_125C.lib)
+CHECKS_LIBERTY_typ := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_typ_1p20V_25C.lib)
 CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(CHECKS_SRAMS),$(VIEWS_DIR)/$(sram)_fast_1p32V_m55C.lib)
 CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
