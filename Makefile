@@ -256,3 +256,6 @@ include flow/pdr_top/top.mk
 
 # Checks of other parts of the project
 -include scripts/checks.mk
+
+# Proofs of mutants
+include formal/formal.mk

@@ -1,0 +1,93 @@
+// Egress partition under the proofs' clocks
+// The core clock toggles at every step of the solver, and each divided clock rises with a core
+// edge whenever its free enable says so, which covers every phase of the dividers. Scan is off.
+// With SPACED_HEADERS set, a header word never follows a header word in the next core cycle,
+// which the top guarantees by its eight-cycle ingress slot.
+module egress_env #(
+  parameter bit SPACED_HEADERS = 1'b0
+) (
+  input  logic half_edge,
+  input  logic quarter_edge,
+  input  logic rst_core_n,
+  input  logic rst_half_n,
+  input  logic rst_quarter_n,
+  input  logic bc_valid,
+  input  logic bc_first,
+  input  logic bc_last,
+  input  logic [63:0] bc_data,
+  input  logic [3:0] bc_dest,
+  input  logic [3:0] bc_prio,
+  input  logic [10:0] bc_ident,
+  input  logic [17:0] bc_deadline,
+  output logic bc_ready,
+  input  logic [17:0] net_time_grid,
+  input  logic reg_valid,
+  input  logic reg_write,
+  input  logic [7:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic [127:0] egress_data,
+  output logic [3:0] egress_valid,
+  output logic [3:0] egress_last,
+  output logic [3:0] egress_abort,
+  input  logic [3:0] egress_ready
+);
+
+  reg clk_core;
+  reg half_on;
+  reg quarter_on;
+  reg header_seen;
+  wire first;
+
+  // Toggle the core clock and pick the divided edges while it is high
+  always @($global_clock) begin
+    clk_core <= ~clk_core;
+    if (clk_core) begin
+      half_on <= half_edge;
+      quarter_on <= quarter_edge;
+    end
+  end
+
+  // Hold back a header that would follow another
+  always @(posedge clk_core) begin
+    header_seen <= bc_valid & first;
+  end
+
+  assign first = bc_first & ~(SPACED_HEADERS & header_seen);
+
+  pdr_egress u_egress (
+    .clk_core(clk_core),
+    .clk_half(clk_core & half_on),
+    .clk_quarter(clk_core & quarter_on),
+    .rst_core_n(rst_core_n),
+    .rst_half_n(rst_half_n),
+    .rst_quarter_n(rst_quarter_n),
+    .bc_valid(bc_valid),
+    .bc_first(first),
+    .bc_last(bc_last),
+    .bc_data(bc_data),
+    .bc_dest(bc_dest),
+    .bc_prio(bc_prio),
+    .bc_ident(bc_ident),
+    .bc_deadline(bc_deadline),
+    .bc_ready(bc_ready),
+    .net_time_grid(net_time_grid),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .egress_data(egress_data),
+    .egress_valid(egress_valid),
+    .egress_last(egress_last),
+    .egress_abort(egress_abort),
+    .egress_ready(egress_ready),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out()
+  );
+
+endmodule
