@@ -84,7 +84,7 @@
       "+test=sched",
       "+test=axi",
       "+test=deadline",
-      "+test=backpressure",
+      "+test=backpressure,link_hold",
       "+test=overload",
       "+test=reset",
       "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

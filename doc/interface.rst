@@ -332,6 +332,10 @@ Each bus sends 32 bits a beat on ``clk_quarter``. A 64-bit word goes out as two 
 ``egress_valid`` may fall between beats. PDUs on one bus leave in the scheduler's order, and
 PDUs from one queue in arrival order.
 
+``egress_data``, ``egress_last`` and ``egress_abort`` change only with a beat, at a
+``clk_quarter`` edge after which ``egress_valid`` is high. While ``egress_valid`` is low they
+keep the last beat, until the quarter domain's logic enters reset and clears them to zero.
+
 Word 0 of every PDU leaves rewritten:
 
 .. list-table::

@@ -3621,6 +3621,8 @@ module pdr_top_tb;
     end
   endtask
 
+  `include "mutant_tests.svh"
+
   // ---------------------------------------------------------------------------
   // Resets
 
@@ -4169,6 +4171,10 @@ module pdr_top_tb;
       "axi": test_axi();
       "deadline": test_deadline();
       "backpressure": test_backpressure();
+      "backpressure,link_hold": begin
+        test_backpressure();
+        test_link_hold();
+      end
       "overload": test_overload();
       "reset": test_reset();
       "reset_min": test_reset_min();

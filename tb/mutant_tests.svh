@@ -1,0 +1,63 @@
+  // ---------------------------------------------------------------------------
+  // Link outputs between beats
+  //
+  // egress_data, egress_last and egress_abort change only with a beat, at a clk_quarter edge
+  // after which egress_valid is high. While egress_valid is low they keep the last beat, until
+  // the quarter logic enters reset and clears them. That happens at the fourth quarter edge
+  // after the pin is first sampled low, so the check keeps the pin as each quarter edge saw it.
+
+  bit [3:0] hold_pin_low = '0;
+  bit hold_pin_now = 1'b0;
+  bit hold_after_quarter = 1'b0;
+  bit hold_sampled = 1'b0;
+  bit [33:0] hold_before[BUSES];
+  int hold_errors = 0;
+
+  always @(posedge clk_core) begin
+    bit [33:0] now;
+    bit in_reset;
+
+    // Judge what the last quarter edge did to each link
+    if (judge && hold_sampled && hold_after_quarter) begin
+      in_reset = hold_pin_low[3];
+      for (int b = 0; b < BUSES; b++) begin
+        now = {egress_last[b], egress_abort[b], egress_data[32*b +: 32]};
+        if (!egress_valid[b] && now != hold_before[b] && !(in_reset && now == 0)) begin
+          hold_errors++;
+          if (hold_errors < 6) begin
+            fail($sformatf("bus %0d: link outputs changed from %09h to %09h with egress_valid low", b, hold_before[b], now));
+          end
+        end
+      end
+    end
+
+    // Keep the outputs and the quarter pin as this edge sees them
+    for (int b = 0; b < BUSES; b++) begin
+      hold_before[b] = {egress_last[b], egress_abort[b], egress_data[32*b +: 32]};
+    end
+    hold_sampled = judge;
+    hold_after_quarter = quarter_phase;
+    if (quarter_phase) begin
+      hold_pin_low = {hold_pin_low[2:0], hold_pin_now};
+      hold_pin_now = !rst_quarter_n;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // A reset of the whole partition in each quarter phase, with a PDU half sent on buses 7 and
+  // 15. When the core domain's notice reaches the quarter domain with or after the quarter
+  // domain's own, no closing beat can leave, and the links must keep the last data beat until
+  // the quarter reset clears it.
+
+  task automatic test_link_hold();
+    $display("[%0d] link_hold: whole resets with a PDU open on buses 7 and 15", cycle);
+    table_write(15, entry(16'h8080, 12, 16'h0F7, 16'h4000));
+    ticks(20);
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_event(1'b1, 1'b1, 1'b1, 16, 1'b0, phase);
+      ticks(300);
+    end
+    drain(4000);
+    check_counters("link_hold");
+    $display("[%0d] link_hold: %0d output changes with egress_valid low", cycle, hold_errors);
+  endtask
