@@ -1,13 +1,13 @@
-// Egress partition under the proofs' clocks
-// The core clock toggles at every step of the solver, and each divided clock rises with a core
-// edge whenever its free enable says so, which covers every phase of the dividers. Scan is off.
-// With SPACED_HEADERS set, a header word never follows a header word in the next core cycle,
-// which the top guarantees by its eight-cycle ingress slot.
+// Egress partition under the top's clocks
+// The core clock toggles at every step of the solver, and the top's clock generator divides it,
+// starting in any phase. A re-phase pulse comes at any time, or with SYNC_GAP set, at most once
+// in SYNC_GAP core cycles. Scan is off. With SPACED_HEADERS set, a header word never follows a
+// header word in the next core cycle, which the top guarantees by its eight-cycle ingress slot.
 module egress_env #(
-  parameter bit SPACED_HEADERS = 1'b0
+  parameter bit SPACED_HEADERS = 1'b0,
+  parameter int SYNC_GAP = 0
 ) (
-  input  logic half_edge,
-  input  logic quarter_edge,
+  input  logic div_sync,
   input  logic rst_core_n,
   input  logic rst_half_n,
   input  logic rst_quarter_n,
@@ -35,31 +35,53 @@ module egress_env #(
 );
 
   reg clk_core;
-  reg half_on;
-  reg quarter_on;
+  wire clk_core_gated;
+  wire clk_half;
+  wire clk_quarter;
   reg header_seen;
   wire first;
+  reg [5:0] since_sync;
+  wire sync;
 
-  // Toggle the core clock and pick the divided edges while it is high
+  // Toggle the core clock and divide it as the top does
   always @($global_clock) begin
     clk_core <= ~clk_core;
-    if (clk_core) begin
-      half_on <= half_edge;
-      quarter_on <= quarter_edge;
+  end
+
+  pdr_clock_gen u_clock_gen (
+    .clk_core(clk_core),
+    .scan_clk(1'b0),
+    .test_mode(1'b0),
+    .div_sync(sync),
+    .clk_core_gated(clk_core_gated),
+    .clk_half(clk_half),
+    .clk_quarter(clk_quarter),
+    .half_phase(),
+    .quarter_phase()
+  );
+
+  // Hold back a re-phase pulse that would come too soon after the last one
+  always @(posedge clk_core_gated) begin
+    if (sync) begin
+      since_sync <= 6'd0;
+    end else if (since_sync != 6'd63) begin
+      since_sync <= since_sync + 6'd1;
     end
   end
 
+  assign sync = div_sync & (SYNC_GAP == 0 || since_sync >= SYNC_GAP);
+
   // Hold back a header that would follow another
-  always @(posedge clk_core) begin
+  always @(posedge clk_core_gated) begin
     header_seen <= bc_valid & first;
   end
 
   assign first = bc_first & ~(SPACED_HEADERS & header_seen);
 
   pdr_egress u_egress (
-    .clk_core(clk_core),
-    .clk_half(clk_core & half_on),
-    .clk_quarter(clk_core & quarter_on),
+    .clk_core(clk_core_gated),
+    .clk_half(clk_half),
+    .clk_quarter(clk_quarter),
     .rst_core_n(rst_core_n),
     .rst_half_n(rst_half_n),
     .rst_quarter_n(rst_quarter_n),

@@ -13,7 +13,9 @@ mkdir -p "$out"
 # Read the partition's RTL as its design file lists it
 files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/pdr_egress.json"))["files"]))') || exit 1
 {
-  echo "read_slang --top pdr_egress --single-unit --ignore-assertions -Irtl formal/sram_boxes.sv $files"
+  echo "read_verilog -sv formal/kit_models.sv"
+  echo "read_slang --top pdr_clock_gen --single-unit -Irtl rtl/pdr_clock_gen.sv rtl/pdr_clock_mux.sv rtl/pdr_clock_gate.sv"
+  echo "read_slang --top pdr_egress --single-unit --ignore-assertions --best-effort-hierarchy -Irtl formal/sram_boxes.sv $files"
   echo "read_verilog -sv -formal formal/egress_env.sv"
   echo "script $script"
 } > "$out/proof.ys"

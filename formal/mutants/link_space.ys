@@ -1,5 +1,17 @@
 # Partition survivor 6: the space flag of link 0 is never reset
-script formal/prepare.ys
+# The flag's readers are the link and the dequeue, and its value matters only at the end of a
+# core reset, which takes the proof back about 24 core cycles. To keep that proof small, the
+# queue engine, payload store, counters and registers become ports of the harness: their
+# outputs are inputs that both copies share, and their inputs are outputs that the proof compares.
+chparam -set SYNC_GAP 32 egress_env
+hierarchy -top egress_env
+proc
+setattr -mod -set keep_hierarchy 1 pdr_queue_engine* pdr_sram_256x64* pdr_egress_counters* pdr_egress_registers*
+flatten
+expose -evert t:pdr_queue_engine* t:pdr_sram_256x64* t:pdr_egress_counters* t:pdr_egress_registers*
+opt_clean
+rename egress_env gold
+copy gold gate
 
 # Take the asynchronous load off the flag's register, and leave the flag out of the comparison
 cd gate

@@ -65,6 +65,7 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
+| `make formal-mutants` | equivalence proofs of the partition's surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
