@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the customer requirements alone, by working
 concrete cases through it and recomputing its budgets. Each finding below is a fault shown by
 such a case. Findings R1 to R10 come from the review of the architecture and S1 to S5 from a
-second review of the plan. The table gives the failing case, its severity, the change made to the
+second review of the plan. F6 comes from reading the mutants of the first full sign-off pass. The table gives the failing case, its severity, the change made to the
 design and the testbench run (``+test=NAME``) or other check that covers it. Every bench run named here passes on the RTL in the sign-off bench check. A cover marked
 "not yet run" is planned or written but has no result yet.
 
@@ -180,3 +180,24 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        with B measured from its first beat on an idle link (at most 10 up to cycle 7). Every
        copy that nothing else delays is also held to 10 cycles in the workload and short runs.
        On the RTL before the copy, the sweep read 11 to 16 cycles.
+   * - F6
+     - Five mutants survived every bench run of the first full pass: the link's ``space`` flag and
+       the queue engine's ``ev_enqueued`` never reset, an inverted node of the enqueue's
+       free-slot search, bit 1 of a deficit sum stuck at 1 in bus 3's comparison after a
+       quantum (partition survivors 6, 11, 10 and 8, run record r13), and a link that zeroes
+       its data while the quarter domain goes down (top survivor 96, r15). Each was argued
+       equivalent or unseen, and none was tested or proved.
+     - low
+     - No design change. The interface specification states that the link outputs change
+       only with a beat or when the quarter logic enters reset, and the bench checks that on
+       every link in every run. Survivors 6, 10 and 11 are proved equivalent on the partition's
+       RTL by induction (``make formal-mutants``): 6 and 11 are registers whose readers are reset
+       with them, and 10 changes a slot choice that only a header in the next cycle would use,
+       which the top never sends (proved on the top's RTL: headers at least 8 cycles apart).
+       Survivor 8 changes the comparison only for a head length whose low bits are not binary
+       11. Every descriptor is written with 111 there, so it is equivalent unless a queue names
+       an entry that no descriptor was written to, which no proof yet excludes.
+     - ``+test=backpressure,link_hold`` (whole resets with a PDU open on buses 7 and 15 in each
+       quarter phase) catches survivor 96. ``make formal-mutants`` proves 6, 10 and 11, and
+       ``make formal-mutants-bad`` fails on a counter that is never reset and on a header gap
+       of 9 cycles. Survivor 8 stays open in ``signoff/pending``.
