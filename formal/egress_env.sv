@@ -1,8 +1,4 @@
-// Egress partition under the top's clocks
-// The core clock toggles at every step of the solver, and the top's clock generator divides it,
-// starting in any phase. A re-phase pulse comes at any time, or with SYNC_GAP set, at most once
-// in SYNC_GAP core cycles. Scan is off. With SPACED_HEADERS set, a header word never follows a
-// header word in the next core cycle, which the top guarantees by its eight-cycle ingress slot.
+// Egress partition harness for the mutant proofs
 module egress_env #(
   parameter bit SPACED_HEADERS = 1'b0,
   parameter int SYNC_GAP = 0
@@ -43,7 +39,7 @@ module egress_env #(
   reg [5:0] since_sync;
   wire sync;
 
-  // Toggle the core clock and divide it as the top does
+  // Toggle the core clock at every solver step and divide it as the top does, from any phase
   always @($global_clock) begin
     clk_core <= ~clk_core;
   end
@@ -60,7 +56,7 @@ module egress_env #(
     .quarter_phase()
   );
 
-  // Hold back a re-phase pulse that would come too soon after the last one
+  // Space the re-phase pulses by SYNC_GAP core cycles, or leave them free at 0
   always @(posedge clk_core_gated) begin
     if (sync) begin
       since_sync <= 6'd0;
@@ -71,13 +67,15 @@ module egress_env #(
 
   assign sync = div_sync & (SYNC_GAP == 0 || since_sync >= SYNC_GAP);
 
-  // Hold back a header that would follow another
+  // Hold back a header in the cycle after a header when SPACED_HEADERS is set
+  // The top's eight-cycle ingress slot guarantees this spacing (formal/headers.sh).
   always @(posedge clk_core_gated) begin
     header_seen <= bc_valid & first;
   end
 
   assign first = bc_first & ~(SPACED_HEADERS & header_seen);
 
+  // Hold scan off
   pdr_egress u_egress (
     .clk_core(clk_core_gated),
     .clk_half(clk_half),

@@ -1,7 +1,4 @@
-// Header spacing at the partition pins
-// Stands in for pdr_egress in the top's proof. Once the core reset pin has been low for 20 core
-// cycles, a header word never comes fewer than GAP core cycles after the one before. The
-// partition's outputs are free, and scan is off.
+// Header spacing check at the partition pins
 module pdr_egress #(
   parameter int GAP = 2
 ) (
@@ -43,7 +40,7 @@ module pdr_egress #(
   logic [3:0] since_header = 4'd0;
   logic clock_before;
 
-  // Leave the outputs free
+  // Stand in for the partition in the top's proof, with free outputs
   assign bc_ready = $anyseq;
   assign reg_ack = $anyseq;
   assign reg_rdata = $anyseq;
@@ -75,6 +72,7 @@ module pdr_egress #(
     clock_before <= clk_core;
   end
 
+  // Check that no header comes within GAP core cycles of the one before, with scan off
   always @(*) begin
     assume (clk_core != clock_before);
     assume (!scan_mode);
