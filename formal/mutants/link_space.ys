@@ -20,4 +20,14 @@ rename -hide w:u_egress.gen_link[0].u_link.space w:u_egress.link_space w:u_egres
 cd ..
 mutate -mode const1 -module gate -cell u_egress.gen_link[0].u_link.space_mutated -port \ALOAD -portbit 0
 
-script formal/check.ys
+# Prove every signal that both copies name equal, the outputs and SRAM pins among them
+# The link's closing-beat write at the end of a core reset needs the whole reset in its
+# history, so the signals left after eight solver steps get 48 (24 core cycles).
+clk2fflogic
+opt_clean
+equiv_make gold gate equiv
+hierarchy -top equiv
+equiv_simple -seq 8
+equiv_simple -seq 48
+equiv_induct -seq 8
+equiv_status -assert
