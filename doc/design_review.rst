@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work against the customer requirements alone, by working
 concrete cases through it and recomputing its budgets. Each finding below is a fault shown by
 such a case. Findings R1 to R10 come from the review of the architecture and S1 to S5 from a
-second review of the plan. F6 comes from reading the mutants of the first full sign-off pass. The table gives the failing case, its severity, the change made to the
-design and the testbench run (``+test=NAME``) or other check that covers it. Every bench run named here passes on the RTL in the sign-off bench check. A cover marked
-"not yet run" is planned or written but has no result yet.
+second review of the plan. F6 comes from reading the mutants of the first full sign-off pass.
+The table gives the failing case, its severity, the change made to the design and the testbench
+run (``+test=NAME``) or other check that covers it. Every bench run named here passes on the
+RTL in the sign-off bench check. A cover marked "not yet run" is planned or written but has no
+result yet.
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +157,20 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        while the core and half domains are both down, so a core reset that overlaps a quarter
        reset keeps them, and a closing beat loaded from the FIFO holds the link open until it
        is taken. Each link counts the PDUs taken for it and not yet started, and a quarter
-       reset drops them into ``RESET_DROPS(b)``. A first beat still offered when the link sees
-       a core reset is withdrawn, since a directed simulation of one partition showed a core
-       reset alone joining that beat to the next PDU. The interface specification, Resets of
-       an egress link, gives what the controller sees.
-     - ``+test=reset`` and ``+test=reset_min``, which require an abort beat at the end of every
-       cut PDU. A cut exactly one beat before the end is not forced, no run resets the core
-       and quarter domains without the half domain, and no run reads ``RESET_DROPS``, so the
-       two fixed gaps (a core and a quarter reset together left the link without a closing
-       beat, and a quarter reset lost up to three PDUs a bus, already taken for the link,
-       without counting them) are not yet shown closed by the bench.
+       reset drops them into ``RESET_DROPS(b)``. A data beat still offered when the link sees a
+       core reset is withdrawn, and an open PDU then gets its closing beat: a first beat taken
+       after the reset joined its PDU to the next one (a directed simulation of one partition),
+       and a last beat taken after it closed a cut PDU as whole (``+test=reset_cut``). The
+       interface specification, Resets of an egress link, gives what the controller sees.
+     - ``+test=reset,reset_cut``, after ``+test=reset`` in one run: PDUs of 8, 1 and 8 words on
+       all sixteen links are cut at every beat from 0 to 18 with the controllers holding ready
+       low, and at beats 1 to 28 with the links running, under each reset alone, each pair and
+       all three. It checks each controller's beats, the time of the closing beat, ``CUT``,
+       ``RESET_DROPS`` and that a quarter reset counts every PDU once. The quarter reset alone
+       or with the half reset and the joint core and quarter reset pass since the first fix. A
+       core reset alone or with the half reset failed at a first beat and at a held last beat
+       until those beats were withdrawn, and passes since. ``+test=reset_min`` also ends every
+       cut PDU with an abort beat.
    * - S5
      - 64-byte PDU A and one-word PDU B go to all four buses of one partition, and each target
        queue holds one PDU. Queued behind A's four descriptor writes, B's writes end in cycle
@@ -201,3 +207,34 @@ design and the testbench run (``+test=NAME``) or other check that covers it. Eve
        quarter phase) catches survivor 96. ``make formal-mutants`` proves 6, 10 and 11, and
        ``make formal-mutants-bad`` fails on a counter that is never reset and on a header gap
        of 9 cycles. Survivor 8 stays open in ``signoff/pending``.
+
+Findings from the first full pass
+---------------------------------
+
+Findings P1 to P7 come from reading the first full pass, run records r13 (partition) and r15
+(top). They are covered by a run or a check on the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P7
+     - The partition's LEF abstract carries no antenna values. The top's antenna check in r15
+       skipped every one of the 180 partition inputs, so a top-level wire into a partition
+       could break the kit's ratio with no check reporting it.
+     - medium
+     - ``make egress-views`` adds to each pin of the abstract the gate area that its net
+       reaches inside the partition and the diffusion area of its drivers and diodes, read
+       from the cells' LEF on the routed layout. For the r13 layout the 180 inputs reach
+       32.29 um2 of gate in all. Two inputs (``bc_prio[1:0]``) reach no gate and state 0.
+     - ``make egress-antennas`` compares every signal pin of the abstract with the layout, and
+       ``make egress-antennas-bad`` shows it failing on an abstract without the gate area of
+       ``bc_valid``. With these areas put into the r15 top's database, ``check_antennas``
+       judges 712 partition input pins (the 178 that reach a gate in each partition) and finds
+       no violation. Sign-off's own check at the top sees them once the top is built on the new
+       abstract (not yet run).

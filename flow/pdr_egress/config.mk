@@ -60,6 +60,14 @@ export FASTROUTE_TCL = $(EGRESS_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire parasitics
+# With the platform's wire values, placement estimates read setup 1.0 ns and global-route
+# estimates 0.6 ns better than sign-off's extraction on the median of the worst 100 endpoints
+# of the routed partition (run record r16).
+# Every stage reads the partition's own values instead, except detailed placement, which reads
+# the platform's file for its report alone.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lib/wire_rc.tcl
+
 # Macro and pin placement
 export MACRO_PLACEMENT_TCL = $(EGRESS_DIR)/macros.tcl
 # The macro placer still checks that each fixed SRAM with its halo fits in the core, and the
@@ -98,7 +106,11 @@ export SETUP_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(EGRESS_DIR)/gates.tcl
 export POST_CTS_TCL = $(EGRESS_DIR)/clock.tcl
+# The divided trees are delayed to the core tree's latency by a chain of these after their ports.
+export CLOCK_DELAY_CELL = sg13g2_buf_16
+export CLOCK_DELAY_MAX_STAGES = 24
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
