@@ -9,6 +9,8 @@
 # the summary counts every check left out as failed. The top's levels check still reads the
 # partition's report in build/signoff.
 #
+# A whole run renews runs/signoff.csv (signoff run --record) unless RECORD=0 is set.
+#
 # SIGNOFF_RUN names the run in the record of judged files (for example r16), which the hand-off
 # manifest quotes. SIGNOFF_BUILD names what is built before the runs. Set it empty to judge the
 # databases as they are, and set SIGNOFF_EGRESS_RESULTS, SIGNOFF_TOP_RESULTS and SIGNOFF_VIEWS to

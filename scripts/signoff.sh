@@ -23,6 +23,14 @@ if [ -n "${ONLY:-}" ]; then
   only=(--only "$ONLY")
 fi
 
+# Record the figures of a whole run
+# A whole run renews runs/signoff.csv, which is committed with the run's record. A partial run
+# or RECORD=0 leaves the file as it is.
+record=()
+if [ -z "${ONLY:-}" ] && [ "${RECORD:-1}" = 1 ]; then
+  record=(--record)
+fi
+
 # Record the judged files
 # Each is hashed before and after the runs, and the hand-off compares its views with these.
 echo "${RUN:-make signoff} at commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with changes')" \
@@ -58,7 +66,7 @@ step() {
 
 # Judge the partition while the top is built on its views, then the top
 # The top's levels and drc items read the partition's report in build/signoff/pdr_egress.
-step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml "${only[@]}" --out "$out/pdr_egress" \
+step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml "${only[@]}" "${record[@]}" --out "$out/pdr_egress" \
   -D egress_results="$egress_results" &
 egress_run=$!
 if [ -n "${TOP_BUILD:-}" ]; then
@@ -70,7 +78,7 @@ if grep -q '^missing' "$summary/judged_before.sha256"; then
   grep '^missing' "$summary/judged_before.sha256"
 fi
 wait $egress_run
-step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" --out "$out/pdr_top" \
+step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" "${record[@]}" --out "$out/pdr_top" \
   -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views"
 
 # Run the project's checks on sign-off's netlists and parasitics
