@@ -47,7 +47,8 @@
   // A reset of the whole partition in each quarter phase, with a PDU half sent on buses 7 and
   // 15. When the core domain's notice reaches the quarter domain with or after the quarter
   // domain's own, no closing beat can leave, and the links must keep the last data beat until
-  // the quarter reset clears it.
+  // the quarter reset clears it. Then quarter resets with every link idle, which must drop
+  // nothing.
 
   task automatic test_link_hold();
     $display("[%0d] link_hold: whole resets with a PDU open on buses 7 and 15", cycle);
@@ -56,6 +57,43 @@
     for (int phase = 0; phase < 4; phase++) begin
       reset_event(1'b1, 1'b1, 1'b1, 16, 1'b0, phase);
       ticks(300);
+    end
+    drain(4000);
+
+    // A quarter reset with every link idle finds no PDU taken and not started, so RESET_DROPS
+    // stays. One PDU to every bus between two such resets covers both parities of the count of
+    // PDUs each link has started.
+    table_write(19, entry(16'hFFFF, 4, 16'h0F8, 16'h4000));
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] drops_before[BUSES];
+      bit [31:0] value;
+      int quiet;
+      drain(4000);
+      quiet = 0;
+      while (quiet < 40) begin
+        tick();
+        quiet = (egress_valid == 0) ? quiet + 1 : 0;
+      end
+      for (int b = 0; b < BUSES; b++) begin
+        axi_read(bus_register(b, 16'h134), drops_before[b]);
+      end
+      $display("[%0d] link_hold: quarter reset with every link idle", cycle);
+      timing_quiet = 1'b1;
+      egress_hold_check = 1'b0;
+      pulse_resets(1'b0, 1'b0, 1'b1, 16);
+      ticks(120);
+      timing_quiet = 1'b0;
+      egress_hold_check = 1'b1;
+      for (int b = 0; b < BUSES; b++) begin
+        axi_read(bus_register(b, 16'h134), value);
+        if (value != drops_before[b]) begin
+          fail($sformatf("bus %0d: RESET_DROPS moved from %0d to %0d under a quarter reset with the link idle", b, drops_before[b], value));
+        end
+      end
+      if (round == 0) begin
+        send(new_pdu(19, 2, "one PDU to every bus"));
+        wait_ingress_idle();
+      end
     end
     drain(4000);
     check_counters("link_hold");
