@@ -60,6 +60,17 @@
     end
     drain(4000);
 
+    // Hold one PDU at every link, then take the next PDU for each link in the cycle in which
+    // the controller takes the first beat of the held one. The release of ready is swept over
+    // sixteen core cycles against the header of the PDU behind, in four rounds of four phases.
+    $display("[%0d] link_hold: PDUs taken as the PDU ahead starts", cycle);
+    for (int b = 0; b < BUSES; b++) begin
+      table_write(40 + b, entry(16'(1 << b), 4, 16'h0E0 + b, 16'h4000));
+    end
+    for (int round = 0; round < 16; round++) begin
+      take_at_start(round % 4, 4 * (round / 4));
+    end
+
     // A quarter reset with every link idle finds no PDU taken and not started, so RESET_DROPS
     // stays. One PDU to every bus between two such resets covers both parities of the count of
     // PDUs each link has started.
@@ -98,4 +109,55 @@
     drain(4000);
     check_counters("link_hold");
     $display("[%0d] link_hold: %0d output changes with egress_valid low", cycle, hold_errors);
+  endtask
+
+  // One PDU held at each link, and one behind it. The first header behind comes a shift of
+  // some core cycles after a clk_quarter edge, and each link's ready rises a given number of
+  // cycles after the header of its own PDU behind.
+  task automatic take_at_start(int shift, int release_after);
+    Pdu behind[BUSES];
+    bit [BUSES-1:0] released;
+    int waited;
+
+    // Hold a PDU at every link
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = READY_OFF;
+    end
+    for (int b = 0; b < BUSES; b++) begin
+      send(new_pdu(40 + b, 1, "held at the link"));
+    end
+    wait_ingress_idle();
+    waited = 0;
+    while (egress_valid != '1 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (egress_valid != '1) begin
+      fail($sformatf("take_at_start: links offering %04h, expected every link", egress_valid));
+    end
+
+    // Send the PDUs behind, and release each link after its header
+    for (int b = 0; b < BUSES; b++) begin
+      behind[b] = new_pdu(40 + b, 1, "taken as the PDU ahead starts");
+      if (b == 0) begin
+        behind[b].start_cycle = quarter_at_or_after(cycle + 8) + shift;
+      end
+      send(behind[b]);
+    end
+    released = '0;
+    waited = 0;
+    while (released != '1 && waited < 1000) begin
+      tick();
+      waited++;
+      for (int b = 0; b < BUSES; b++) begin
+        if (!released[b] && behind[b].header_edge >= 0 && cycle >= behind[b].header_edge + release_after) begin
+          ready_mode[b] = READY_ON;
+          released[b] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < BUSES; b++) begin
+      ready_mode[b] = READY_ON;
+    end
+    drain(4000);
   endtask
