@@ -355,6 +355,9 @@ include flow/pdr_top/top.mk
 # Checks of other parts of the project
 -include scripts/checks.mk
 
+# Proofs of mutants
+include formal/formal.mk
+
 # Sign-off of both levels with the project's checks, and the hand-off views
 include scripts/signoff.mk
 include scripts/handoff.mk

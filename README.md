@@ -65,6 +65,7 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
+| `make formal-mutants` | equivalence proofs of the partition's surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
 | `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
 | `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
 | `make help` | every target |
