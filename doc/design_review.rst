@@ -223,6 +223,75 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
      - Severity
      - Fix
      - Cover
+   * - P1
+     - The top's clocks were built by the stock tree builder, which cut wires at 500 um and
+       delayed whole divided trees with up to 20 ``sg13g2_buf_16``. At the slow corner in
+       ``func`` the insertion reached 6.437 ns against 5.1 ns, one clock spread 1.460 ns across
+       the partitions against 0.7 ns, and ``clk_core`` and a divided clock stood 1.183 ns apart
+       against 0.5 ns (r13, r15).
+     - high
+     - ``flow/pdr_top/trunk.tcl`` builds one trunk per clock from its gate to the four
+       partitions' pins, with seven ``sg13g2_buf_16`` at mirrored positions and equal segments
+       on Metal4 and Metal5 at twice the minimum width and spacing (specification, Clock
+       trunks). The tree builder builds only the top's local trees, and delay cells ahead of
+       each tap replace the whole-tree delay buffers.
+     - ``make top-trunk`` read the pins at 1.65 to 1.83 ns at slow, within 0.041 ns of each
+       other for one clock (r18). ``make clock-tree`` on r21 and r22 reads the insertion at
+       slow up to 4.645 ns, within 5.1 ns. The skews still miss (P2).
+   * - P2
+     - The partition's ``clk_core`` tree spread by about 1 ns, from the control region to the
+       link registers, with leaf buffers up to 1,140 um from their registers, and its three
+       trees reached the pin at 2.36, 2.06 and 1.93 ns (r13).
+     - high
+     - The link FIFO entries are kept south of payload bank 1, so that only the write bus
+       passes the SRAM, the clock gates are placed at their registers' centroid before the
+       tree, and the tree step delays ``clk_half`` and ``clk_quarter`` to ``clk_core``'s mean
+       latency (run record r17, experiments e3 and e4).
+     - Partly closed. At slow, r21's registers are clocked at 1.91 to 2.59 ns (``clk_core``),
+       2.15 to 2.26 ns (``clk_half``) and 2.26 to 3.00 ns (``clk_quarter``), from the
+       in-session extraction after the ECO. ``make clock-tree`` on r21 and r22 still fails at
+       slow in ``func``. ``clk_core`` across the partitions reads 0.709 ns, ``clk_quarter``
+       0.764 ns, ``clk_core`` to ``clk_half`` 0.531 ns and ``clk_core`` to ``clk_quarter``
+       1.088 ns. At fast in ``func`` only ``clk_core`` to ``clk_quarter`` fails (0.582 ns).
+       The worst ``clk_quarter`` register is the first stage of the quarter reset
+       synchronizer, which the ECO put behind a clock split of its own. It is paired with a
+       ``clk_core`` register only through its scan input. Listed in ``signoff/pending``.
+   * - P3
+     - The partition missed setup by 1.023 ns on 140 endpoints (r13), where the tree's
+       database had read about zero. Placement and global-route estimates read 0.6 to 1.5 ns
+       better than extraction, and each ECO round repaired nets that it could not see routed.
+     - high
+     - ``flow/lib/wire_rc.tcl`` gives the estimates the resistance and capacitance that
+       sign-off's extraction has per layer and cut (run record r16). The ECO times each of up
+       to four passes on an extraction of its own routed result, made as sign-off makes it.
+     - Partly closed. The four passes of r21 took setup from -0.58 ns to -0.09 ns (TNS -0.26
+       ns) and hold from -0.25 ns to +0.05 ns. The last two passes changed 16 and 2 nets and
+       gained nothing. Listed in ``signoff/pending`` with sign-off's figure.
+   * - P4
+     - The egress links' budgets at the top counted from each partition's ``clk_quarter`` pin,
+       not from the link registers' arrival as every other port does, which hid the
+       partition's insertion from the outputs' hold. 82 egress outputs missed hold in
+       ``shift`` by 0.085 ns (r15).
+     - medium
+     - ``flow/constraints/pdr_top_links.sdc`` takes the reference of each egress port from the
+       link register nearest the registers' mean arrival, read through the partition's view.
+       The integration notes, Port timing, state that reference.
+     - Sign-off of the top on r22 (slack group, ``func`` and ``shift`` at both corners).
+   * - P5
+     - A quarter reset alone, and a core and a quarter reset together, left a PDU open on its
+       link without a closing beat or a PDU taken for the link uncounted.
+     - high
+     - See S4. The interface specification, Resets of an egress link, gives what the
+       controller sees, and the RTL follows it since commit 5b972b5.
+     - ``+test=reset,reset_cut`` cuts a PDU at every beat, the one before the last among them,
+       under each reset and each pair of resets (S4).
+   * - P6
+     - Four partition mutants and one top mutant survived the bench, with an argument in place
+       of a test.
+     - medium
+     - Tests for the survivors that a bench run can kill, and proofs by induction for those
+       that are equivalent (F6).
+     - See F6.
    * - P7
      - The partition's LEF abstract carries no antenna values. The top's antenna check in r15
        skipped every one of the 180 partition inputs, so a top-level wire into a partition

@@ -122,11 +122,13 @@ registers that exchange data. Build the clocks of the AXI4-Lite interconnect and
 controller cluster to the same insertion, because the port budgets count from the block's
 registers.
 
-The table gives the insertion and skew measured on the flat layout of r13 and r15 by ``make
-clock-tree``. The typical corner was not measured. These figures miss the targets, and the
-closure work is expected to change them.
+The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
+run records r21 (partition) and r22 (top), with sign-off's extraction of both levels. The skew
+across partitions is the spread of one clock over the registers of all four partitions, so it
+holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
+between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r13 and r15
+.. list-table:: Clock insertion and skew, r21 and r22
    :header-rows: 1
 
    * - Mode, corner
@@ -136,44 +138,71 @@ closure work is expected to change them.
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 4.324 to 5.987 ns
-     - 1.460 ns
+     - 3.407 to 4.116 ns
+     - 0.709 ns
      -
    * - func, slow
      - ``clk_half``
-     - 5.135 to 6.437 ns
-     - 0.535 ns
-     - 1.183 ns
+     - 3.784 to 4.050 ns
+     - 0.176 ns
+     - 0.531 ns
    * - func, slow
      - ``clk_quarter``
-     - 4.879 to 5.997 ns
-     - 1.119 ns
-     - 1.153 ns
+     - 3.881 to 4.645 ns
+     - 0.764 ns
+     - 1.088 ns
+   * - func, typical
+     - ``clk_core``
+     - 2.196 to 2.708 ns
+     - 0.512 ns
+     -
+   * - func, typical
+     - ``clk_half``
+     - 2.421 to 2.595 ns
+     - 0.132 ns
+     - 0.344 ns
+   * - func, typical
+     - ``clk_quarter``
+     - 2.534 to 3.062 ns
+     - 0.528 ns
+     - 0.765 ns
    * - func, fast
      - ``clk_core``
-     - 1.915 to 2.671 ns
-     - 0.609 ns
+     - 1.517 to 1.888 ns
+     - 0.371 ns
      -
    * - func, fast
      - ``clk_half``
-     - 2.246 to 2.810 ns
+     - 1.644 to 1.795 ns
+     - 0.111 ns
      - 0.239 ns
-     - 0.499 ns
    * - func, fast
      - ``clk_quarter``
-     - 2.194 to 2.772 ns
-     - 0.578 ns
-     - 0.578 ns
+     - 1.764 to 2.172 ns
+     - 0.408 ns
+     - 0.582 ns
    * - shift, slow
      - ``scan_clk``
-     - 4.957 to 7.070 ns
-     - 1.673 ns
+     - 3.519 to 4.757 ns
+     - 1.238 ns
+     -
+   * - shift, typical
+     - ``scan_clk``
+     - 2.265 to 3.130 ns
+     - 0.865 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 2.104 to 3.000 ns
-     - 0.858 ns
+     - 1.564 to 2.219 ns
+     - 0.655 ns
      -
+
+The insertion is within 5.1 ns everywhere. At slow, ``clk_core`` and ``clk_quarter`` spread
+over 0.7 ns across the partitions, and ``clk_quarter`` stands up to 1.088 ns from ``clk_core``.
+The latest ``clk_quarter`` register in each partition is the first stage of its quarter reset
+synchronizer, which the partition's ECO put behind a clock buffer of its own, and the pair
+that gives 1.088 ns is joined only through that register's scan input. ``scan_clk`` in
+``shift`` reaches the same register last. These misses stand in ``signoff/pending``.
 
 Sign-off's clock check reads 83.7 ps of slew at the clock pins of the top (r15) and 117.9 ps at
 those of a partition (r13), against 150 ps at the typical corner.
