@@ -248,6 +248,10 @@ foreach net $trunk_nets {
 }
 set ::trunk_nets [lmap net $trunk_nets { $net getName }]
 
+# Tie the trunk buffers' supply pins
+# global_connect skips a do-not-touch cell, so a later call would leave them unconnected.
+global_connect
+
 # Keep the repairs off the trunks
 foreach net $trunk_nets {
   $net setDoNotTouch 1
