@@ -8,8 +8,9 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-The figures below come from the latest whole runs, run record r13 for the partition and r15 for
-the top, which are not signed off. Each figure names its run.
+Each figure below names its run. The latest whole runs, run record r21 for the partition and
+r22 for the top, are not signed off, and figures that were not measured again on them quote
+the runs before, r13 and r15.
 
 Outline and pins
 ----------------
@@ -416,18 +417,14 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every miss with its figure, and the main
 ones for integration are these:
 
-* The clock targets are not met (table above). Insertion reaches 6.437 ns at the slow corner
-  against 5.1 ns, and the skews across partitions and between ``clk_core`` and the divided
-  clocks exceed their limits (r13, r15).
-* Flat timing across the hierarchy misses setup by 1.328 ns and hold by 0.890 ns at the slow
-  corner in ``func`` (r13, r15).
-* The partition misses setup by 1.023 ns at the slow corner and hold by 0.018 ns at the fast
-  corner (r13). The top misses output hold in ``shift`` by 0.085 ns on 82 egress outputs (r15).
-* Two reset cases leave a PDU uncounted or a link without its closing beat: a quarter reset
-  alone, and a core and a quarter reset together.
-* The abstract of r15 had no antenna values, so the top's antenna check skipped the partitions'
-  inputs. The views are now written with them, and the top must be built again on them.
-* The block's supply straps end 10 um inside the outline, where the abstract obstructs
-  TopMetal2. A chip router that honours the obstruction cannot reach the straps' ends, so either
-  the straps are extended to the outline or the obstruction is cut back at their ends.
-* The clock figures above were not measured at the typical corner.
+* The partition's GDS of r21 has 45,127 minimum-area faults on Metal2 to Metal4, which its
+  timing ECO caused by dropping the router's patches. The fixed ECO gives a clean routing check
+  on the same database, and the views will be delivered again from a run that has it.
+* The partition misses setup by 0.094 ns on 6 endpoints at the slow corner (r21). The top
+  meets setup and hold in both modes at both corners (r22).
+* The clock skews of the table above miss their limits at slow, by up to 0.59 ns, and flat
+  timing across the hierarchy misses setup by 0.231 ns and hold by 0.084 ns (r21, r22).
+* The top's trunk buffers were not joined to the supply nets in the database of r22, so its
+  IR drop was not measured. The layout joins them, and the flow has been fixed.
+* The figures that this document quotes from r13 and r15 were not measured again on r21 and
+  r22.

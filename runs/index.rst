@@ -198,3 +198,30 @@ means the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r21_partition_four_pass_eco`
+     - partition of r19 from a clean build, ECO round of four passes
+     - GDS and whole sign-off, FAIL (routing and drc on lost patches, slack, one port skew)
+     - -0.094 (sign-off)
+     - -0.262
+     - +0.030 (shift, fast)
+     - 0
+     - 45,127 drc faults (minimum area)
+     - 719,511
+   * - :doc:`r21_partition_four_pass_eco` (ecofix)
+     - r21's routed database, ECO passes extracted in a session of their own
+     - GDS, sign-off's slack, routing and drc only
+     - -0.094 (sign-off)
+     - -0.262
+     - +0.030 (shift, fast)
+     - 0
+     - routing clean; drc {ECOFIX_DRC}
+     - -
+   * - :doc:`r22_top_on_r21`
+     - top on r21's views
+     - GDS and whole sign-off, FAIL (grid, ir, lvs inside the partition, levels)
+     - {TOP_SETUP} (sign-off)
+     - -
+     - {TOP_HOLD}
+     - 0
+     - {TOP_DRC}
+     - {TOP_AREA}
