@@ -192,7 +192,10 @@ result yet.
        free-slot search, bit 1 of a deficit sum stuck at 1 in bus 3's comparison after a
        quantum (partition survivors 6, 11, 10 and 8, run record r13), and a link that zeroes
        its data while the quarter domain goes down (top survivor 96, r15). Each was argued
-       equivalent or unseen, and none was tested or proved.
+       equivalent or unseen, and none was tested or proved. On the RTL with the links' reset
+       fix, the top's draw left two more in the link's count of PDUs taken and not started: a
+       take in the cycle of a start counted as a take alone (top survivor 97), and the count
+       stepped down from zero on a start with no take (top survivor 98).
      - low
      - No design change. The interface specification states that the link outputs change
        only with a beat or when the quarter logic enters reset, and the bench checks that on
@@ -202,11 +205,19 @@ result yet.
        which the top never sends (proved on the top's RTL: headers at least 8 cycles apart).
        Survivor 8 changes the comparison only for a head length whose low bits are not binary
        11. Every descriptor is written with 111 there, so it is equivalent unless a queue names
-       an entry that no descriptor was written to, which no proof yet excludes.
-     - ``+test=backpressure,link_hold`` (whole resets with a PDU open on buses 7 and 15 in each
-       quarter phase) catches survivor 96. ``make formal-mutants`` proves 6, 10 and 11, and
-       ``make formal-mutants-bad`` fails on a counter that is never reset and on a header gap
-       of 9 cycles. Survivor 8 stays open in ``signoff/pending``.
+       an entry that no descriptor was written to, which no proof yet excludes. Survivor 98
+       changes the count only if a link's controller takes the first beat of a PDU that the
+       link never counted, which no test can cause if the count is right, and no proof yet
+       excludes.
+     - ``+test=backpressure,link_hold`` catches survivors 96 and 97. It resets the whole design
+       with a PDU open on buses 7 and 15 in each quarter phase, takes a PDU for every link as
+       the controller takes the first beat of the one ahead, and then requires that a quarter
+       reset with every link idle leaves ``RESET_DROPS`` unchanged. ``make formal-mutants``
+       proves 6, 10 and 11, and ``make formal-mutants-bad`` fails on a counter that is never
+       reset and on a header gap of 9 cycles. Survivors 8 and 98 stay open in
+       ``signoff/pending``. On commit 9fbda94 the sign-off mutant check scores the partition's
+       draw 26 of 30 and 20 of 20 in control logic, with 8, 10, 11 and the ``space`` flag (now
+       numbered 19) left, and the top's draw 30 of 30 and 19 of 20, with 98 left.
 
 Findings from the first full pass
 ---------------------------------
