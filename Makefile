@@ -30,7 +30,8 @@
 #   early-top          signoff --early on the placed top, with views of the placed partition
 #                      (build/top/early/signoff)
 #
-# The top level's targets are in flow/pdr_top/top.mk.
+# The top level's targets are in flow/pdr_top/top.mk, and the bad case of the bench's
+# concurrency tests (concurrency-bad) is in tb/concurrency.mk.
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -110,6 +111,7 @@ EGRESS_ECO_SOURCE ?= base
 EGRESS_ECO := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_VARIANT)
 EGRESS_ECO_INPUT := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/$(EGRESS_ECO_SOURCE)
 EGRESS_ECO_EXTRACTION := $(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE)
+EGRESS_ECO_SIGNOFF_ARGS ?= -D egress_results=$(EGRESS_ECO_INPUT)
 EGRESS_ECO_HOLD_MARGIN ?= 0.05
 # A round makes up to four passes, and ends early at a pass that changes no net. In run r19,
 # two passes left setup at -0.08 ns on 156 changed nets, so the round goes on while nets change.
@@ -359,3 +361,6 @@ include formal/formal.mk
 # Sign-off of both levels with the project's checks, and the hand-off views
 include scripts/signoff.mk
 include scripts/handoff.mk
+
+# Bad case of the bench's concurrency tests
+include tb/concurrency.mk

@@ -4066,6 +4066,7 @@ module pdr_top_tb;
   endtask
 
   `include "reset_cut_test.svh"
+  `include "concurrency_tests.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -4186,10 +4187,16 @@ module pdr_top_tb;
         test_reset();
         test_reset_cut();
       end
+      "concurrency": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // Run the concurrency cases alone or after another test, from this one call
+    if (test_name == "concurrency" || $test$plusargs("concurrency")) begin
+      test_concurrency();
+    end
     finish_run();
   end
 
