@@ -214,7 +214,7 @@ means the stage did not produce the figure.
      - -0.262
      - +0.030 (shift, fast)
      - 0
-     - routing clean; drc {ECOFIX_DRC}
+     - routing clean; drc clean
      - -
    * - :doc:`r22_top_on_r21`
      - top on r21's views

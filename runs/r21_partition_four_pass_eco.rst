@@ -101,6 +101,30 @@ resizer left in place. The scan clock's port skew comes from the link registers 
 ECO's clock splits put behind a buffer of their own. The electrical group passes, where r13
 had 4 slew and 5 capacitance misses.
 
+The lost patches
+----------------
+
+The routing and drc groups failed on the database that the ECO wrote:
+
+.. code-block:: text
+
+   fail rules/Min_Area/Metal2: 7710 in .../routing/violations.txt
+   fail rule/M2.d: 34141 of 'Min. Metal2 area (µm²) = 0.144' at (871.25, 750.37) in pdr_egress, ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO timed each pass on an extraction made in its own session, and ``extract_parasitics``
+removes the router's minimum-area patches from the database that it reads. The round wrote
+its database after the last extraction, so every patch was gone: 7,710 Metal2, 1,415 Metal3
+and 390 Metal4 faults in the router's check, 45,127 in the kit's deck, and 3 Metal2 spacing
+faults. Run r19 had the same fault, unseen because its sign-off never finished.
+
+Each pass now writes the database and extracts it in a session of its own
+(``flow/lib/eco_extract.tcl``). The round was run again with it on the same routed database
+(flow variant ``ecofix``). Each pass gave the same figures as before, sign-off's slack group
+gave the same -0.094131 ns, and sign-off's routing group (6 of 6) and drc group (3 of 3) passed
+on it (``signoff run --only routing,slack`` and ``--only drc``). The ecofix database has not
+been through a whole run, and the top was not built on it.
+
 Not done
 --------
 

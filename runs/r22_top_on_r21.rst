@@ -30,7 +30,7 @@ touch the rails, so the layout is joined, but the database's supply pins are not
 step now ties them before it marks them. Tying them on r22's routed database (the do-not-touch
 flag lifted for the call) left no supply pin open, and sign-off's grid group then passed
 (``signoff run --only grid``, 7 of 7). The ``ir`` group on that database:
-{IR_FIX}. The third follows from the partition's failed run (r21).
+it passed as well, with a static drop of 0.090% (1.08 mV) (``signoff run --only ir``). The third follows from the partition's failed run (r21).
 
 Project checks
 --------------
