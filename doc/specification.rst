@@ -845,8 +845,9 @@ Sizes and margins
 -----------------
 
 The plan's sizes came from the customer's estimates and from the requirements. This section
-sets them against the latest whole runs, run record r13 for the partition and r15 for the top on
-that partition, and gives the margin that each leaves. The figures are those of ``signoff``
+sets them against the latest whole runs, run record r21 for the partition and r22 for the top on
+that partition, and gives the margin that each leaves. A figure that was not measured again on
+them names the run before (r13 or r15). The figures are those of ``signoff``
 (``runs/signoff.csv`` and the logs in ``runs/signoff/``) unless a make target is named. A figure
 that no run measured is marked as such.
 
@@ -865,9 +866,9 @@ that no run measured is marked as such.
      - 0.29 times
    * - partition, ``QUEUES_PER_BUS = 4``
      - 18,000
-     - 34,926 synthesized
-     - r13
-     - 1.94 times
+     - 36,302 synthesized, 38,856 placed
+     - r21
+     - 2.02 times synthesized
    * - block, top and four partitions
      - 83,000 placed
      - 142,926 synthesized. The placed count of the final layouts was not recorded.
@@ -876,7 +877,8 @@ that no run measured is marked as such.
 
 The top's own logic needs no more than the function listed under `Data flow`_, so its
 difference from the plan stands. The partition is larger because of its queue engine (see
-`Queues per bus`_). It gave 26,854 synthesized cells at run record r07 and 34,926 at r13. The
+`Queues per bus`_). It gave 26,854 synthesized cells at run record r07, 34,926 at r13 and 36,302 at r21, after
+the link reset fixes of design review finding P5. The
 refill copy of review case S5, added between the two runs, was estimated at 4.9% more cells,
 and the rest of that rise was not traced. Neither level was padded or cut to meet the plan, and
 both pass the size check of ``signoff``. Placement adds tie cells, buffers, clock trees and hold
@@ -900,9 +902,9 @@ record r06, 10,059 standard cells. The placed standard cells of the final layout
      - 0.3% below the goal
    * - partition utilization, routed
      - 54%
-     - 54.23% (``make utilization``)
-     - r13
-     - 0.23 points above, 3,000 um\ :sup:`2` of cells
+     - 55.10% (``make utilization``)
+     - r21
+     - 1.10 points above, within the check's 2 points
    * - top outline
      - about 1.6:1, four partitions, three 40 um channels and two 35 um edge strips wide, at
        most 13.3 mm\ :sup:`2` (die-area goal)
@@ -918,8 +920,8 @@ record r06, 10,059 standard cells. The placed standard cells of the final layout
 The top's figure of 3.4% is derived from the core area of r15 (13.08 mm\ :sup:`2`) less four
 partition outlines and the two table SRAMs.
 
-The clock budgets hold at the slow corner in ``func``. The measured figures come from
-``make clock-tree`` on the final layouts of r13 and r15.
+The measured clock figures come from ``make clock-tree`` on the final layouts of r21 and r22,
+with sign-off's extraction of both levels.
 
 .. list-table:: Clock budgets, slow corner, func
    :header-rows: 1
@@ -930,35 +932,37 @@ The clock budgets hold at the slow corner in ``func``. The measured figures come
      - Margin
    * - insertion delay, clock port to any flop or SRAM clock pin
      - 5.1 ns
-     - 5.987, 6.437, 5.997 ns
-     - -0.89, -1.34, -0.90 ns
+     - 4.116, 4.050, 4.645 ns
+     - +0.98, +1.05, +0.46 ns
    * - skew of one clock across the four partitions
      - 0.7 ns
-     - 1.460, 0.535, 1.119 ns
-     - -0.76, +0.17, -0.42 ns
+     - 0.709, 0.176, 0.764 ns
+     - -0.01, +0.52, -0.06 ns
    * - skew between clk_core and a divided clock
      - 0.5 ns
-     - 1.183 ns to clk_half, 1.153 ns to clk_quarter
-     - -0.68, -0.65 ns
+     - 0.531 ns to clk_half, 1.088 ns to clk_quarter
+     - -0.03, -0.59 ns
 
-The plan gave about 2 ns to the top and 1.5 ns to a partition. Inside the partition of r13 the
-``clk_core`` registers are clocked at 2.0 to 2.3 ns and the ``clk_half`` registers at 2.19 to
-2.25 ns, so the top's part of the worst insertion is about 3.7 ns for ``clk_core`` and 4.2 ns
-for ``clk_half``. At the fast corner the insertion is 2.671, 2.810 and 2.772 ns, and only
-``clk_core`` to ``clk_quarter`` misses its 0.5 ns, at 0.578 ns. In ``shift`` the ``scan_clk``
-insertion is 7.070 ns at slow. None of the clock budgets is met at slow, and each miss stands in
-``signoff/pending``.
+The trunks bring each clock to the partitions' pins in 1.65 to 1.83 ns (run record r18), and
+a partition clocks its registers 1.91 to 2.59 ns (``clk_core``), 2.15 to 2.26 ns
+(``clk_half``) and 2.26 to 3.00 ns (``clk_quarter``) after its pin (r21), against the plan's
+2 ns and 1.5 ns. The insertion budget holds with 0.46 ns to spare. The skew across the
+partitions is mostly each partition's own spread, and the ``clk_quarter`` misses come from one
+register in each partition, the first stage of the quarter reset synchronizer, which the ECO
+put behind a clock split of its own. At the fast corner only ``clk_core`` to ``clk_quarter``
+misses, at 0.582 ns. In ``shift`` the ``scan_clk`` insertion is 4.757 ns at slow and its
+spread across the partitions 1.238 ns. Each miss stands in ``signoff/pending``.
 
 The port budgets under `Timing budgets across the boundary`_ follow from the requirements
 alone: each is the period less the outside delay and 3% setup uncertainty, and a partition's
-share is the period less the part that the top uses outside it. At the top, every port item of
-``signoff`` passes in ``func`` at both corners in r15, where the worst setup slack of the level
-is +0.073 ns. In ``shift``, 82 egress outputs miss output hold by up to 0.085 ns (r15). No port
-item is among the partition's failures in r13, whose worst setup path (-1.023 ns) runs from
-``u_enqueue.pdu_keep`` to ``u_dequeue.issue_ident`` inside it. Flat timing across the
-hierarchy, which tests how the budgets were split, misses setup by 1.328 ns and hold by
-0.890 ns at slow in ``func`` (``make flat-timing``, r13 and r15), inside the partitions where
-the clock offsets of the two levels meet the partition's own spread.
+share is the period less the part that the top uses outside it. At the top every port item of
+``signoff`` passes in ``func`` and ``shift`` at both corners in r22, where the worst setup slack
+is +0.124 ns and the worst hold slack +0.008 ns. The partition's worst setup path in r21
+(-0.094 ns) runs inside it, from a queue's head register into the scheduler. Flat timing across
+the hierarchy, which tests how the budgets were split, misses setup by 0.231 ns at slow and hold
+by 0.084 ns at fast (``make flat-timing``, r21 and r22), on paths between the ``clk_half``
+registers and the ``clk_core`` registers inside each partition, where the top's pin arrivals of
+the two clocks differ from what the partition's own sign-off assumes.
 
 .. list-table:: Static IR drop, 3% of the 1.2 V supply in all
    :header-rows: 1
@@ -969,13 +973,13 @@ the clock offsets of the two levels meet the partition's own spread.
      - Run
    * - top
      - 1% (12 mV)
-     - 0.077% on VDD, 0.082% on VSS
-     - r15
+     - 0.090% (1.08 mV), with the trunk buffers tied to the supply
+     - r22
    * - partition
      - 2% (24 mV)
-     - passes. The figure itself was not recorded.
-     - r13
+     - 0.115% (1.37 mV)
+     - r21
 
 The drops of the two levels add, so the block's worst drop is the partition's plus at most
-0.082% from the top. ``signoff`` measures each level with ideal supplies at its own pins
+0.090% from the top. ``signoff`` measures each level with ideal supplies at its own pins
 (TopMetal2 at the top, TopMetal1 in the partition).

@@ -13,43 +13,53 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r15. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
-record r13.
+of run record r22. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
+record r21.
 
-**Status: not signed off.** Both levels have been routed, streamed to GDS and run through
-every check of `signoff`. The latest whole runs are r13 for the partition and r15 for the top,
-on that partition. Both end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. The
-partition misses setup by 1.02 ns on 140 endpoints, after four rounds of timing ECO. At the
-top, drc, lvs, IR drop, clocks and electrical pass, and one group of egress outputs misses
-hold in scan shift by 0.085 ns.
+**Status: not signed off.** The latest whole run is `make signoff` of run records r21
+(partition) and r22 (top, on r21's views), at commit 72d0703, from an empty build folder.
+Both levels end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. The
+partition's timing ECO lost the router's minimum-area patches, which gave 45,127 DRC faults;
+the fix, extracting each ECO pass in a session of its own, gave the same timing and a clean
+routing check on the same routed database (r21, variant `ecofix`), but has not been through a
+whole run. The partition misses setup by 0.094 ns on 6 endpoints. At the top, slack,
+clocks, electrical, routing and antennas pass; the trunk buffers' supply pins were left
+unconnected (grid, IR drop), which a flow fix closes on the same database, and LVS cannot
+judge the partition inside it until the partition passes its own run. The project's clock
+and flat-timing checks now pass insertion everywhere and still miss several skews by up to
+0.59 ns and flat setup and hold by up to 0.231 ns.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
-buffer; measure the S5 latency"). From then on, an RTL change needs a reason from a report, a
-review or a failing test, and names it. No RTL change has been made since. The outlines that
-the 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x
-2,876 um for the top.
+buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
+design review finding P5 (commits up to 5b972b5, "Withdraw any data beat that a core reset
+finds waiting"), each change naming the bench miss that called for it. The outlines that the
+54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um
+for the top.
 
 ## Targets and results
 
+Every figure comes from run records r21 and r22 (`make signoff` at commit 72d0703) unless the
+row names another run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -1.023 ns on 140 endpoints (TNS -16.2 ns) after four ECO rounds; top met in func and shift | r13, r15 |
-| Hold | met at every corner | partition -0.018 ns at fast on 2 link registers' scan inputs; top met in func, output hold -0.085 ns on 82 egress outputs in shift at slow | r13, r15 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r13 (`bench`) |
-| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r13 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 26 of 30 and 20 of 20; top 30 of 30 and 19 of 20 | r13, r15 |
-| Coverage | 90% of lines and branches | passed at both levels | r13, r15 |
-| Partition size | 18,000 cells planned, 36,000 ceiling | passed the size check | r13 |
-| Partition utilization | 54% routed | 54.23% (`make utilization`) | r13 |
-| Global routing | no overflow | 0 at both levels | r13, r15 |
-| DRC, LVS, antennas | the kit's decks | pass at both levels; the top's drc takes the partition as a black box that passed its own run | r13, r15 |
-| IR drop | 1% of the supply at the top, 2% in a partition | pass at both levels | r13, r15 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | pass at both levels | r13, r15 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | func at slow: insertion up to 6.437 ns; clk_core across partitions 1.460 ns; clk_core to clk_half 1.183 ns, to clk_quarter 1.153 ns (`make clock-tree`) | r13, r15 |
-| Flat timing across the hierarchy | no negative slack | setup -1.328 ns, hold -0.890 ns (`make flat-timing`, func, slow) | r13, r15 |
-| Scan shift | every chain shifts | all 18 chains shift on the final netlists | `make scan-shift`, r13 and r15 netlists |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r13 and r15 netlists |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.0 um | `make topmetal2-spacing`, r15 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -0.094 ns on 6 of 11,039 endpoints (TNS -0.262 ns); top setup +0.124 ns (func, slow) ns | r21, r22 |
+| Hold | met at every corner | partition +0.030 ns (shift, fast); top +0.008 ns (func, fast) ns | r21, r22 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r21 (`bench`) |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r21 (`bench`, `+test=short`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top {TOP_MUT} | r21, r22 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top passed | r21, r22 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized, 38,856 placed; passed the size check | r21 |
+| Partition utilization | 54% routed | 55.10% (`make utilization`) | r21 |
+| Global routing | no overflow | 0 at both levels | r21, r22 |
+| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: drc {TOP_DRC}, antennas pass, lvs stops on the partition | r21, r22 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.115% (1.37 mV); top stopped on the trunk buffers' supply pins | r21, r22 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition slew 116.6 ps, port skew of `scan_clk` 0.643 ns against 0.6 at one link register; top passes | r21, r22 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.645 ns (func) and 4.757 ns (shift) at slow; across partitions clk_core 0.709 ns, clk_quarter 0.764 ns, scan_clk 1.238 ns; clk_core to clk_half 0.531 ns, to clk_quarter 1.088 ns (`make clock-tree`, slow) | r21, r22 |
+| Flat timing across the hierarchy | no negative slack | setup -0.231 ns (func, slow), hold -0.084 ns (func and shift, fast) (`make flat-timing`) | r21, r22 |
+| Scan shift | every chain shifts | {SCAN} | `make scan-shift`, r21 and r22 netlists |
+| Reset outputs | no control output unknown after reset | {RESET} | `make reset-outputs`, r21 and r22 netlists |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r22 |
 
 ## Using it
 
@@ -86,24 +96,27 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- Partition setup misses by 1.023 ns on 140 endpoints (TNS -16.2 ns) after four ECO rounds.
-  Each round's repair reads the nets that it changes without their wires, so the next
-  extraction finds long wires behind weak cells; the worst path now ends in two of them. From
-  the fourth round on, the resizer also stops on nets that incremental global routing reaches
-  only in part (`RSZ-0074`).
-- The partition misses hold by 0.018 ns at fast on two scan inputs, and has 4 pins over the
-  slew limit and 5 over capacitance at slow.
-- At the top, 82 egress outputs miss output hold in scan shift by up to 0.085 ns at slow. The
-  flow times the functional mode alone, where these ports count from the partitions'
-  `clk_quarter` pins.
-- The clock-tree targets are not met: the partition's own `clk_core` tree spreads by about
-  1 ns, from the control region to the link registers at its south edge, and the top's trunk
-  adds about 3 ns of insertion. Flat timing across the hierarchy misses setup and hold inside
-  the partitions, where the top's clock offsets meet the partition's own spread.
-- Two reset cases left a PDU without a closing beat or uncounted (a core and a quarter reset
-  together, and a quarter reset alone). The RTL now closes both, with the new `RESET_DROPS`
-  counters, and the bench run `+test=reset,reset_cut` shows them closed at every beat, under
-  each reset, each pair of resets and all three.
+- The partition's GDS of r21 carries 45,127 minimum-area faults, because the timing ECO
+  extracted its passes in the session that wrote the database, which drops the router's
+  patches. The ECO now extracts in a session of its own; on r21's routed database it gave the
+  same timing and passed sign-off's routing and drc groups, but it has not been through a whole
+  run.
+- The partition misses setup by 0.094 ns on 6 endpoints after its four-pass ECO round. The
+  worst path ends in an `sg13g2_o21ai_1` driving 107 fF at 1.6 ns of slew, which the resizer
+  left in place. One link register misses the port skew of `scan_clk` by 0.043 ns behind a
+  clock split of the ECO.
+- At the top, the 36 clock trunk buffers were left off the supply nets in the database (grid,
+  and IR drop could not run). The flow now ties them; on r22's database tied that way, grid and
+  IR drop (0.090%) pass. LVS cannot judge the partition inside the top until the partition
+  passes its own run.
+- The clock targets: insertion is within 5.1 ns everywhere, but at slow `clk_core` and
+  `clk_quarter` spread 0.709 and 0.764 ns across the partitions, `clk_quarter` stands 1.088 ns
+  from `clk_core` at the quarter reset synchronizer, which an ECO clock split delays, and
+  `clk_half` 0.531 ns. Flat timing misses setup by 0.231 ns (`clk_half` into `clk_core` inside
+  each partition) and hold by 0.084 ns, because the top's trunks give the divided clocks a
+  later pin arrival than the partition alone assumes.
+- Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
+  98 (design review F6).
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
