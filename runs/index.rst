@@ -219,9 +219,9 @@ means the stage did not produce the figure.
    * - :doc:`r22_top_on_r21`
      - top on r21's views
      - GDS and whole sign-off, FAIL (grid, ir, lvs inside the partition, levels)
-     - {TOP_SETUP} (sign-off)
+     - +0.124 (sign-off)
      - -
-     - {TOP_HOLD}
+     - +0.008 (fast)
      - 0
-     - {TOP_DRC}
-     - {TOP_AREA}
+     - drc not finished at commit
+     - -

@@ -10,7 +10,8 @@ read setup +0.18 ns and hold +0.10 ns.
 Sign-off
 --------
 
-``signoff run signoff/pdr_top.toml`` (log in ``runs/signoff/r22_pdr_top.log``) passes slack,
+``signoff run signoff/pdr_top.toml`` (log in ``runs/signoff/r22_pdr_top.log``, copied while its
+drc and mutants groups were still running) passes slack,
 clocks, electrical, routing, antennas, crossings, bench, coverage and the port budgets in
 ``func`` and ``shift`` at both corners. The output hold miss of r15 in ``shift`` (-0.085 ns on
 82 egress outputs) is gone, now that the egress links count from the link registers' mean
@@ -73,10 +74,19 @@ into the scan inputs of ``u_registers`` at both corners in both modes. Inside th
 own sign-off assumes, because the trunks give the pins of the divided clocks their own
 arrival. The partition's sign-off reads both paths as met.
 
-{CHECKS_OTHER}
+The other project checks pass on the same layouts: ``make scan-shift`` shifts all 4 chains of
+the partition and all 18 of the top, ``make reset-outputs`` finds the 11 control outputs known
+in the 64 core cycles after reset, ``make topmetal2-spacing`` reads at least 5.34 um and ``make
+utilization`` 55.10% for the partition (within 2 points of 54%). These and the clock and flat
+timing figures above were made by the same make targets that ``make signoff`` runs, with the
+same databases and sign-off's extraction of them (``signoff run --only parasitics``), while the
+top's sign-off was still running.
 
 Not done
 --------
+
+The top's drc and mutants groups had not finished when this record was written, so the run's
+verdict is not on record.
 
 The top was not built again with the trunk fix, and the partition was not taken through a
 whole run with the ECO fix (run record r21), so neither level has a passing run on record.

@@ -22,7 +22,8 @@ Both levels end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. T
 partition's timing ECO lost the router's minimum-area patches, which gave 45,127 DRC faults;
 the fix, extracting each ECO pass in a session of its own, gave the same timing and a clean
 routing check on the same routed database (r21, variant `ecofix`), but has not been through a
-whole run. The partition misses setup by 0.094 ns on 6 endpoints. At the top, slack,
+whole run. The partition misses setup by 0.094 ns on 6 endpoints. At the top, setup and
+hold are met (the slack group failed only on a pending row that the run had closed), and
 clocks, electrical, routing and antennas pass; the trunk buffers' supply pins were left
 unconnected (grid, IR drop), which a flow fix closes on the same database, and LVS cannot
 judge the partition inside it until the partition passes its own run. The project's clock
@@ -47,18 +48,18 @@ row names another run.
 | Hold | met at every corner | partition +0.030 ns (shift, fast); top +0.008 ns (func, fast) ns | r21, r22 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r21 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r21 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top {TOP_MUT} | r21, r22 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top: r22's mutant run had not finished when this was committed; a bench, coverage and mutants run on commit 9fbda94 gave 30 of 30 and 19 of 20 | r21, r22 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top passed | r21, r22 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized, 38,856 placed; passed the size check | r21 |
 | Partition utilization | 54% routed | 55.10% (`make utilization`) | r21 |
 | Global routing | no overflow | 0 at both levels | r21, r22 |
-| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: drc {TOP_DRC}, antennas pass, lvs stops on the partition | r21, r22 |
+| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: r22's drc had not finished when this was committed, antennas pass, lvs stops on the partition | r21, r22 |
 | IR drop | 1% of the supply at the top, 2% in a partition | partition 0.115% (1.37 mV); top stopped on the trunk buffers' supply pins | r21, r22 |
 | Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition slew 116.6 ps, port skew of `scan_clk` 0.643 ns against 0.6 at one link register; top passes | r21, r22 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.645 ns (func) and 4.757 ns (shift) at slow; across partitions clk_core 0.709 ns, clk_quarter 0.764 ns, scan_clk 1.238 ns; clk_core to clk_half 0.531 ns, to clk_quarter 1.088 ns (`make clock-tree`, slow) | r21, r22 |
 | Flat timing across the hierarchy | no negative slack | setup -0.231 ns (func, slow), hold -0.084 ns (func and shift, fast) (`make flat-timing`) | r21, r22 |
-| Scan shift | every chain shifts | {SCAN} | `make scan-shift`, r21 and r22 netlists |
-| Reset outputs | no control output unknown after reset | {RESET} | `make reset-outputs`, r21 and r22 netlists |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift (1,543 cycles) | `make scan-shift`, r21 and r22 netlists |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r21 and r22 netlists |
 | TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r22 |
 
 ## Using it
