@@ -223,5 +223,5 @@ means the stage did not produce the figure.
      - -
      - +0.008 (fast)
      - 0
-     - drc not finished at commit
-     - -
+     - drc not judged (klayout killed for lack of memory)
+     - 203,059

@@ -10,9 +10,9 @@ read setup +0.18 ns and hold +0.10 ns.
 Sign-off
 --------
 
-``signoff run signoff/pdr_top.toml`` (log in ``runs/signoff/r22_pdr_top.log``, copied while its
-drc and mutants groups were still running) passes slack,
-clocks, electrical, routing, antennas, crossings, bench, coverage and the port budgets in
+``signoff run signoff/pdr_top.toml`` (log in ``runs/signoff/r22_pdr_top.log``) ends in ``SIGNOFF FAIL``
+(failed: grid, ir, drc, lvs, slack; open: levels). It passes
+clocks, electrical, routing, antennas, crossings, bench, coverage, mutants and the port budgets in
 ``func`` and ``shift`` at both corners. The output hold miss of r15 in ``shift`` (-0.085 ns on
 82 egress outputs) is gone, now that the egress links count from the link registers' mean
 arrival (design review finding P4). The pending row for it was stale and made the slack group
@@ -85,8 +85,10 @@ top's sign-off was still running.
 Not done
 --------
 
-The top's drc and mutants groups had not finished when this record was written, so the run's
-verdict is not on record.
+The drc group did not judge the layout: ``klayout exited with -9``, the kernel having killed
+one deck's process at 8.5 GB for lack of memory while the partition's ecofix checks and a CI run
+shared the machine. It must be run again on its own. The mutants group passed (100% of all
+mutants, 85% in control logic) on the bench before survivor 97's test joined it.
 
 The top was not built again with the trunk fix, and the partition was not taken through a
 whole run with the ECO fix (run record r21), so neither level has a passing run on record.

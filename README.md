@@ -48,12 +48,12 @@ row names another run.
 | Hold | met at every corner | partition +0.030 ns (shift, fast); top +0.008 ns (func, fast) ns | r21, r22 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r21 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r21 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top: r22's mutant run had not finished when this was committed; a bench, coverage and mutants run on commit 9fbda94 gave 30 of 30 and 19 of 20 | r21, r22 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 85% on r22's bench; with the bench of commit 9fbda94, 30 of 30 and 19 of 20 | r21, r22 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top passed | r21, r22 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized, 38,856 placed; passed the size check | r21 |
 | Partition utilization | 54% routed | 55.10% (`make utilization`) | r21 |
 | Global routing | no overflow | 0 at both levels | r21, r22 |
-| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: r22's drc had not finished when this was committed, antennas pass, lvs stops on the partition | r21, r22 |
+| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: drc not judged, since the kernel killed one klayout process for lack of memory while other runs shared the machine, antennas pass, lvs stops on the partition | r21, r22 |
 | IR drop | 1% of the supply at the top, 2% in a partition | partition 0.115% (1.37 mV); top stopped on the trunk buffers' supply pins | r21, r22 |
 | Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition slew 116.6 ps, port skew of `scan_clk` 0.643 ns against 0.6 at one link register; top passes | r21, r22 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.645 ns (func) and 4.757 ns (shift) at slow; across partitions clk_core 0.709 ns, clk_quarter 0.764 ns, scan_clk 1.238 ns; clk_core to clk_half 0.531 ns, to clk_quarter 1.088 ns (`make clock-tree`, slow) | r21, r22 |
@@ -109,7 +109,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
 - At the top, the 36 clock trunk buffers were left off the supply nets in the database (grid,
   and IR drop could not run). The flow now ties them; on r22's database tied that way, grid and
   IR drop (0.090%) pass. LVS cannot judge the partition inside the top until the partition
-  passes its own run.
+  passes its own run, and the top's drc must be run again, alone, after a klayout process was
+  killed for lack of memory.
 - The clock targets: insertion is within 5.1 ns everywhere, but at slow `clk_core` and
   `clk_quarter` spread 0.709 and 0.764 ns across the partitions, `clk_quarter` stands 1.088 ns
   from `clk_core` at the quarter reset synchronizer, which an ECO clock split delays, and
