@@ -119,7 +119,21 @@ EGRESS_ECO_PASSES ?= 4
 # The tree step delays the divided clocks to the core clock's latency, so the ECO adds no
 # clock delay unless this names a port and a number of buffers (run record r13 used clk_half 10).
 EGRESS_ECO_CLOCK_DELAY ?=
-EGRESS_ECO_CLOCK_SLEW ?= 0.16
+# A register's clock pin goes behind a split buffer above this slew at the slow corner. Sign-off
+# holds clock pins to 150 ps at the typical corner; on r21's routed partition the pins between
+# 0.16 and 0.18 ns at slow read at most 0.131 ns at typical, and the split put one of them, a link
+# output register, 0.04 ns later and over the scan clock's port skew limit.
+EGRESS_ECO_CLOCK_SLEW ?= 0.18
+# Drivers on the worst path of an endpoint below this setup slack (ns) whose slew exceeds the
+# second figure (ns, slow corner) get a stronger drive in each pass.
+EGRESS_ECO_WEAK_SLACK ?= 0.1
+EGRESS_ECO_WEAK_SLEW ?= 0.6
+# A lone far clock pin moves to a leaf net of its own tree whose driver stands within this
+# reach (um), where that net keeps at most the fanout limit of loads.
+EGRESS_ECO_CLOCK_REACH ?= 150
+EGRESS_ECO_CLOCK_FANOUT ?= 8
+# Cross-clock margins for the top's trunks, which the partition's sign-off does not read
+EGRESS_ECO_SDC := flow/constraints/pdr_egress_eco.sdc
 PDK_ROOT ?= /opt/pdk
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -135,6 +149,9 @@ egress-eco: views
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
+	  ECO_WEAK_SLACK=$(EGRESS_ECO_WEAK_SLACK) ECO_WEAK_SLEW=$(EGRESS_ECO_WEAK_SLEW) \
+	  ECO_CLOCK_REACH=$(EGRESS_ECO_CLOCK_REACH) ECO_CLOCK_FANOUT=$(EGRESS_ECO_CLOCK_FANOUT) \
+	  ECO_SDC=$(CURDIR)/$(EGRESS_ECO_SDC) \
 	  ECO_PASSES=$(EGRESS_ECO_PASSES) ECO_RCX_RULES=$(RCX_RULES) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
 	  SPEF_SLOW=$(EGRESS_ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
@@ -179,13 +196,25 @@ egress-wires: views
 # Routed partition with its timing ECO
 # make signoff takes the partition through one ECO round, whose passes are in the script. The
 # stamp holds the checksum of the routed database that the round started from, so that the
-# round is not repeated on its own result.
+# round is not repeated on its own result, and the checksums of the ECO's scripts and settings,
+# so that a changed ECO runs again from the routed database.
 EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
+EGRESS_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_extract.tcl $(EGRESS_ECO_SDC)
+EGRESS_ECO_SETTINGS = $(EGRESS_ECO_HOLD_MARGIN) $(EGRESS_ECO_PASSES) $(EGRESS_ECO_CLOCK_DELAY) \
+  $(EGRESS_ECO_CLOCK_SLEW) $(EGRESS_ECO_WEAK_SLACK) $(EGRESS_ECO_WEAK_SLEW) $(EGRESS_ECO_CLOCK_REACH) \
+  $(EGRESS_ECO_CLOCK_FANOUT)
 
 .PHONY: egress-closed
 egress-closed: egress-final
-	if ! { test -f $(EGRESS_ECO_STAMP) && sha256sum --check --status $(EGRESS_ECO_STAMP); }; then \
-	  $(MAKE) --no-print-directory egress-eco && sha256sum $(EGRESS_RESULTS)/5_route.odb > $(EGRESS_ECO_STAMP); \
+	if ! { test -f $(EGRESS_ECO_STAMP) && sha256sum --check --status $(EGRESS_ECO_STAMP) \
+	       && grep -qxF 'settings $(strip $(EGRESS_ECO_SETTINGS))' $(EGRESS_ECO_STAMP).settings; }; then \
+	  test ! -f $(EGRESS_ECO_STAMP) || test -f $(EGRESS_ECO_STAMP).route \
+	    || { echo "$(EGRESS_RESULTS) holds a finished ECO but not the routed partition before it; run make clean-egress"; exit 1; }; \
+	  test ! -f $(EGRESS_ECO_STAMP).route || cp $(EGRESS_ECO_STAMP).route $(EGRESS_RESULTS)/6_final.odb; \
+	  cp $(EGRESS_RESULTS)/6_final.odb $(EGRESS_ECO_STAMP).route && \
+	  $(MAKE) --no-print-directory egress-eco && \
+	  sha256sum $(EGRESS_RESULTS)/5_route.odb $(EGRESS_ECO_SCRIPTS) > $(EGRESS_ECO_STAMP) && \
+	  echo 'settings $(strip $(EGRESS_ECO_SETTINGS))' > $(EGRESS_ECO_STAMP).settings; \
 	fi
 
 # Partition views for the top

@@ -22,6 +22,10 @@ proc read_extraction {} {
 read_extraction
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The cross-clock margins for the top's trunks
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 read_extraction
 
@@ -78,6 +82,62 @@ if {[info exists ::env(ECO_CLOCK_DELAY)] && $::env(ECO_CLOCK_DELAY) ne ""} {
   }
 }
 
+# Return the tree that a clock net belongs to: its name without the tree builder's level,
+# index and leaf marks (clknet_6_20_0_clk_core_regs, clknet_3_6__leaf__30640_)
+proc clock_tree_name {name} {
+  if {![regexp {^clknet_(leaf_)?([0-9]+_)*(_leaf_|_f_)?(.+)$} $name -> - - - tree]} {
+    return ""
+  }
+  return $tree
+}
+
+# Move a clock pin to the nearest leaf net of its tree, and return whether it moved
+proc rewire_clock_pin {pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  set tree [clock_tree_name [$net getName]]
+  if {$tree eq ""} {
+    return 0
+  }
+  set best ""
+  foreach candidate [$block getNets] {
+    if {$candidate eq $net || ![string match clknet_* [$candidate getName]]} continue
+    if {[clock_tree_name [$candidate getName]] ne $tree} continue
+    set iterms [$candidate getITerms]
+    if {[llength $iterms] > $::env(ECO_CLOCK_FANOUT)} continue
+    set driver ""
+    set leaf 1
+    foreach candidate_iterm $iterms {
+      set load [$candidate_iterm getInst]
+      if {[$candidate_iterm getIoType] eq "OUTPUT"} {
+        set driver $load
+      } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$driver eq "" || !$leaf} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance <= $::env(ECO_CLOCK_REACH) && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $candidate]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best distance candidate
+  $iterm disconnect
+  $iterm connect $candidate
+  lappend ::eco_rewired [$net getName] [$candidate getName]
+  puts [format "ECO moved %s from %s to %s, whose driver stands %.0f um away" \
+    [get_full_name $pin] [$net getName] [$candidate getName] $distance]
+  return 1
+}
+
 # Split far registers off their clock nets
 # Sign-off holds each register's clock pin to 150 ps at the typical corner, and the slow
 # corner reads about 1.2 times the typical slew. Where the tree builder left registers a few
@@ -92,7 +152,17 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   }
   set split 0
   set dbu [$block getDbUnitsPerMicron]
+  set ::eco_rewired {}
   dict for {net pins} $groups {
+    # A lone far pin moves to the nearest leaf net of its own tree
+    # In r21's partition the quarter reset synchronizer's first stage hung 1,138 um from its
+    # driver, whose other loads sat together, while another net of the same tree ended 64 um
+    # from it. A split buffer beside it left it the latest clk_quarter and scan_clk register.
+    # A leaf net of the same tree (below the same root or clock gate, every load a sink, fewer
+    # than ECO_CLOCK_FANOUT loads) whose driver stands within ECO_CLOCK_REACH um takes it.
+    if {[llength $pins] == 1 && [rewire_clock_pin [lindex $pins 0]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
@@ -140,6 +210,53 @@ proc eco_repair {args} {
     puts "ECO repair stopped ($message): $args"
   }
 }
+# Strengthen the weak drivers of slow nets on failing paths
+# In run r21 the last two passes left setup at -0.09 ns on paths that end in an sg13g2_o21ai_1
+# driving 107 fF at 1.61 ns of slew, and an sg13g2_a22oi_1 driving 89 fF: the resizer stopped on
+# such nets (RSZ-0062, RSZ-0074) and did not rebuffer them. Each driver on the worst path of an
+# endpoint below ECO_WEAK_SLACK whose output slew exceeds ECO_WEAK_SLEW at the slow corner gets
+# a stronger drive: a fanout buffer becomes an sg13g2_buf_4, and any other cell gets an
+# sg13g2_buf_4 beside it that takes the whole net.
+proc strengthen_weak_drivers {pass} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_WEAK_SLACK) \
+                      -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slew_max] < $::env(ECO_WEAK_SLEW)} continue
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name pin} $drivers {
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    set sta_cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $sta_cell]
+    if {[$inst isDoNotTouch]} continue
+    if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+      replace_cell $sta_cell sg13g2_buf_4
+      incr resized
+    } else {
+      lassign [$inst getLocation] x y
+      set k 0
+      while {[$block findInst eco_drive_${pass}_$k] ne "NULL"} {
+        incr k
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_${pass}_$k -net_name eco_drive_net_${pass}_$k
+      incr buffered
+    }
+  }
+  puts "ECO pass $pass found [dict size $drivers] weak drivers of slow nets: resized $resized buffers, buffered $buffered nets"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   if {$pass > 1} {
@@ -150,6 +267,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   }
   eco_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
   eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  eco_repair strengthen_weak_drivers $pass
   eco_repair repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 
   # Legalize the new and resized cells alone
@@ -187,6 +305,15 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  if {$pass == 1 && [info exists ::eco_rewired]} {
+    foreach name $::eco_rewired {
+      set net [$block findNet $name]
+      dict set changed $name $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   puts "ECO pass $pass changed [dict size $changed] nets"
 
   # Route the changed nets
@@ -206,6 +333,11 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   extract_routed $pass
   report_slack "after pass $pass, extracted"
   if {[dict size $changed] == 0} break
+  # End the round once the extracted pass meets setup and hold
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    puts "ECO pass $pass meets setup and hold"
+    break
+  }
 }
 
 # Fill the rows again
