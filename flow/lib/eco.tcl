@@ -318,7 +318,11 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
 
   # Route the changed nets
   global_connect
-  global_route -end_incremental
+  # Congestion that incremental global routing leaves is reported and left to the detailed
+  # router, whose violations the routing check then shows: in the first try of run r23 the
+  # hold buffers of 1,267 endpoints stopped the round here (GRT-0232).
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$pass.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
   # Repair the antennas that the new wires broke
