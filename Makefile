@@ -124,6 +124,10 @@ EGRESS_ECO_CLOCK_DELAY ?=
 # 0.16 and 0.18 ns at slow read at most 0.131 ns at typical, and the split put one of them, a link
 # output register, 0.04 ns later and over the scan clock's port skew limit.
 EGRESS_ECO_CLOCK_SLEW ?= 0.18
+# Clock pins above this slew (ns, slow corner) move to a near leaf net of their own tree where
+# one is within reach; on r21's partition the link output register at 0.165 ns stood 0.603 ns
+# after the mean of the port registers without its split.
+EGRESS_ECO_CLOCK_REWIRE_SLEW ?= 0.15
 # Drivers on the worst path of an endpoint below this setup slack (ns) whose slew exceeds the
 # second figure (ns, slow corner) get a stronger drive in each pass.
 EGRESS_ECO_WEAK_SLACK ?= 0.1
@@ -151,6 +155,7 @@ egress-eco: views
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
 	  ECO_WEAK_SLACK=$(EGRESS_ECO_WEAK_SLACK) ECO_WEAK_SLEW=$(EGRESS_ECO_WEAK_SLEW) \
 	  ECO_CLOCK_REACH=$(EGRESS_ECO_CLOCK_REACH) ECO_CLOCK_FANOUT=$(EGRESS_ECO_CLOCK_FANOUT) \
+	  ECO_CLOCK_REWIRE_SLEW=$(EGRESS_ECO_CLOCK_REWIRE_SLEW) \
 	  ECO_SDC=$(CURDIR)/$(EGRESS_ECO_SDC) \
 	  ECO_PASSES=$(EGRESS_ECO_PASSES) ECO_RCX_RULES=$(RCX_RULES) \
 	  LIBERTY_SLOW="$(CORNER_LIBERTY_slow)" LIBERTY_FAST="$(CORNER_LIBERTY_fast)" \
@@ -202,7 +207,7 @@ EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
 EGRESS_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_extract.tcl $(EGRESS_ECO_SDC)
 EGRESS_ECO_SETTINGS = $(EGRESS_ECO_HOLD_MARGIN) $(EGRESS_ECO_PASSES) $(EGRESS_ECO_CLOCK_DELAY) \
   $(EGRESS_ECO_CLOCK_SLEW) $(EGRESS_ECO_WEAK_SLACK) $(EGRESS_ECO_WEAK_SLEW) $(EGRESS_ECO_CLOCK_REACH) \
-  $(EGRESS_ECO_CLOCK_FANOUT)
+  $(EGRESS_ECO_CLOCK_FANOUT) $(EGRESS_ECO_CLOCK_REWIRE_SLEW)
 
 .PHONY: egress-closed
 egress-closed: egress-final

@@ -138,31 +138,36 @@ proc rewire_clock_pin {pin} {
   return 1
 }
 
-# Split far registers off their clock nets
+# Move far clock pins to a near leaf of their tree, and split off those that stay far
 # Sign-off holds each register's clock pin to 150 ps at the typical corner, and the slow
 # corner reads about 1.2 times the typical slew. Where the tree builder left registers a few
 # hundred microns from their leaf buffer (up to 1,140 um in the partition of run record r09),
-# the pins over ECO_CLOCK_SLEW at the slow corner go behind a buffer at their middle.
+# the pins over ECO_CLOCK_REWIRE_SLEW at the slow corner move to the nearest leaf net of their
+# own tree (the same clock below the same root or clock gate, every load a sink) whose driver
+# stands within ECO_CLOCK_REACH um and which keeps at most ECO_CLOCK_FANOUT loads. That adds no
+# stage: in r21's partition the quarter reset synchronizer's first stage hung 1,138 um from its
+# driver while another net of its tree ended 64 um from it, and the split buffer that r21's
+# ECO put beside it left it the latest clk_quarter and scan_clk register. Pins that find no
+# such net and stand over ECO_CLOCK_SLEW go behind a buffer at their middle.
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   set groups {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[llength [get_property $pin clocks]] == 0} continue
-    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_REWIRE_SLEW)} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin slew_max]]
   }
   set split 0
   set dbu [$block getDbUnitsPerMicron]
   set ::eco_rewired {}
-  dict for {net pins} $groups {
-    # A lone far pin moves to the nearest leaf net of its own tree
-    # In r21's partition the quarter reset synchronizer's first stage hung 1,138 um from its
-    # driver, whose other loads sat together, while another net of the same tree ended 64 um
-    # from it. A split buffer beside it left it the latest clk_quarter and scan_clk register.
-    # A leaf net of the same tree (below the same root or clock gate, every load a sink, fewer
-    # than ECO_CLOCK_FANOUT loads) whose driver stands within ECO_CLOCK_REACH um takes it.
-    if {[llength $pins] == 1 && [rewire_clock_pin [lindex $pins 0]]} {
-      continue
+  dict for {net entries} $groups {
+    set pins {}
+    foreach entry $entries {
+      lassign $entry pin slew
+      if {![rewire_clock_pin $pin] && $slew > $::env(ECO_CLOCK_SLEW)} {
+        lappend pins $pin
+      }
     }
+    if {[llength $pins] == 0} continue
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {
