@@ -116,6 +116,7 @@ EGRESS_ECO_HOLD_MARGIN ?= 0.05
 # A round makes up to four passes, and ends early at a pass that changes no net. In run r19,
 # two passes left setup at -0.08 ns on 156 changed nets, so the round goes on while nets change.
 EGRESS_ECO_PASSES ?= 4
+EGRESS_ECO_LOG ?= 6_0_eco
 # The tree step delays the divided clocks to the core clock's latency, so the ECO adds no
 # clock delay unless this names a port and a number of buffers (run record r13 used clk_half 10).
 EGRESS_ECO_CLOCK_DELAY ?=
@@ -149,7 +150,7 @@ egress-eco: views
 	  --out $(EGRESS_ECO_EXTRACTION),$(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE).log)
 	cp $(EGRESS_ECO_INPUT)/6_final.odb $(EGRESS_BUILD)/eco_input.odb
 	$(if $(filter-out $(EGRESS_ECO_SOURCE),$(EGRESS_ECO_VARIANT)),cp $(EGRESS_ECO_INPUT)/5_route.sdc $(EGRESS_ECO_INPUT)/6_1_fill.sdc $(EGRESS_ECO)/)
-	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(EGRESS) FLOW_VARIANT=$(EGRESS_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=$(EGRESS_ECO_LOG) \
 	  ODB_IN=$(EGRESS_BUILD)/eco_input.odb ODB_OUT=$(EGRESS_ECO)/6_1_fill.odb \
 	  SDC=$(CURDIR)/flow/constraints/pdr_egress_func.sdc ECO_HOLD_MARGIN=$(EGRESS_ECO_HOLD_MARGIN) \
 	  ECO_CLOCK_DELAY="$(EGRESS_ECO_CLOCK_DELAY)" ECO_CLOCK_SLEW=$(EGRESS_ECO_CLOCK_SLEW) \
@@ -204,6 +205,11 @@ egress-wires: views
 # round is not repeated on its own result, and the checksums of the ECO's scripts and settings,
 # so that a changed ECO runs again from the routed database.
 EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
+# A final pass then runs once on the round's result, from sign-off's extraction of it. Its
+# clock step finds the clock nets that the round routed again: in run r23 two dequeue
+# registers that the round left in place read 184.66 ps of clock slew at typical, against
+# 150, after their net was rerouted.
+EGRESS_ECO_FINAL_STAMP := $(EGRESS_BUILD)/eco_final.stamp
 EGRESS_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_extract.tcl $(EGRESS_ECO_SDC)
 EGRESS_ECO_SETTINGS = $(EGRESS_ECO_HOLD_MARGIN) $(EGRESS_ECO_PASSES) $(EGRESS_ECO_CLOCK_DELAY) \
   $(EGRESS_ECO_CLOCK_SLEW) $(EGRESS_ECO_WEAK_SLACK) $(EGRESS_ECO_WEAK_SLEW) $(EGRESS_ECO_CLOCK_REACH) \
@@ -219,7 +225,12 @@ egress-closed: egress-final
 	  cp $(EGRESS_RESULTS)/6_final.odb $(EGRESS_ECO_STAMP).route && \
 	  $(MAKE) --no-print-directory egress-eco && \
 	  sha256sum $(EGRESS_RESULTS)/5_route.odb $(EGRESS_ECO_SCRIPTS) > $(EGRESS_ECO_STAMP) && \
-	  echo 'settings $(strip $(EGRESS_ECO_SETTINGS))' > $(EGRESS_ECO_STAMP).settings; \
+	  echo 'settings $(strip $(EGRESS_ECO_SETTINGS))' > $(EGRESS_ECO_STAMP).settings && \
+	  rm -f $(EGRESS_ECO_FINAL_STAMP); \
+	fi
+	if ! { test -f $(EGRESS_ECO_FINAL_STAMP) && sha256sum --check --status $(EGRESS_ECO_FINAL_STAMP); }; then \
+	  $(MAKE) --no-print-directory egress-eco EGRESS_ECO_PASSES=1 EGRESS_ECO_LOG=6_0_eco_final && \
+	  sha256sum $(EGRESS_RESULTS)/6_final.odb > $(EGRESS_ECO_FINAL_STAMP); \
 	fi
 
 # Partition views for the top
