@@ -101,13 +101,15 @@ set root_y [expr {[to_um $core_top] - $::env(TRUNK_ROOT_DEPTH)}]
 place_at $mux $port_x [expr {$root_y - 2 * [to_um $row_height]}] PLACED
 
 # Lay out one trunk for each clock
-# clk_core's run down to the centre has TRUNK_CORE_EXTRA_SEGMENTS more buffers than the
-# divided clocks' runs. Inside the partition of run record r21 the divided clocks' registers
+# Each clock's run down to the centre has TRUNK_EXTRA_SEGMENTS more (or fewer) buffers than
+# TRUNK_RUN_SEGMENTS. Inside the partition of run record r21 the divided clocks' registers
 # come later than clk_core's (medians at slow: clk_core 2.055, clk_half 2.218, clk_quarter
 # 2.323 ns from the pins), and with the three pins reached together the top read cross-clock
 # setup and hold 0.33 ns worse than the partition alone (make flat-timing on r21 and r22) and
-# 0.531 ns between clk_core and clk_half registers that exchange data (make clock-tree). The
-# extra buffer brings clk_core's registers nearer to the divided clocks' registers.
+# 0.531 ns between clk_core and clk_half registers that exchange data (make clock-tree). One
+# more buffer on clk_core's run brings its registers nearer to the divided clocks' registers,
+# and one fewer on clk_quarter's brings the latest link registers nearer to clk_core's
+# earliest in shift, where every trunk carries scan_clk.
 # The three trunks are copies shifted by the offset of their partition pin from clk_core's
 # and by a few rows in height, so their segments have equal lengths. Each runs from its
 # gate down to its line above the partitions, along the line to its centre between the
@@ -153,9 +155,7 @@ foreach clock {core half quarter} {
   set fall [expr {$top_y - $line_y}]
   set run [expr {$fall + abs($down_x - $centre_x)}]
   set steps $::env(TRUNK_RUN_SEGMENTS)
-  if {$clock eq "core"} {
-    incr steps $::env(TRUNK_CORE_EXTRA_SEGMENTS)
-  }
+  incr steps [dict get $::env(TRUNK_EXTRA_SEGMENTS) $clock]
   for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$run * $step / $steps}]
     if {$along <= $fall} {
