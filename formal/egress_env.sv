@@ -1,7 +1,9 @@
 // Egress partition harness for the mutant proofs
 module egress_env #(
   parameter bit SPACED_HEADERS = 1'b0,
-  parameter int SYNC_GAP = 0
+  parameter int SYNC_GAP = 0,
+  parameter int MIN_RESET = 0,
+  parameter int HEADER_GAP = 0
 ) (
   input  logic div_sync,
   input  logic rst_core_n,
@@ -73,7 +75,41 @@ module egress_env #(
     header_seen <= bc_valid & first;
   end
 
-  assign first = bc_first & ~(SPACED_HEADERS & header_seen);
+  // Hold back a header closer than HEADER_GAP core cycles to the one before, or none at 0
+  wire gap_open;
+
+  if (HEADER_GAP != 0) begin : gen_header_gap
+    reg [3:0] since_header = 4'd15;
+
+    always @(posedge clk_core_gated) begin
+      since_header <= (bc_valid & first) ? 4'd1 : since_header + {3'd0, since_header != 4'd15};
+    end
+
+    assign gap_open = since_header >= HEADER_GAP;
+  end else begin : gen_header_free
+    assign gap_open = 1'b1;
+  end
+
+  assign first = bc_first & ~(SPACED_HEADERS & header_seen) & gap_open;
+
+  // Hold each reset pin low for MIN_RESET core cycles once it falls, or leave it free at 0
+  if (MIN_RESET != 0) begin : gen_min_reset
+    reg [3:0] core_low = 4'd0;
+    reg [3:0] half_low = 4'd0;
+    reg [3:0] quarter_low = 4'd0;
+
+    always @(posedge clk_core_gated) begin
+      core_low <= rst_core_n ? 4'd0 : core_low + {3'd0, core_low != 4'd15};
+      half_low <= rst_half_n ? 4'd0 : half_low + {3'd0, half_low != 4'd15};
+      quarter_low <= rst_quarter_n ? 4'd0 : quarter_low + {3'd0, quarter_low != 4'd15};
+    end
+
+    always @(*) begin
+      if (core_low != 4'd0 && core_low < MIN_RESET) assume (!rst_core_n);
+      if (half_low != 4'd0 && half_low < MIN_RESET) assume (!rst_half_n);
+      if (quarter_low != 4'd0 && quarter_low < MIN_RESET) assume (!rst_quarter_n);
+    end
+  end
 
   // Hold scan off
   pdr_egress u_egress (

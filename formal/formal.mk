@@ -1,25 +1,42 @@
 # Proofs of the partition's mutants that no bench run can catch
 #
-#   formal-mutants       each mutant's equivalence proof, and the top's header spacing that the
-#                        free-slot search's proof rests on
-#   formal-mutants-bad   the equivalence proof on tests/cases/mutant_counter_reset.ys and the
-#                        header proof with a gap of nine cycles, each of which must fail
+#   formal-mutants       each closed mutant's equivalence proof, and the top's header spacing that
+#                        the free-slot search's proof rests on
+#   formal-mutants-bad   the bad cases in tests/cases, each of which must fail: the equivalence
+#                        proof on mutant_counter_reset.ys, the header proof with a gap of nine
+#                        cycles, and the link count invariant with a wrong claim
 #   formal-mutant-deficit_bit
 #                        the proof of partition survivor 8, which does not close (signoff/pending)
+#   formal-mutant-link_count_zero
+#                        the invariant that would close top survivor 98 in every copy of the
+#                        partition (signoff/pending)
 #
-# Logs go to build/formal. Each equivalence proof takes 5 to 20 minutes on one thread.
+# Logs go to build/formal. Each equivalence proof takes 5 to 20 minutes on one thread and stops
+# at 40, and each invariant stops at an hour.
 
 FORMAL_MUTANTS := link_space event_reset free_slot_tree
 
-.PHONY: formal-mutants formal-mutants-bad formal-headers $(addprefix formal-mutant-,$(FORMAL_MUTANTS) deficit_bit)
+# Modules whose outputs each invariant takes as free inputs
+LINK_COUNT_CUTS := 'pdr_queue_engine*' 'pdr_egress_counters*' 'pdr_egress_registers*' \
+  'pdr_egress_link*gen_link?0?.u_link' 'pdr_egress_link*gen_link?2?.u_link' 'pdr_egress_link*gen_link?3?.u_link'
+
+.PHONY: formal-mutants formal-mutants-bad formal-headers \
+  formal-mutant-deficit_bit formal-mutant-link_count_zero $(addprefix formal-mutant-,$(FORMAL_MUTANTS))
 formal-mutants: formal-headers $(addprefix formal-mutant-,$(FORMAL_MUTANTS))
 
 formal-headers:
 	formal/headers.sh 8
 
-$(addprefix formal-mutant-,$(FORMAL_MUTANTS) deficit_bit): formal-mutant-%:
+$(addprefix formal-mutant-,$(FORMAL_MUTANTS)): formal-mutant-%:
 	formal/prove.sh formal/mutants/$*.ys
+
+formal-mutant-deficit_bit:
+	formal/prove.sh formal/mutants/deficit_bit.ys
+
+formal-mutant-link_count_zero:
+	formal/invariant.sh formal/invariants/link_count.sv $(LINK_COUNT_CUTS)
 
 formal-mutants-bad:
 	! formal/prove.sh tests/cases/mutant_counter_reset.ys
 	! formal/headers.sh 9
+	! formal/invariant.sh tests/cases/link_count_one.sv $(LINK_COUNT_CUTS)

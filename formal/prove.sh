@@ -22,8 +22,9 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/pdr_egre
 
 echo "proof $name: started"
 start=$SECONDS
-yosys -q -l "$out/proof.log" "$out/proof.ys" > /dev/null 2>&1
+timeout 2400 yosys -q -l "$out/proof.log" "$out/proof.ys" > /dev/null 2>&1
 status=$?
+[ "$status" = 124 ] && echo "proof $name: timed out after 2400 s"
 grep -A3 'Executing EQUIV_STATUS' "$out/proof.log" | grep -E 'Found|proven|Unproven' | head -8
 if [ "$status" = 0 ] && grep -q 'Equivalence successfully proven' "$out/proof.log"; then
   echo "proof $name: equivalent, $((SECONDS - start)) s"
