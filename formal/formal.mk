@@ -2,11 +2,13 @@
 #
 #   formal-mutants       each closed mutant's equivalence proof, and the top's header spacing that
 #                        the free-slot search's proof rests on
-#   formal-mutants-bad   the bad cases in tests/cases, each of which must fail: the equivalence
-#                        proof on mutant_counter_reset.ys, the header proof with a gap of nine
-#                        cycles, and the link count invariant with a wrong claim
+#   formal-mutants-bad   the bad cases in tests/cases, each of which must fail: an equivalence
+#                        proof on mutant_counter_reset.ys and on survivor 8 without its assumption,
+#                        the header proof with a gap of nine cycles, and the two invariants with
+#                        a wrong claim
 #   formal-mutant-deficit_bit
-#                        the proof of partition survivor 8, which does not close (signoff/pending)
+#                        the proof of partition survivor 8, after the head length invariant that
+#                        it assumes (signoff/pending)
 #   formal-mutant-link_count_zero
 #                        the invariant that would close top survivor 98 in every copy of the
 #                        partition (signoff/pending)
@@ -17,10 +19,11 @@
 FORMAL_MUTANTS := link_space event_reset free_slot_tree
 
 # Modules whose outputs each invariant takes as free inputs
+HEAD_LENGTH_CUTS := 'pdr_dequeue*' 'pdr_egress_link*' 'pdr_egress_counters*' 'pdr_egress_registers*'
 LINK_COUNT_CUTS := 'pdr_queue_engine*' 'pdr_egress_counters*' 'pdr_egress_registers*' \
   'pdr_egress_link*gen_link?0?.u_link' 'pdr_egress_link*gen_link?2?.u_link' 'pdr_egress_link*gen_link?3?.u_link'
 
-.PHONY: formal-mutants formal-mutants-bad formal-headers \
+.PHONY: formal-mutants formal-mutants-bad formal-headers formal-invariant-head_length \
   formal-mutant-deficit_bit formal-mutant-link_count_zero $(addprefix formal-mutant-,$(FORMAL_MUTANTS))
 formal-mutants: formal-headers $(addprefix formal-mutant-,$(FORMAL_MUTANTS))
 
@@ -30,7 +33,10 @@ formal-headers:
 $(addprefix formal-mutant-,$(FORMAL_MUTANTS)): formal-mutant-%:
 	formal/prove.sh formal/mutants/$*.ys
 
-formal-mutant-deficit_bit:
+formal-invariant-head_length:
+	formal/invariant.sh formal/invariants/head_length.sv $(HEAD_LENGTH_CUTS)
+
+formal-mutant-deficit_bit: formal-invariant-head_length
 	formal/prove.sh formal/mutants/deficit_bit.ys
 
 formal-mutant-link_count_zero:
@@ -38,5 +44,7 @@ formal-mutant-link_count_zero:
 
 formal-mutants-bad:
 	! formal/prove.sh tests/cases/mutant_counter_reset.ys
+	! formal/prove.sh tests/cases/deficit_bit_unassumed.ys
 	! formal/headers.sh 9
 	! formal/invariant.sh tests/cases/link_count_one.sv $(LINK_COUNT_CUTS)
+	! formal/invariant.sh tests/cases/head_length_four_bits.sv $(HEAD_LENGTH_CUTS)
