@@ -214,10 +214,14 @@ result yet.
        the controller takes the first beat of the one ahead, and then requires that a quarter
        reset with every link idle leaves ``RESET_DROPS`` unchanged. ``make formal-mutants``
        proves 6, 10 and 11, and ``make formal-mutants-bad`` fails on a counter that is never
-       reset and on a header gap of 9 cycles. Survivors 8 and 98 stay open in
-       ``signoff/pending``. On commit 9fbda94 the sign-off mutant check scores the partition's
-       draw 26 of 30 and 20 of 20 in control logic, with 8, 10, 11 and the ``space`` flag (now
-       numbered 19) left, and the top's draw 30 of 30 and 19 of 20, with 98 left.
+       reset, on a header gap of 9 cycles, on survivor 8's proof without its assumption and on
+       a wrong claim of each invariant named next. Survivors 8 and 98 stay open in
+       ``signoff/pending``. ``make formal-mutant-deficit_bit`` proves 8 only under a head length
+       invariant that ``make formal-invariant-head_length`` has not proved within its hour, and
+       ``make formal-mutant-link_count_zero``, the invariant for 98, has not either. On commit
+       9fbda94 the sign-off mutant check scores the partition's draw 26 of 30 and 20 of 20 in
+       control logic, with 8, 10, 11 and the ``space`` flag (now numbered 19) left, and the
+       top's draw 30 of 30 and 19 of 20, with 98 left.
 
 Findings from the first full pass
 ---------------------------------
