@@ -251,8 +251,12 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        trunks). The tree builder builds only the top's local trees, and delay cells ahead of
        each tap replace the whole-tree delay buffers.
      - ``make top-trunk`` read the pins at 1.65 to 1.83 ns at slow, within 0.041 ns of each
-       other for one clock (r18). ``make clock-tree`` on r21 and r22 reads the insertion at
-       slow up to 4.645 ns, within 5.1 ns. The skews still miss (P2).
+       other for one clock (r18). The runs down to the centre now carry one buffer more for
+       ``clk_core`` and one fewer for ``clk_quarter``, because the partition clocks its
+       divided clocks' registers later than ``clk_core``'s (run record r24). ``make
+       clock-tree`` on r23 and r24 passes insertion (at most 4.542 ns) and every skew at slow,
+       typical and fast in both modes but one: ``clk_core`` to ``clk_quarter`` reads 0.501 ns
+       at slow in ``func``, listed in ``signoff/pending``.
    * - P2
      - The partition's ``clk_core`` tree spread by about 1 ns, from the control region to the
        link registers, with leaf buffers up to 1,140 um from their registers, and its three
@@ -262,15 +266,14 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        passes the SRAM, the clock gates are placed at their registers' centroid before the
        tree, and the tree step delays ``clk_half`` and ``clk_quarter`` to ``clk_core``'s mean
        latency (run record r17, experiments e3 and e4).
-     - Partly closed. At slow, r21's registers are clocked at 1.91 to 2.59 ns (``clk_core``),
-       2.15 to 2.26 ns (``clk_half``) and 2.26 to 3.00 ns (``clk_quarter``), from the
-       in-session extraction after the ECO. ``make clock-tree`` on r21 and r22 still fails at
-       slow in ``func``. ``clk_core`` across the partitions reads 0.709 ns, ``clk_quarter``
-       0.764 ns, ``clk_core`` to ``clk_half`` 0.531 ns and ``clk_core`` to ``clk_quarter``
-       1.088 ns. At fast in ``func`` only ``clk_core`` to ``clk_quarter`` fails (0.582 ns).
-       The worst ``clk_quarter`` register is the first stage of the quarter reset
-       synchronizer, which the ECO put behind a clock split of its own. It is paired with a
-       ``clk_core`` register only through its scan input. Listed in ``signoff/pending``.
+     - Partly closed. The ECO of run record r23 moves clock pins over 0.15 ns of slew at slow
+       to a near leaf net of their own tree instead of splitting them, which took the quarter
+       reset synchronizer's first stage from 1,138 um to 64 um of its driver and the latest
+       ``clk_core``, ``clk_quarter`` and link output registers 0.12 to 0.15 ns earlier. On r23
+       and r24 at slow in ``func`` each partition clocks its registers within 0.519 ns
+       (``clk_core``), 0.112 ns (``clk_half``) and 0.344 ns (``clk_quarter``), and the skew of
+       one clock across the partitions is at most 0.556 ns (``make clock-tree``). The
+       ``clk_core`` tree still spreads more than the 0.3 ns aimed at.
    * - P3
      - The partition missed setup by 1.023 ns on 140 endpoints (r13), where the tree's
        database had read about zero. Placement and global-route estimates read 0.6 to 1.5 ns
@@ -279,9 +282,13 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
      - ``flow/lib/wire_rc.tcl`` gives the estimates the resistance and capacitance that
        sign-off's extraction has per layer and cut (run record r16). The ECO times each of up
        to four passes on an extraction of its own routed result, made as sign-off makes it.
-     - Partly closed. The four passes of r21 took setup from -0.58 ns to -0.09 ns (TNS -0.26
-       ns) and hold from -0.25 ns to +0.05 ns. The last two passes changed 16 and 2 nets and
-       gained nothing. Listed in ``signoff/pending`` with sign-off's figure.
+     - Closed at the partition's sign-off (r23: slack 36 of 36 items, clocks 16 of 16). The
+       round now gives every weak driver of a slow net on a near-failing path a stronger drive,
+       and repairs cross-clock paths with 0.25 ns more setup and 0.10 to 0.15 ns more hold
+       margin for the top's trunks; a final pass on the round's result mends what the round
+       routed again. Flat timing across the hierarchy meets setup (+0.018 ns at slow) and
+       misses hold by 0.004 ns at fast on one scan input (r23 and r24, ``make flat-timing``),
+       listed in ``signoff/pending``.
    * - P4
      - The egress links' budgets at the top counted from each partition's ``clk_quarter`` pin,
        not from the link registers' arrival as every other port does, which hid the

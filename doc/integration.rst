@@ -124,12 +124,12 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run records r21 (partition) and r22 (top), with sign-off's extraction of both levels. The skew
+run records r23 (partition) and r24 (top), with sign-off's extraction of both levels. The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r21 and r22
+.. list-table:: Clock insertion and skew, r23 and r24
    :header-rows: 1
 
    * - Mode, corner
@@ -139,71 +139,72 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 3.407 to 4.116 ns
-     - 0.709 ns
+     - 3.530 to 4.423 ns
+     - 0.556 ns
      -
    * - func, slow
      - ``clk_half``
-     - 3.784 to 4.050 ns
+     - 3.809 to 4.014 ns
      - 0.176 ns
-     - 0.531 ns
+     - 0.439 ns
    * - func, slow
      - ``clk_quarter``
-     - 3.881 to 4.645 ns
-     - 0.764 ns
-     - 1.088 ns
+     - 3.802 to 4.182 ns
+     - 0.380 ns
+     - 0.501 ns
    * - func, typical
      - ``clk_core``
-     - 2.196 to 2.708 ns
-     - 0.512 ns
+     - 2.275 to 2.891 ns
+     - 0.412 ns
      -
    * - func, typical
      - ``clk_half``
-     - 2.421 to 2.595 ns
-     - 0.132 ns
-     - 0.344 ns
+     - 2.431 to 2.581 ns
+     - 0.131 ns
+     - 0.303 ns
    * - func, typical
      - ``clk_quarter``
-     - 2.534 to 3.062 ns
-     - 0.528 ns
-     - 0.765 ns
+     - 2.480 to 2.789 ns
+     - 0.309 ns
+     - 0.353 ns
    * - func, fast
      - ``clk_core``
-     - 1.517 to 1.888 ns
-     - 0.371 ns
+     - 1.572 to 2.028 ns
+     - 0.302 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.644 to 1.795 ns
-     - 0.111 ns
-     - 0.239 ns
+     - 1.640 to 1.790 ns
+     - 0.106 ns
+     - 0.265 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.764 to 2.172 ns
-     - 0.408 ns
-     - 0.582 ns
+     - 1.723 to 1.974 ns
+     - 0.251 ns
+     - 0.276 ns
    * - shift, slow
      - ``scan_clk``
-     - 3.519 to 4.757 ns
-     - 1.238 ns
+     - 3.649 to 4.542 ns
+     - 0.652 ns
      -
    * - shift, typical
      - ``scan_clk``
-     - 2.265 to 3.130 ns
-     - 0.865 ns
+     - 2.348 to 2.963 ns
+     - 0.514 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.564 to 2.219 ns
-     - 0.655 ns
+     - 1.620 to 2.077 ns
+     - 0.402 ns
      -
 
-The insertion is within 5.1 ns everywhere. At slow, ``clk_core`` and ``clk_quarter`` spread
-over 0.7 ns across the partitions, and ``clk_quarter`` stands up to 1.088 ns from ``clk_core``.
-The latest ``clk_quarter`` register in each partition is the first stage of its quarter reset
-synchronizer, which the partition's ECO put behind a clock buffer of its own, and the pair
-that gives 1.088 ns is joined only through that register's scan input. ``scan_clk`` in
-``shift`` reaches the same register last. These misses stand in ``signoff/pending``.
+The insertion is within 5.1 ns everywhere, and every skew is within its budget but one:
+``clk_quarter`` stands 0.501 ns from ``clk_core`` at slow, between the quarter reset
+synchronizer's output register of partition 2 and a ``clk_core`` register of its enqueue unit.
+That miss stands in ``signoff/pending``. The top's trunks reach the partitions' pins with
+``clk_core`` one trunk buffer later and ``clk_quarter`` one earlier than ``clk_half``, because
+each partition clocks its divided clocks' registers later than ``clk_core``'s (specification,
+Clock trunks).
 
 Sign-off's clock check reads 83.7 ps of slew at the clock pins of the top (r15) and 117.9 ps at
 those of a partition (r13), against 150 ps at the typical corner.

@@ -534,9 +534,9 @@ is 3,143 um of trunk from its gate and the branches of one level have equal leng
    * - Level
      - Buffers
      - Wire after each buffer
-   * - root, beside the gate, and two on the run down
-     - 3
-     - 463 um, 1,388 um in all
+   * - root, beside the gate, and those on the run down
+     - 4, 3 and 2 (``clk_core``, ``clk_half``, ``clk_quarter``)
+     - 347, 463 and 694 um, 1,388 um in all
    * - centre of the line
      - 1
      - 571.44 um to each side
@@ -554,7 +554,11 @@ Every trunk buffer is an ``sg13g2_buf_16``, placed at its mirrored position and 
 Trunk wires take a rule of 0.4 um width and 0.42 um spacing on Metal4 (vertical) and Metal5
 (horizontal), twice the minimum, and global routing keeps clock nets on those two layers. The
 three trunks are copies of one another, shifted by the offset of their pins from ``clk_core``'s
-(4.80 and 10.08 um) and three rows (11.34 um) apart in height.
+(4.80 and 10.08 um) and three rows (11.34 um) apart in height. Only the number of buffers on
+the run down differs. The partition clocks its divided clocks' registers later than
+``clk_core``'s (medians at slow 2.055, 2.218 and 2.323 ns from the pins in run record r21), so
+``clk_core``'s run has one buffer more and ``clk_quarter``'s one fewer than ``clk_half``'s. Run
+record r24 gives the probes that chose the offsets.
 
 A buffer of this size every 450 to 570 um of wire gives about 0.32 ns/mm at the slow corner
 and 0.16 ns/mm at the fast corner on the extracted trunk. The multiplexer and the gate take
@@ -920,7 +924,7 @@ record r06, 10,059 standard cells. The placed standard cells of the final layout
 The top's figure of 3.4% is derived from the core area of r15 (13.08 mm\ :sup:`2`) less four
 partition outlines and the two table SRAMs.
 
-The measured clock figures come from ``make clock-tree`` on the final layouts of r21 and r22,
+The measured clock figures come from ``make clock-tree`` on the final layouts of r23 and r24,
 with sign-off's extraction of both levels.
 
 .. list-table:: Clock budgets, slow corner, func
@@ -932,37 +936,36 @@ with sign-off's extraction of both levels.
      - Margin
    * - insertion delay, clock port to any flop or SRAM clock pin
      - 5.1 ns
-     - 4.116, 4.050, 4.645 ns
-     - +0.98, +1.05, +0.46 ns
+     - 4.423, 4.014, 4.182 ns
+     - +0.68, +1.09, +0.92 ns
    * - skew of one clock across the four partitions
      - 0.7 ns
-     - 0.709, 0.176, 0.764 ns
-     - -0.01, +0.52, -0.06 ns
+     - 0.556, 0.176, 0.380 ns
+     - +0.14, +0.52, +0.32 ns
    * - skew between clk_core and a divided clock
      - 0.5 ns
-     - 0.531 ns to clk_half, 1.088 ns to clk_quarter
-     - -0.03, -0.59 ns
+     - 0.439 ns to clk_half, 0.501 ns to clk_quarter
+     - +0.06, -0.001 ns
 
-The trunks bring each clock to the partitions' pins in 1.65 to 1.83 ns (run record r18), and
-a partition clocks its registers 1.91 to 2.59 ns (``clk_core``), 2.15 to 2.26 ns
-(``clk_half``) and 2.26 to 3.00 ns (``clk_quarter``) after its pin (r21), against the plan's
-2 ns and 1.5 ns. The insertion budget holds with 0.46 ns to spare. The skew across the
-partitions is mostly each partition's own spread, and the ``clk_quarter`` misses come from one
-register in each partition, the first stage of the quarter reset synchronizer, which the ECO
-put behind a clock split of its own. At the fast corner only ``clk_core`` to ``clk_quarter``
-misses, at 0.582 ns. In ``shift`` the ``scan_clk`` insertion is 4.757 ns at slow and its
-spread across the partitions 1.238 ns. Each miss stands in ``signoff/pending``.
+A partition clocks its registers within 0.519 ns of each other on ``clk_core``, 0.112 ns on
+``clk_half`` and 0.344 ns on ``clk_quarter`` (r23 in r24, slow), against the plan's 0.3 ns. The
+skew across the partitions is mostly that spread. The one miss, 1 ps over the budget, is
+between the quarter reset synchronizer's output register and a ``clk_core`` register of the
+enqueue unit, and stands in ``signoff/pending``. At typical and fast every clock budget is met,
+and in ``shift`` the ``scan_clk`` insertion is 4.542 ns at slow and its spread across the
+partitions 0.652 ns.
 
 The port budgets under `Timing budgets across the boundary`_ follow from the requirements
 alone: each is the period less the outside delay and 3% setup uncertainty, and a partition's
-share is the period less the part that the top uses outside it. At the top every port item of
-``signoff`` passes in ``func`` and ``shift`` at both corners in r22, where the worst setup slack
-is +0.124 ns and the worst hold slack +0.008 ns. The partition's worst setup path in r21
-(-0.094 ns) runs inside it, from a queue's head register into the scheduler. Flat timing across
-the hierarchy, which tests how the budgets were split, misses setup by 0.231 ns at slow and hold
-by 0.084 ns at fast (``make flat-timing``, r21 and r22), on paths between the ``clk_half``
-registers and the ``clk_core`` registers inside each partition, where the top's pin arrivals of
-the two clocks differ from what the partition's own sign-off assumes.
+share is the period less the part that the top uses outside it. The partition's worst setup
+path in r23 is met. Inside the partition, the clocks' separate trunks cost cross-clock paths
+0.33 ns at slow and 0.13 ns at fast against the partition's own sign-off, because the derates
+time one trunk late and the other early. The partition's timing ECO therefore repairs
+cross-clock paths with 0.25 ns more setup and 0.10 to 0.15 ns more hold uncertainty
+(``flow/constraints/pdr_egress_eco.sdc``), which its own sign-off does not read. Flat timing
+across the hierarchy (``make flat-timing``, r23 and r24) then meets setup with +0.018 ns at
+slow and misses hold by 0.004 ns at fast, on one scan input from a ``clk_quarter`` register into
+a ``clk_half`` register, listed in ``signoff/pending``.
 
 .. list-table:: Static IR drop, 3% of the 1.2 V supply in all
    :header-rows: 1

@@ -2,19 +2,19 @@ name,figure,value
 pdr_egress,bench_cycles_per_pdu,8
 pdr_egress,bench_enqueue_latency_bound_cycles,10
 pdr_egress,bench_enqueue_latency_cycles,7
-pdr_egress,cell_area_um2,719511
+pdr_egress,cell_area_um2,723499
 pdr_egress,core_area_um2,1.56303e+06
 pdr_egress,die_area_um2,1.65529e+06
 pdr_egress,excepted_endpoints,12
 pdr_egress,exceptions,8
-pdr_egress,hold_slack_ns,0.029706
+pdr_egress,hold_slack_ns,0.05191
 pdr_egress,max_delays_ns,3
 pdr_egress,period_ns,7.1428
-pdr_egress,power_mw,39.7263
-pdr_egress,setup_slack_ns,-0.094131
+pdr_egress,power_mw,39.7055
+pdr_egress,setup_slack_ns,0.026107
 pdr_egress,synth_cells,36302
 pdr_egress,timed_endpoints,26640
-pdr_egress,wire_length_um,2.86202e+06
+pdr_egress,wire_length_um,2.90425e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7

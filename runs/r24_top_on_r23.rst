@@ -1,0 +1,57 @@
+Top on r23, with trunks offset per clock (r24)
+==============================================
+
+Run r24 is the top built on the views of run r23's partition by ``make signoff`` (commit
+1de6297), with the trunk fix of r22's grid miss (supply pins tied before the trunk buffers
+are made do-not-touch) and one change to the trunks: ``clk_core``'s run down to the centre
+has one buffer more than before, and ``clk_quarter``'s one fewer (``TRUNK_EXTRA_SEGMENTS``).
+
+Why the trunks are offset
+-------------------------
+
+The partition's own trees clock the divided clocks' registers later than ``clk_core``'s. At
+slow, on r21's partition, the medians from the pins were 2.055 ns (``clk_core``), 2.218 ns
+(``clk_half``) and 2.323 ns (``clk_quarter``). With the three trunks equal, the top read
+cross-clock paths inside the partitions 0.33 ns worse at slow than the partition alone, and
+``make clock-tree`` read ``clk_core`` to ``clk_half`` at 0.531 ns (r21 and r22).
+
+Each step was judged with ``make clock-tree`` and ``make flat-timing`` on sign-off's extraction
+of both levels, before any sign-off run of the top.
+
+.. list-table:: Probes at slow (func unless named)
+   :header-rows: 1
+
+   * - Top and partition
+     - Flat setup (ns)
+     - Flat hold, fast (ns)
+     - clk_core to clk_half (ns)
+     - clk_core to clk_quarter (ns)
+     - scan_clk across partitions, shift (ns)
+   * - equal trunks, r21 (r22)
+     - -0.231
+     - -0.084
+     - 0.531
+     - 1.088
+     - 1.238
+   * - clk_core +1, r21 (variant delta)
+     - -0.147
+     - -0.042
+     - 0.442
+     - 1.003
+     - 1.192
+   * - clk_core +1, r23 before its final pass
+     - +0.029
+     - +0.008
+     - 0.447
+     - 0.618
+     - 0.765
+   * - clk_core +1 and clk_quarter -1, r23 before its final pass (variant q2)
+     - met
+     - met
+     - 0.521
+     - 0.522
+     - 0.665
+
+The worst ``clk_core`` to ``clk_half`` pair in the last probe is the top's own, an AXI
+register and a table SRAM, which the quarter trunk does not reach; the top's local trees
+came out differently in that build. The last row's settings went into the flow.
