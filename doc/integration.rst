@@ -8,9 +8,9 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. The latest whole runs, run record r21 for the partition and
-r22 for the top, are not signed off, and figures that were not measured again on them quote
-the runs before, r13 and r15.
+Each figure below names its run. The latest whole run judged the partition of run record r23,
+which is signed off, and the top of run record r24, which is not. Figures that were not
+measured again on them quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -418,14 +418,11 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every miss with its figure, and the main
 ones for integration are these:
 
-* The partition's GDS of r21 has 45,127 minimum-area faults on Metal2 to Metal4, which its
-  timing ECO caused by dropping the router's patches. The fixed ECO gives a clean routing check
-  on the same database, and the views will be delivered again from a run that has it.
-* The partition misses setup by 0.094 ns on 6 endpoints at the slow corner (r21). The top
-  meets setup and hold in both modes at both corners (r22).
-* The clock skews of the table above miss their limits at slow, by up to 0.59 ns, and flat
-  timing across the hierarchy misses setup by 0.231 ns and hold by 0.084 ns (r21, r22).
-* The top's trunk buffers were not joined to the supply nets in the database of r22, so its
-  IR drop was not measured. The layout joins them, and the flow has been fixed.
-* The figures that this document quotes from r13 and r15 were not measured again on r21 and
-  r22.
+* The partition is signed off (r23). The top fails sign-off's clock check on one register of
+  the routing table, whose clock pin reads 232.98 ps of slew at typical against 150 ps (r24).
+  Its setup and hold are met in both modes at every corner (+0.122 ns and +0.045 ns).
+* Flat timing across the hierarchy misses hold by 0.004 ns at fast on one scan input inside
+  partition 2, and ``clk_core`` to ``clk_quarter`` reads 0.501 ns against 0.5 ns at slow (r23,
+  r24).
+* The figures that this document quotes from r13 and r15 were not measured again on r23 and
+  r24.

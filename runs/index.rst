@@ -225,3 +225,12 @@ means the stage did not produce the figure.
      - 0
      - drc not judged (klayout killed for lack of memory)
      - 203,059
+   * - :doc:`r23_partition_eco_rewire`
+     - partition: r21's routed database, new ECO round and a final pass
+     - GDS and whole sign-off, PASS
+     - +0.026 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 723,500

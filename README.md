@@ -13,22 +13,19 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r22. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
-record r21.
+of run record r24. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
+record r23.
 
-**Status: not signed off.** The latest whole run is `make signoff` of run records r21
-(partition) and r22 (top, on r21's views), at commit 72d0703, from an empty build folder.
-Both levels end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. The
-partition's timing ECO lost the router's minimum-area patches, which gave 45,127 DRC faults;
-the fix, extracting each ECO pass in a session of its own, gave the same timing and a clean
-routing check on the same routed database (r21, variant `ecofix`), but has not been through a
-whole run. The partition misses setup by 0.094 ns on 6 endpoints. At the top, setup and
-hold are met (the slack group failed only on a pending row that the run had closed), and
-clocks, electrical, routing and antennas pass; the trunk buffers' supply pins were left
-unconnected (grid, IR drop), which a flow fix closes on the same database, and LVS cannot
-judge the partition inside it until the partition passes its own run. The project's clock
-and flat-timing checks now pass insertion everywhere and still miss several skews by up to
-0.59 ns and flat setup and hold by up to 0.231 ns.
+**Status: the partition is signed off; the top is not.** The latest whole run is `make
+signoff` at commit 1de6297 (run records r23 and r24), restarted from the partition's routed
+database of r21 with a new timing ECO, on a build folder kept from the runs before. The
+partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.026 ns, hold +0.052
+ns, no drc fault). The top `pdr_top`, built on the partition's views, fails sign-off's clock
+check on one register of the routing table, whose clock pin reads 232.98 ps of slew at the
+typical corner against 150 ps; its setup (+0.122 ns) and hold (+0.045 ns) are met, and grid,
+crossings, electrical, constrained and the other checks judged so far pass. The project's
+flat-timing check misses hold by 0.004 ns on one scan input and its clock-tree check misses one
+skew by 1 ps. Every miss stands in `signoff/pending`.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -39,28 +36,28 @@ for the top.
 
 ## Targets and results
 
-Every figure comes from run records r21 and r22 (`make signoff` at commit 72d0703) unless the
-row names another run.
+Every figure comes from run records r23 (partition) and r24 (top), `make signoff` at commit
+1de6297, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup -0.094 ns on 6 of 11,039 endpoints (TNS -0.262 ns); top setup +0.124 ns (func, slow) ns | r21, r22 |
-| Hold | met at every corner | partition +0.030 ns (shift, fast); top +0.008 ns (func, fast) ns | r21, r22 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r21 (`bench`) |
-| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r21 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 85% on r22's bench; with the bench of commit 9fbda94, 30 of 30 and 19 of 20 | r21, r22 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top passed | r21, r22 |
-| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized, 38,856 placed; passed the size check | r21 |
-| Partition utilization | 54% routed | 55.10% (`make utilization`) | r21 |
-| Global routing | no overflow | 0 at both levels | r21, r22 |
-| DRC, LVS, antennas | the kit's decks | partition: drc fails on 45,127 minimum-area faults from lost patches (see above), lvs and antennas pass; top: drc not judged, since the kernel killed one klayout process for lack of memory while other runs shared the machine, antennas pass, lvs stops on the partition | r21, r22 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.115% (1.37 mV); top stopped on the trunk buffers' supply pins | r21, r22 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition slew 116.6 ps, port skew of `scan_clk` 0.643 ns against 0.6 at one link register; top passes | r21, r22 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.645 ns (func) and 4.757 ns (shift) at slow; across partitions clk_core 0.709 ns, clk_quarter 0.764 ns, scan_clk 1.238 ns; clk_core to clk_half 0.531 ns, to clk_quarter 1.088 ns (`make clock-tree`, slow) | r21, r22 |
-| Flat timing across the hierarchy | no negative slack | setup -0.231 ns (func, slow), hold -0.084 ns (func and shift, fast) (`make flat-timing`) | r21, r22 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift (1,543 cycles) | `make scan-shift`, r21 and r22 netlists |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r21 and r22 netlists |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r22 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.026 ns; top setup +0.122 ns (func, slow) | r23, r24 |
+| Hold | met at every corner | partition +0.052 ns; top +0.045 ns (fast) | r23, r24 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top not judged yet at this commit | r23, r24 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top not judged yet at this commit | r23, r24 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
+| Partition utilization | 54% routed | 55.41% (`make utilization`) | r23 |
+| Global routing | no overflow | 0 at both levels | r21 (partition routing, reused by r23), r24 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: antennas pass; drc and lvs not judged yet at this commit | r23, r24 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top not judged yet at this commit | r23, r24 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 232.98 ps at one routing-table register (fails) | r23, r24 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.423 ns (func) and 4.542 ns (shift) at slow; across partitions at most 0.556 ns (clk_core, slow); clk_core to clk_half 0.439 ns, to clk_quarter 0.501 ns at slow, every other corner within budget (`make clock-tree`) | r23, r24 |
+| Flat timing across the hierarchy | no negative slack | setup +0.018 ns (func, slow); hold -0.004 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r24 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
+| Reset outputs | no control output unknown after reset | @@RESET@@ | `make reset-outputs`, r23 and r24 netlists |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r24 |
 
 ## Using it
 
@@ -97,28 +94,20 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- The partition's GDS of r21 carries 45,127 minimum-area faults, because the timing ECO
-  extracted its passes in the session that wrote the database, which drops the router's
-  patches. The ECO now extracts in a session of its own; on r21's routed database it gave the
-  same timing and passed sign-off's routing and drc groups, but it has not been through a whole
-  run.
-- The partition misses setup by 0.094 ns on 6 endpoints after its four-pass ECO round. The
-  worst path ends in an `sg13g2_o21ai_1` driving 107 fF at 1.6 ns of slew, which the resizer
-  left in place. One link register misses the port skew of `scan_clk` by 0.043 ns behind a
-  clock split of the ECO.
-- At the top, the 36 clock trunk buffers were left off the supply nets in the database (grid,
-  and IR drop could not run). The flow now ties them; on r22's database tied that way, grid and
-  IR drop (0.090%) pass. LVS cannot judge the partition inside the top until the partition
-  passes its own run, and the top's drc must be run again, alone, after a klayout process was
-  killed for lack of memory.
-- The clock targets: insertion is within 5.1 ns everywhere, but at slow `clk_core` and
-  `clk_quarter` spread 0.709 and 0.764 ns across the partitions, `clk_quarter` stands 1.088 ns
-  from `clk_core` at the quarter reset synchronizer, which an ECO clock split delays, and
-  `clk_half` 0.531 ns. Flat timing misses setup by 0.231 ns (`clk_half` into `clk_core` inside
-  each partition) and hold by 0.084 ns, because the top's trunks give the divided clocks a
-  later pin arrival than the partition alone assumes.
+- The top fails sign-off's clock check on one register of the routing table
+  (`u_route_table.entry_0[38]`), whose clock pin reads 232.98 ps of slew at typical against
+  150 ps (r24). The top's local trees are built by the tree builder from the trunk taps, and
+  the top's flow has no step yet that mends a far clock pin after routing, as the partition's
+  ECO does.
+- Flat timing across the hierarchy misses hold by 0.004 ns at fast, on the scan input of one
+  `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
+  and `clk_core` to `clk_quarter` reads 0.501 ns against 0.5 at slow (`make clock-tree`).
 - Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
-  98 (design review F6).
+  98 (design review F6). Their invariant proofs (`make formal-invariant-head_length`, `make
+  formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
+  failure.
+- Release 1.0 (hand-off views from a clean clone, the release record and `signoff run
+  --release`) waits for the top's sign-off.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
