@@ -233,4 +233,13 @@ means the stage did not produce the figure.
      - +0.052
      - 0
      - 0
-     - 723,500
+     - 723,499
+   * - :doc:`r24_top_on_r23`
+     - top on r23's views, trunks offset per clock
+     - GDS and whole sign-off, FAIL (one clock pin's slew)
+     - +0.122 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 203,844

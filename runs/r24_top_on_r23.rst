@@ -55,3 +55,26 @@ of both levels, before any sign-off run of the top.
 The worst ``clk_core`` to ``clk_half`` pair in the last probe is the top's own, an AXI
 register and a table SRAM, which the quarter trunk does not reach; the top's local trees
 came out differently in that build. The last row's settings went into the flow.
+
+Sign-off
+--------
+
+``signoff run signoff/pdr_top.toml`` in ``make signoff`` ended in ``SIGNOFF FAIL pdr_top (not
+signed off): 29 passed; failed: clocks`` (log in ``runs/signoff/r24_pdr_top.log``). The one
+miss is the slew at a single clock pin:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 232.98 ps (at most 150), u_route_table.entry_0[38]$_DFF_P_/CLK; 1 of 1419 pins over
+
+Every other group passed: setup +0.122 ns (func, slow), hold +0.045 ns (fast), grid, IR drop
+0.093% (1.11 mV), drc with no fault, lvs of the top with the partition's layout inside, levels
+(the partition's report says PASS), antennas, electrical, crossings, bench, mutants (100% and
+95%), coverage (100% of lines, 99.7% of branches) and gatesim. The trunk buffers' supply pins
+are joined, which closes r22's grid and IR misses. The whole top run took 80 minutes on
+eight jobs after the partition's.
+
+The far register hangs on a local tree that the tree builder built from a trunk tap, and the
+top's flow had no step that mends such a pin. The flow now splits register clock pins over
+0.16 ns of estimated slew at slow after the local trees (``flow/pdr_top/clock.tcl``); run r25
+judges a top built with it.

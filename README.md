@@ -20,12 +20,12 @@ record r23.
 signoff` at commit 1de6297 (run records r23 and r24), restarted from the partition's routed
 database of r21 with a new timing ECO, on a build folder kept from the runs before. The
 partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.026 ns, hold +0.052
-ns, no drc fault). The top `pdr_top`, built on the partition's views, fails sign-off's clock
-check on one register of the routing table, whose clock pin reads 232.98 ps of slew at the
-typical corner against 150 ps; its setup (+0.122 ns) and hold (+0.045 ns) are met, and grid,
-crossings, electrical, constrained and the other checks judged so far pass. The project's
-flat-timing check misses hold by 0.004 ns on one scan input and its clock-tree check misses one
-skew by 1 ps. Every miss stands in `signoff/pending`.
+ns, no drc fault). The top `pdr_top`, built on the partition's views, ends in `SIGNOFF FAIL`
+with 29 checks passed and one failed: one register of the routing table, whose clock pin reads
+232.98 ps of slew at the typical corner against 150 ps. Its setup (+0.122 ns) and hold (+0.045
+ns), drc, lvs with the partition inside, IR drop and levels pass. The project's flat-timing
+check misses hold by 0.004 ns on one scan input and its clock-tree check misses one skew by
+1 ps. Every miss stands in `signoff/pending`.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -45,14 +45,14 @@ Every figure comes from run records r23 (partition) and r24 (top), `make signoff
 | Hold | met at every corner | partition +0.052 ns; top +0.045 ns (fast) | r23, r24 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top not judged yet at this commit | r23, r24 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top not judged yet at this commit | r23, r24 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r23, r24 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r23, r24 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
 | Partition utilization | 54% routed | 55.41% (`make utilization`) | r23 |
 | Global routing | no overflow | 0 at both levels | r21 (partition routing, reused by r23), r24 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: antennas pass; drc and lvs not judged yet at this commit | r23, r24 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top not judged yet at this commit | r23, r24 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 232.98 ps at one routing-table register (fails) | r23, r24 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r23, r24 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.11 mV) | r23, r24 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 232.98 ps at one routing-table register (fails) and 0.250 ns | r23, r24 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.423 ns (func) and 4.542 ns (shift) at slow; across partitions at most 0.556 ns (clk_core, slow); clk_core to clk_half 0.439 ns, to clk_quarter 0.501 ns at slow, every other corner within budget (`make clock-tree`) | r23, r24 |
 | Flat timing across the hierarchy | no negative slack | setup +0.018 ns (func, slow); hold -0.004 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r24 |
 | Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
