@@ -39,36 +39,6 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] align.tcl]
 estimate_parasitics -placement
 
-# Split far registers off their local clock nets
-# In run r24 the tree builder left a routing-table register far from its leaf buffer, and its
-# clock pin read 232.98 ps of slew at typical against sign-off's 150. Register pins over
-# TOP_CLOCK_SLEW at the slow corner on the estimate go behind a buffer at their middle.
-set groups {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[llength [get_property $pin clocks]] == 0} continue
-  if {[get_property $pin slew_max] <= $::env(TOP_CLOCK_SLEW)} continue
-  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set dbu [$block getDbUnitsPerMicron]
-set split 0
-dict for {net pins} $groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  insert_buffer -buffer_cell $::env(TRUNK_TAP_BUFFER) -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
-    -buffer_name clock_split_$split -net_name clock_split_net_$split
-  puts "Split [llength $pins] clock pins off $net"
-  incr split
-}
-if {$split > 0} {
-  estimate_parasitics -placement
-}
-
 # Report the clock arrival at the partitions and SRAMs against the top's registers
 source [file join [file dirname [info script]] balance.tcl]
 

@@ -126,7 +126,6 @@ export TRUNK_LINE_HEIGHT = 40
 export TRUNK_LINE_ROWS = 3
 export TRUNK_RUN_SEGMENTS = 3
 export TRUNK_EXTRA_SEGMENTS ?= core 1 half 0 quarter -1
-export TOP_CLOCK_SLEW ?= 0.16
 export TRUNK_BAND_HEIGHT = 250
 export TRUNK_TAP_LOADS = 1
 export TRUNK_NDR_WIDTH = Metal4 0.4 Metal5 0.4
