@@ -75,6 +75,10 @@ are joined, which closes r22's grid and IR misses. The whole top run took 80 min
 eight jobs after the partition's.
 
 The far register hangs on a local tree that the tree builder built from a trunk tap, and the
-top's flow had no step that mends such a pin. The flow now splits register clock pins over
-0.16 ns of estimated slew at slow after the local trees (``flow/pdr_top/clock.tcl``); run r25
-judges a top built with it.
+top's flow has no step that mends such a pin. A step that split register clock pins over
+0.16 ns of estimated slew at slow after the local trees was tried (commit 3dcfc79, flow variant
+cs) and judged by a top-only ``signoff run`` (probe r25, stopped after its timing groups). It
+split 12 pins off 4 nets, but not this one, whose wire the placement estimate under-reads: the
+clock check failed at the same register with 212.91 ps, and hold missed by 0.008 ns at one
+table SRAM input. The step was taken out again. A fix from the routed layout, as the
+partition's ECO does it, is still to be written.
