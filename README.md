@@ -98,7 +98,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   (`u_route_table.entry_0[38]`), whose clock pin reads 232.98 ps of slew at typical against
   150 ps (r24). The top's local trees are built by the tree builder from the trunk taps, and
   the top's flow has no step yet that mends a far clock pin after routing, as the partition's
-  ECO does.
+  ECO does. A split step before routing, judged on placement estimates, missed that pin in a
+  probe (r25 in the record of r24) and was taken out.
 - Flat timing across the hierarchy misses hold by 0.004 ns at fast, on the scan input of one
   `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
   and `clk_core` to `clk_quarter` reads 0.501 ns against 0.5 at slow (`make clock-tree`).
