@@ -74,6 +74,18 @@ Every other group passed: setup +0.122 ns (func, slow), hold +0.045 ns (fast), g
 are joined, which closes r22's grid and IR misses. The whole top run took 80 minutes on
 eight jobs after the partition's.
 
+``make signoff`` then ran the project's checks on both levels' sign-off netlists and
+extraction. Its summary (``runs/signoff/r23_r24_summary.txt``) ends:
+
+.. code-block:: text
+
+   make signoff: FAIL, over target or not run: pdr_top signoff, clock_tree_func_slow, flat_timing_func_fast, flat_timing_shift_fast
+
+These are the top's clock pin, ``clk_core`` to ``clk_quarter`` at 0.501 ns against 0.5, and flat
+hold at -0.004 ns on one scan input at fast in both modes. Scan shift, reset outputs,
+TopMetal2 spacing (least 5.34 um), utilization (55.41%) and the abstract's antenna areas pass,
+and the judged files were unchanged during the runs.
+
 The far register hangs on a local tree that the tree builder built from a trunk tap, and the
 top's flow has no step that mends such a pin. A step that split register clock pins over
 0.16 ns of estimated slew at slow after the local trees was tried (commit 3dcfc79, flow variant

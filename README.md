@@ -56,7 +56,7 @@ Every figure comes from run records r23 (partition) and r24 (top), `make signoff
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.423 ns (func) and 4.542 ns (shift) at slow; across partitions at most 0.556 ns (clk_core, slow); clk_core to clk_half 0.439 ns, to clk_quarter 0.501 ns at slow, every other corner within budget (`make clock-tree`) | r23, r24 |
 | Flat timing across the hierarchy | no negative slack | setup +0.018 ns (func, slow); hold -0.004 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r24 |
 | Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
-| Reset outputs | no control output unknown after reset | @@RESET@@ | `make reset-outputs`, r23 and r24 netlists |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r23 and r24 netlists |
 | TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r24 |
 
 ## Using it
