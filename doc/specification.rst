@@ -849,7 +849,7 @@ Sizes and margins
 -----------------
 
 The plan's sizes came from the customer's estimates and from the requirements. This section
-sets them against the latest whole runs, run record r21 for the partition and r22 for the top on
+sets them against the latest whole runs, run record r23 for the partition and r24 for the top on
 that partition, and gives the margin that each leaves. A figure that was not measured again on
 them names the run before (r13 or r15). The figures are those of ``signoff``
 (``runs/signoff.csv`` and the logs in ``runs/signoff/``) unless a make target is named. A figure
@@ -870,8 +870,9 @@ that no run measured is marked as such.
      - 0.29 times
    * - partition, ``QUEUES_PER_BUS = 4``
      - 18,000
-     - 36,302 synthesized, 38,856 placed
-     - r21
+     - 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO, buffers and
+       ties aside
+     - r21, r23
      - 2.02 times synthesized
    * - block, top and four partitions
      - 83,000 placed
@@ -906,9 +907,9 @@ record r06, 10,059 standard cells. The placed standard cells of the final layout
      - 0.3% below the goal
    * - partition utilization, routed
      - 54%
-     - 55.10% (``make utilization``)
-     - r21
-     - 1.10 points above, within the check's 2 points
+     - 55.41% (``make utilization``)
+     - r23
+     - 1.41 points above, within the check's 2 points
    * - top outline
      - about 1.6:1, four partitions, three 40 um channels and two 35 um edge strips wide, at
        most 13.3 mm\ :sup:`2` (die-area goal)
@@ -976,13 +977,13 @@ a ``clk_half`` register, listed in ``signoff/pending``.
      - Run
    * - top
      - 1% (12 mV)
-     - 0.090% (1.08 mV), with the trunk buffers tied to the supply
-     - r22
+     - 0.093% (1.11 mV)
+     - r24
    * - partition
      - 2% (24 mV)
-     - 0.115% (1.37 mV)
-     - r21
+     - 0.1145% (1.37 mV)
+     - r23
 
 The drops of the two levels add, so the block's worst drop is the partition's plus at most
-0.090% from the top. ``signoff`` measures each level with ideal supplies at its own pins
+0.093% from the top. ``signoff`` measures each level with ideal supplies at its own pins
 (TopMetal2 at the top, TopMetal1 in the partition).
