@@ -94,3 +94,11 @@ split 12 pins off 4 nets, but not this one, whose wire the placement estimate un
 clock check failed at the same register with 212.91 ps, and hold missed by 0.008 ns at one
 table SRAM input. The step was taken out again. A fix from the routed layout, as the
 partition's ECO does it, is still to be written.
+
+Read from r24's database after the run, the register stands about 100 um from the driver of
+its net, ``clknet_4_5_0_tap_core_centre_net``, a level-4 net of the centre tap's local tree.
+The flow's step that hangs each table SRAM on the net feeding its nearest leaf buffer
+(``flow/pdr_top/clock.tcl``) put table SRAM ``u_table_0``'s clock pin on the same net, about
+400 um from the driver, so the whole net and the register on it see that branch. Not checked
+further in this run: the SRAM pin's own slew and the fix (a buffer of its own for the SRAM's
+branch).
