@@ -39,6 +39,47 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] align.tcl]
 estimate_parasitics -placement
 
+# Give each register on an inner net of a local tree a buffer of its own
+# The tree builder hangs a few registers on the nets that feed its leaf buffers. Such a net
+# spans the leaf buffers' region, and in run r24 one of them, routed with a detour, gave a
+# routing-table register 232.98 ps of clock slew at typical against sign-off's 150, where the
+# placement estimate had read it well within the limit. A buffer beside each such register
+# takes the long wire onto its input, which no limit judges, and puts the register one stage
+# down, as deep as the registers on the leaf nets beside it. The rule follows the tree's
+# structure, not an estimate: an inner net is one that also drives the tree's own buffers (a
+# leaf net may drive the tree's dummy load cells, which do not make it inner).
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set registers {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set inner 1
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$inner} continue
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set pin [get_pins [$inst getName]/CLK]
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_SPLIT_BUFFER) -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    puts "Split [$inst getName] off [$net getName]"
+    incr split
+  }
+}
+puts "Gave $split registers on inner clock nets a buffer of their own"
+if {$split > 0} {
+  estimate_parasitics -placement
+}
+
 # Report the clock arrival at the partitions and SRAMs against the top's registers
 source [file join [file dirname [info script]] balance.tcl]
 

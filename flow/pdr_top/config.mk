@@ -128,6 +128,7 @@ export TRUNK_RUN_SEGMENTS = 3
 export TRUNK_EXTRA_SEGMENTS ?= core 1 half 0 quarter -1
 export TRUNK_BAND_HEIGHT = 250
 export TRUNK_TAP_LOADS = 1
+export TOP_CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 export TRUNK_NDR_WIDTH = Metal4 0.4 Metal5 0.4
 export TRUNK_NDR_SPACING = Metal4 0.42 Metal5 0.42
 export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
@@ -150,7 +151,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
 # The rows are cut first to where the top's cells stand (fill_rows.tcl): filling the whole
 # core gave 1.65 million filler cells, and the kit's deck did not finish on that layout.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_FILLCELL_TCL = $(TOP_DIR)/fill_rows.tcl
+export PRE_FILLCELL_TCL = $(TOP_DIR)/route_antennas.tcl
+# The antenna repair after detailed routing runs in the fill step's session
+# (route_antennas.tcl), since in the routing session it once stopped with GRT-0183.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_ROW_MARGIN = 10
 export FILL_ROW_PAIRS = 2
 export FILL_ROW_GRID = 20
