@@ -418,11 +418,15 @@ Open items
 The block is not signed off. ``signoff/pending`` lists every miss with its figure, and the main
 ones for integration are these:
 
-* The partition is signed off (r23). The top fails sign-off's clock check on one register of
-  the routing table, whose clock pin reads 232.98 ps of slew at typical against 150 ps (r24).
-  Its setup and hold are met in both modes at every corner (+0.122 ns and +0.045 ns).
-* Flat timing across the hierarchy misses hold by 0.004 ns at fast on one scan input inside
-  partition 2, and ``clk_core`` to ``clk_quarter`` reads 0.501 ns against 0.5 ns at slow (r23,
-  r24).
+* The partition is signed off (r23). The top's latest run (r26) passed every sign-off item but
+  the pending row of r24's clock-pin miss, which the run showed closed (138.12 ps of clock-pin
+  slew at typical against 150 ps); its setup and hold are met in both modes at every corner
+  (+0.169 ns and +0.068 ns).
+* Flat timing across the hierarchy misses hold by 0.006 ns at fast on one scan input inside
+  partition 2, and ``clk_core`` to ``clk_quarter`` reads 0.516 ns against 0.5 ns at slow inside
+  partition 1 (r23 and r26; 0.004 ns and 0.501 ns on r23 and r24).
+* The clock table above is from r23 and r24. On r26's top, the slow corner in func reads
+  insertion up to 4.424 ns, skew across partitions at most 0.549 ns, and 0.447 ns and 0.516 ns
+  from ``clk_core`` to ``clk_half`` and ``clk_quarter``.
 * The figures that this document quotes from r13 and r15 were not measured again on r23 and
   r24.

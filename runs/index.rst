@@ -243,3 +243,13 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 203,844
+   * - :doc:`r26_top_clock_split`
+     - top on r23's views, a buffer for each register on an inner clock net, antenna repair in
+       the fill step's session
+     - GDS and top-level sign-off, FAIL on one item (the pending row of r24's closed miss)
+     - +0.169 (sign-off)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 204,510

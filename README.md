@@ -13,19 +13,24 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r24. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
+of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
 record r23.
 
-**Status: the partition is signed off; the top is not.** The latest whole run is `make
-signoff` at commit 1de6297 (run records r23 and r24), restarted from the partition's routed
-database of r21 with a new timing ECO, on a build folder kept from the runs before. The
-partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.026 ns, hold +0.052
-ns, no drc fault). The top `pdr_top`, built on the partition's views, ends in `SIGNOFF FAIL`
-with 29 checks passed and one failed: one register of the routing table, whose clock pin reads
-232.98 ps of slew at the typical corner against 150 ps. Its setup (+0.122 ns) and hold (+0.045
-ns), drc, lvs with the partition inside, IR drop and levels pass. The project's flat-timing
-check misses hold by 0.004 ns on one scan input and its clock-tree check misses one skew by
-1 ps. Every miss stands in `signoff/pending`.
+**Status: the partition is signed off; the top's latest run failed one item, the pending row
+of a miss that the run itself showed closed.** The partition `pdr_egress` ends in `SIGNOFF PASS` in
+run record r23 (`make signoff` at commit 1de6297, restarted from the partition's routed
+database of r21 with a new timing ECO; 29 checks passed, setup +0.026 ns, hold +0.052 ns, no
+drc fault). The top `pdr_top`, built on r23's views with the flow of commit 3d54cd2 (run
+record r26, flow variant `ms`), passed 30 checks in a top-level `signoff run`, and every item
+of the 31st, the clocks check, but one: r24's one miss, a routing-table register whose clock pin read 232.98 ps of slew at
+typical, is closed by a buffer beside each register that the tree builder hung on an inner
+clock net (138.12 ps now). The failed item is the pending row for that miss, which had not yet
+been removed, so the run ended in `SIGNOFF FAIL`; it is removed now, and the clean-clone run r27
+judges both levels again. The project's flat-timing check misses hold by 0.006 ns on one scan
+input inside a partition, and its clock-tree check reads 0.516 ns against 0.5 between
+`clk_core` and `clk_quarter` inside one partition (r23 and r26). Every miss stands in
+`signoff/pending`. Release 1.0 is not made: `make signoff` and `make handoff` from a clean
+clone (run record r27) had not ended when this was written.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -36,28 +41,30 @@ for the top.
 
 ## Targets and results
 
-Every figure comes from run records r23 (partition) and r24 (top), `make signoff` at commit
-1de6297, unless the row names another run.
+Partition figures come from run record r23 (`make signoff` at commit 1de6297) and top figures
+from run record r26 (a top-level `signoff run` of the flow at commit 3d54cd2 on r23's views,
+whose one failed item was the pending row of r24's closed miss), unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.026 ns; top setup +0.122 ns (func, slow) | r23, r24 |
-| Hold | met at every corner | partition +0.052 ns; top +0.045 ns (fast) | r23, r24 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.026 ns; top setup +0.169 ns (func, slow) | r23, r26 |
+| Hold | met at every corner | partition +0.052 ns; top +0.068 ns (fast) | r23, r26 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r23, r24 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r23, r24 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r23, r26 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r23, r26 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
 | Partition utilization | 54% routed | 55.41% (`make utilization`) | r23 |
-| Global routing | no overflow | 0 at both levels | r21 (partition routing, reused by r23), r24 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r23, r24 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.11 mV) | r23, r24 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 232.98 ps at one routing-table register (fails) and 0.250 ns | r23, r24 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.423 ns (func) and 4.542 ns (shift) at slow; across partitions at most 0.556 ns (clk_core, slow); clk_core to clk_half 0.439 ns, to clk_quarter 0.501 ns at slow, every other corner within budget (`make clock-tree`) | r23, r24 |
-| Flat timing across the hierarchy | no negative slack | setup +0.018 ns (func, slow); hold -0.004 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r24 |
+| Global routing | no overflow | 0 at both levels | r21 (partition routing, reused by r23), r26 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r23, r26 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.12 mV) | r23, r26 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 138.12 ps and 0.196 ns (r24 read 232.98 ps at one routing-table register) | r23, r26 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.424 ns (func) and 4.543 ns (shift) at slow; across partitions at most 0.549 ns (clk_core, slow); clk_core to clk_half 0.447 ns, to clk_quarter 0.516 ns at slow (fails), fast within budget (`make clock-tree`) | r23, r26 |
+| Flat timing across the hierarchy | no negative slack | setup +0.012 ns (func, slow); hold -0.006 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r26 |
 | Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
 | Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r23 and r24 netlists |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r24 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r26 |
 
 ## Using it
 
@@ -94,21 +101,20 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- The top fails sign-off's clock check on one register of the routing table
-  (`u_route_table.entry_0[38]`), whose clock pin reads 232.98 ps of slew at typical against
-  150 ps (r24). The top's local trees are built by the tree builder from the trunk taps, and
-  the top's flow has no step yet that mends a far clock pin after routing, as the partition's
-  ECO does. A split step before routing, judged on placement estimates, missed that pin in a
-  probe (r25 in the record of r24) and was taken out.
-- Flat timing across the hierarchy misses hold by 0.004 ns at fast, on the scan input of one
+- The top has not yet had a whole sign-off run without a failed item: run r26 passed every
+  check but the pending row of r24's clock-pin miss, which was still listed while it ran and
+  is now removed. The clean-clone run r27 judges both levels again.
+- Flat timing across the hierarchy misses hold by 0.006 ns at fast, on the scan input of one
   `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
-  and `clk_core` to `clk_quarter` reads 0.501 ns against 0.5 at slow (`make clock-tree`).
+  and `clk_core` to `clk_quarter` reads 0.516 ns against 0.5 at slow between two registers of
+  partition 1, whose `clk_core` tree spreads 0.52 ns from its pin (`make clock-tree`, r23 and
+  r26). Both lie inside the partition, whose ECO and tree were not run again after r23.
 - Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
   98 (design review F6). Their invariant proofs (`make formal-invariant-head_length`, `make
   formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
   failure.
 - Release 1.0 (hand-off views from a clean clone, the release record and `signoff run
-  --release`) waits for the top's sign-off.
+  --release`) waits for run r27.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
