@@ -415,13 +415,12 @@ final databases.
 Open items
 ----------
 
-The block is not signed off. ``signoff/pending`` lists every miss with its figure, and the main
+The block's two levels are signed off, but the release is not made. ``signoff/pending`` lists every miss with its figure, and the main
 ones for integration are these:
 
-* The partition is signed off (r23). The top's latest run (r26) passed every sign-off item but
-  the pending row of r24's clock-pin miss, which the run showed closed (138.12 ps of clock-pin
-  slew at typical against 150 ps); its setup and hold are met in both modes at every corner
-  (+0.169 ns and +0.068 ns).
+* Both levels end in ``SIGNOFF PASS`` in run r27, a ``make signoff`` from a clean clone
+  (partition setup +0.028 ns and hold +0.052 ns; top setup +0.173 ns, hold +0.068 ns and
+  138.12 ps of clock-pin slew at typical against 150 ps).
 * Flat timing across the hierarchy misses hold by 0.006 ns at fast on one scan input inside
   partition 2, and ``clk_core`` to ``clk_quarter`` reads 0.516 ns against 0.5 ns at slow inside
   partition 1 (r23 and r26; 0.004 ns and 0.501 ns on r23 and r24).

@@ -38,8 +38,25 @@ with setup +0.028 ns, hold +0.052 ns, 723,500 um2 of cells and 39.71 mW (log in
 Top
 ---
 
-At the time of this commit (02:45 UTC) the top's ``signoff run`` of r27 had passed lock, size,
-design, equiv, structure, crossings, placement, grid, antenna, parasitics, electrical, slack,
-corners, lvs, routing, clocks (13 of 13 items), constrained, exceptions and sdc, and was still
-running; the project's checks, ``make handoff`` and the ``--release`` runs had not ended. This
-record is completed when they end.
+The top built from synthesis in the clean clone took the same steps as r26's: 9 registers split
+off inner clock nets, no antenna violation after one round of repair in the fill step's
+session (non-default rule taken off 104 routed nets), setup +0.225 ns at slow and hold +0.070 ns
+at fast in the flow's final report. ``signoff run signoff/pdr_top.toml`` ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.173 ns (func, slow), hold +0.068 ns (fast), clock-pin slew 138.12 ps at typical
+(``u_reset_half.sync1``, 0 of 1,419 pins over 150), port skew at most 0.197 ns, drc with no
+fault, lvs with the partition inside, IR drop 0.093% (1.11 mV), mutants 100% and 90%, coverage
+100% of lines and 99.7% of branches, 183.87 mW and 204,512 um2 of cells (log in
+``runs/signoff/r27_pdr_top.log``).
+
+The top's control draw caught 18 of 20 mutants here and 19 of 20 in r26. Its second survivor,
+95, inverts the enqueue free-slot search's node 9 of the first level (``gen_level[1].gen_node[9]
+.gen_pair.low_found`` in ``rtl/pdr_lowest_one.sv``, line 29) in ``u_egress_1``; r26 counted two
+mutants proved equivalent and r27 one. It looks like partition survivor 10, which ``make
+formal-mutant-free_slot_tree`` proves equivalent under the header spacing that ``make
+formal-headers`` proves of the top, but that was not checked further in this run, and the
+survivor is listed in ``signoff/pending``.

@@ -16,21 +16,19 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
 record r23.
 
-**Status: the partition is signed off; the top's latest run failed one item, the pending row
-of a miss that the run itself showed closed.** The partition `pdr_egress` ends in `SIGNOFF PASS` in
-run record r23 (`make signoff` at commit 1de6297, restarted from the partition's routed
-database of r21 with a new timing ECO; 29 checks passed, setup +0.026 ns, hold +0.052 ns, no
-drc fault). The top `pdr_top`, built on r23's views with the flow of commit 3d54cd2 (run
-record r26, flow variant `ms`), passed 30 checks in a top-level `signoff run`, and every item
-of the 31st, the clocks check, but one: r24's one miss, a routing-table register whose clock pin read 232.98 ps of slew at
-typical, is closed by a buffer beside each register that the tree builder hung on an inner
-clock net (138.12 ps now). The failed item is the pending row for that miss, which had not yet
-been removed, so the run ended in `SIGNOFF FAIL`; it is removed now, and the clean-clone run r27
-judges both levels again. The project's flat-timing check misses hold by 0.006 ns on one scan
-input inside a partition, and its clock-tree check reads 0.516 ns against 0.5 between
-`clk_core` and `clk_quarter` inside one partition (r23 and r26). Every miss stands in
-`signoff/pending`. Release 1.0 is not made: `make signoff` and `make handoff` from a clean
-clone (run record r27) had not ended when this was written.
+**Status: both levels are signed off; two project checks and three mutants are still open.**
+Run record r27 is `make signoff` from a clean clone at commit 1cf73c9, on an empty build
+folder: the partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.028 ns,
+hold +0.052 ns, no drc fault), and the top `pdr_top`, built on its views, ends in `SIGNOFF
+PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin slew 138.12 ps, no drc
+fault). The top's clock-pin miss of r24 (232.98 ps) was closed by a buffer beside each
+register that the tree builder hangs on an inner clock net (run record r26). The project's
+flat-timing check misses hold by 0.006 ns on one scan input inside a partition, and its
+clock-tree check reads 0.516 ns against 0.5 between `clk_core` and `clk_quarter` inside one
+partition (r23 and r26); one partition survivor and two top survivors of the mutant draws are
+neither caught nor proved. Every miss stands in `signoff/pending`. Release 1.0 is not made:
+see the release record r27 for what of `make signoff`, `make handoff` and `signoff run
+--release` had ended when this was written.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -41,25 +39,24 @@ for the top.
 
 ## Targets and results
 
-Partition figures come from run record r23 (`make signoff` at commit 1de6297) and top figures
-from run record r26 (a top-level `signoff run` of the flow at commit 3d54cd2 on r23's views,
-whose one failed item was the pending row of r24's closed miss), unless the row names another
-run.
+Sign-off figures come from run record r27 (`make signoff` from a clean clone at commit
+1cf73c9), and the project's clock-tree and flat-timing figures from run record r26 (the same
+top flow on r23's partition), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.026 ns; top setup +0.169 ns (func, slow) | r23, r26 |
-| Hold | met at every corner | partition +0.052 ns; top +0.068 ns (fast) | r23, r26 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.173 ns (func, slow) | r27 |
+| Hold | met at every corner | partition +0.052 ns; top +0.068 ns (fast) | r27 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r23, r26 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r23, r26 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 90% | r27 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r27 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
 | Partition utilization | 54% routed | 55.41% (`make utilization`) | r23 |
-| Global routing | no overflow | 0 at both levels | r21 (partition routing, reused by r23), r26 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r23, r26 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.12 mV) | r23, r26 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 138.12 ps and 0.196 ns (r24 read 232.98 ps at one routing-table register) | r23, r26 |
+| Global routing | no overflow | 0 at both levels | r27 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r27 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.11 mV) | r27 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 138.12 ps and 0.197 ns (r24 read 232.98 ps at one routing-table register) | r27 |
 | Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.424 ns (func) and 4.543 ns (shift) at slow; across partitions at most 0.549 ns (clk_core, slow); clk_core to clk_half 0.447 ns, to clk_quarter 0.516 ns at slow (fails), fast within budget (`make clock-tree`) | r23, r26 |
 | Flat timing across the hierarchy | no negative slack | setup +0.012 ns (func, slow); hold -0.006 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r26 |
 | Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
@@ -101,20 +98,17 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- The top has not yet had a whole sign-off run without a failed item: run r26 passed every
-  check but the pending row of r24's clock-pin miss, which was still listed while it ran and
-  is now removed. The clean-clone run r27 judges both levels again.
 - Flat timing across the hierarchy misses hold by 0.006 ns at fast, on the scan input of one
   `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
   and `clk_core` to `clk_quarter` reads 0.516 ns against 0.5 at slow between two registers of
   partition 1, whose `clk_core` tree spreads 0.52 ns from its pin (`make clock-tree`, r23 and
   r26). Both lie inside the partition, whose ECO and tree were not run again after r23.
-- Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
-  98 (design review F6). Their invariant proofs (`make formal-invariant-head_length`, `make
+- Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor
+  98 (design review F6) and top survivor 95 of r27's draw, which r26's draw did not leave. Their invariant proofs (`make formal-invariant-head_length`, `make
   formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
   failure.
-- Release 1.0 (hand-off views from a clean clone, the release record and `signoff run
-  --release`) waits for run r27.
+- Release 1.0: run r27 is its release record, and it is not made while r27's project checks,
+  hand-off views and `--release` runs are not all recorded.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
