@@ -407,8 +407,112 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
 
 .. manifest-start
 
-``make handoff`` writes the manifest of the views here, once ``make signoff`` has judged the
-final databases.
+The views below were built by ``make handoff`` from the databases that ``make signoff`` judged
+(r27 at commit 1cf73c9), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - SHA-256
+   * - GDS
+     - ``pdr_top.gds``
+     - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds``
+     - ``4832e66b25b835e0469cf862f3dcc199e3618c9ddd9f5d1e510372d8b66dc73c``
+   * - GDS
+     - ``pdr_egress.gds``
+     - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds``
+     - ``ff156ea7b15917977004a71ba96676f97f5bfdff5f79d878349da05cf0335adf``
+   * - LEF
+     - ``pdr_egress.lef``
+     - copied from the judged ``build/views/pdr_egress.lef``
+     - ``8fe11173f3c7133ece2ee9b9040015a1342ec2270354f4e9698fb69e6e98d150``
+   * - LEF
+     - ``pdr_top.lef``
+     - ``make handoff``
+     - ``03c43d4f33e71e26349430b4280aebd0aef8b9bd094aeaf3493506cc6ba4b7a3``
+   * - Liberty
+     - ``pdr_egress_slow.lib``
+     - copied from the judged ``build/views/pdr_egress_slow.lib``
+     - ``1b698ed2e1db9b37e0f54d4643a367637c46a2fb9dc5a3089e296105b2f456f1``
+   * - Liberty
+     - ``pdr_top_slow.lib``
+     - ``make handoff``
+     - ``f582afe600bf6722f6a6a4323a4dc20c57f5d816b0df648ef80aeaad9257f816``
+   * - Liberty
+     - ``pdr_egress_typ.lib``
+     - copied from the judged ``build/views/pdr_egress_typ.lib``
+     - ``b5468498cff4eb5ea689c33d6b31067c8663c28b1a9f0b0a0b1d7925721ae380``
+   * - Liberty
+     - ``pdr_top_typ.lib``
+     - ``make handoff``
+     - ``134eae3f842fed5b34a123665757a1f3275f01edee35d02944864b067d31e687``
+   * - Liberty
+     - ``pdr_egress_fast.lib``
+     - copied from the judged ``build/views/pdr_egress_fast.lib``
+     - ``39fac55a5d46e6c1b942628879901944a4f38280995ef06ee50bd5e6da459b82``
+   * - Liberty
+     - ``pdr_top_fast.lib``
+     - ``make handoff``
+     - ``6f9a1c1e2a92582cebf531bbde7d925b39534f034b3c976f9fb4bf37a3038129``
+   * - Verilog
+     - ``pdr_top.v``
+     - copied from the judged ``build/signoff/pdr_top/layout/final.v``
+     - ``1bb5aed38a50481e37414a079e1393a7e730ae2cad3bebb14224414d5367615f``
+   * - Verilog with supplies
+     - ``pdr_top.pg.v``
+     - copied from the judged ``build/signoff/pdr_top/layout/final.pg.v``
+     - ``f3685343a17d721e7fd066271e8dd5ae7369a66638fb514650e7414e9e462f64``
+   * - SPEF
+     - ``pdr_top_slow.spef``
+     - copied from the judged ``build/signoff/pdr_top/parasitics/slow_1p08V_125C.spef``
+     - ``502cbab16e5c688157143753c387c11d6293d216fc9bf0789ad092bbcea231ad``
+   * - SPEF
+     - ``pdr_top_typ.spef``
+     - copied from the judged ``build/signoff/pdr_top/parasitics/typ_1p20V_25C.spef``
+     - ``b7adc8e23aa9a5cc7dde03b59f2a84cda4b44d52db07cac0146c31aa92174d14``
+   * - SPEF
+     - ``pdr_top_fast.spef``
+     - copied from the judged ``build/signoff/pdr_top/parasitics/fast_1p32V_m40C.spef``
+     - ``4434910578b75c1a19bba1ac17a0edad3d8b3a017f05aa743508f0b8f3881deb``
+   * - Verilog
+     - ``pdr_egress.v``
+     - copied from the judged ``build/signoff/pdr_egress/layout/final.v``
+     - ``27b02919fce120a81403d78b1a61bb231d44c7ebcf10e10268e54e286b7e8c3e``
+   * - Verilog with supplies
+     - ``pdr_egress.pg.v``
+     - copied from the judged ``build/signoff/pdr_egress/layout/final.pg.v``
+     - ``092bc16b752cae0f6feb4004c9c7496b08ce56b6704f2f572995871dfb92fb61``
+   * - SPEF
+     - ``pdr_egress_slow.spef``
+     - copied from the judged ``build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef``
+     - ``c2417a62ad86e0f5d53339544af2edc80fdfb23c78359a8bbb6b8e4567eb667c``
+   * - SPEF
+     - ``pdr_egress_typ.spef``
+     - copied from the judged ``build/signoff/pdr_egress/parasitics/typ_1p20V_25C.spef``
+     - ``b0713ff8a658ab628c1540d0f37bcd91c4af675484303746de10ed63788c3951``
+   * - SPEF
+     - ``pdr_egress_fast.spef``
+     - copied from the judged ``build/signoff/pdr_egress/parasitics/fast_1p32V_m40C.spef``
+     - ``d169ec2949b783d2c6ef7289fbda86255958791fd42b8dedffdd5960da0b9430``
+   * - SDC
+     - ``pdr_top_func.sdc``
+     - copied from the judged ``flow/constraints/pdr_top_func.sdc``
+     - ``52aeb10312551024956097d0deb4632e1b075a35f0ad03e468d77e8f2e2f9870``
+   * - SDC
+     - ``pdr_top_shift.sdc``
+     - copied from the judged ``flow/constraints/pdr_top_shift.sdc``
+     - ``902f58c70b4fe710e702327bae14bbedfeb0b0e764806db0cdcd3209186b339a``
+   * - SDC
+     - ``pdr_egress_func.sdc``
+     - copied from the judged ``flow/constraints/pdr_egress_func.sdc``
+     - ``2790d22ca76682c14c90c931ddce6592e614a14dfe078e6c23fd0d7c1f411379``
+   * - SDC
+     - ``pdr_egress_shift.sdc``
+     - copied from the judged ``flow/constraints/pdr_egress_shift.sdc``
+     - ``dea3859c8b593f2b0d4638494f30274071b5c94eaf5a74071bd2207817cc6fc6``
 
 .. manifest-end
 

@@ -253,3 +253,13 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 204,510
+   * - :doc:`r27_release_clean_clone`
+     - both levels from a clean clone: make signoff and make handoff
+     - GDS, whole sign-off PASS at both levels, project checks FAIL (two small misses), hand-off
+       views built
+     - +0.028 and +0.173 (sign-off)
+     - 0
+     - +0.052 and +0.068
+     - 0
+     - 0
+     - 723,499 and 204,512

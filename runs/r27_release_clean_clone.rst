@@ -60,3 +60,45 @@ mutants proved equivalent and r27 one. It looks like partition survivor 10, whic
 formal-mutant-free_slot_tree`` proves equivalent under the header spacing that ``make
 formal-headers`` proves of the top, but that was not checked further in this run, and the
 survivor is listed in ``signoff/pending``.
+
+Project checks
+--------------
+
+``make signoff`` then ran the project's checks on both levels' sign-off netlists and extraction
+(summary in ``runs/signoff/r27_summary.txt``). It ended in 13,795 s (230 minutes, from 00:17
+to 04:07 UTC, with the two ``--release`` runs beside it):
+
+.. code-block:: text
+
+   make signoff: FAIL, over target or not run: clock_tree_func_slow, flat_timing_func_fast, flat_timing_shift_fast
+
+``clk_core`` to ``clk_quarter`` reads 0.521 ns against 0.5 at slow (the same pair inside
+``u_egress_1`` as on r26, 0.516 ns there), and flat hold reads -0.014 ns at fast in func and
+shift on the same scan input inside ``u_egress_2`` (-0.006 ns on r26). Flat setup is +0.003 ns
+at slow. Scan shift (4 and 18 chains), reset outputs, TopMetal2 spacing, utilization (55.41%)
+and the abstract's antenna areas pass, and the judged files were unchanged during the runs.
+The partition's ECO result differs from r23's database by content (same figures within 2 ps),
+which is what moves these two figures.
+
+Hand-off views
+--------------
+
+``make handoff`` then built the 24 views of both levels from the judged databases and checked
+them against the record of judged files in 33 seconds (``handoff: check passed``); its manifest
+is in ``doc/integration.rst``. The whole clean-clone run, from the empty build folder to the
+checked views, took 400 minutes of wall time (169 for the partition's build, 230 for ``make
+signoff`` and 1 for ``make handoff``).
+
+Release runs
+------------
+
+``signoff run --release`` at both levels on r27's databases had not ended when this record was
+written (04:10 UTC); what each had printed is in ``runs/signoff/r27_release_pdr_egress.partial.log``
+and ``runs/signoff/r27_release_pdr_top.partial.log``. At the top, ``lvs`` stopped with an error
+(``inside/pdr_egress: nothing shows that this macro is clean: give its SPICE as netlist, or give
+its gds and sign that off first``; the partition's own runs were still going when it looked),
+and ``drc`` failed on 11,264 Metal1 pin shapes off the 5 nm grid, which lie inside the kit's
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` descriptor SRAM of partition 3 (read from the partition's
+database at the first marker, 4098.08, 659.14 um); the release bar checked the partition's
+inside, which the sign-off runs leave to the partition's own report. The partition's release
+run had passed every group it had reached. Release 1.0 is therefore not made.

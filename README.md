@@ -23,12 +23,13 @@ hold +0.052 ns, no drc fault), and the top `pdr_top`, built on its views, ends i
 PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin slew 138.12 ps, no drc
 fault). The top's clock-pin miss of r24 (232.98 ps) was closed by a buffer beside each
 register that the tree builder hangs on an inner clock net (run record r26). The project's
-flat-timing check misses hold by 0.006 ns on one scan input inside a partition, and its
-clock-tree check reads 0.516 ns against 0.5 between `clk_core` and `clk_quarter` inside one
-partition (r23 and r26); one partition survivor and two top survivors of the mutant draws are
-neither caught nor proved. Every miss stands in `signoff/pending`. Release 1.0 is not made:
-see the release record r27 for what of `make signoff`, `make handoff` and `signoff run
---release` had ended when this was written.
+flat-timing check misses hold by 0.014 ns on one scan input inside a partition, and its
+clock-tree check reads 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
+partition (r27), so `make signoff` as a whole fails; one partition survivor and two top survivors of the mutant draws are
+neither caught nor proved. Every miss stands in `signoff/pending`. `make handoff` built
+and checked the 24 hand-off views from r27's databases (manifest in `doc/integration.rst`).
+Release 1.0 is not made: the project checks above miss, and the `signoff run --release` runs
+had not ended when this was written (release record r27).
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -39,9 +40,8 @@ for the top.
 
 ## Targets and results
 
-Sign-off figures come from run record r27 (`make signoff` from a clean clone at commit
-1cf73c9), and the project's clock-tree and flat-timing figures from run record r26 (the same
-top flow on r23's partition), unless the row names another run.
+Every figure comes from run record r27 (`make signoff` from a clean clone at commit 1cf73c9;
+summary in `runs/signoff/r27_summary.txt`), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -52,16 +52,16 @@ top flow on r23's partition), unless the row names another run.
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 90% | r27 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r27 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
-| Partition utilization | 54% routed | 55.41% (`make utilization`) | r23 |
+| Partition utilization | 54% routed | 55.41% (`make utilization`) | r27 |
 | Global routing | no overflow | 0 at both levels | r27 |
 | DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r27 |
 | IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.11 mV) | r27 |
 | Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 138.12 ps and 0.197 ns (r24 read 232.98 ps at one routing-table register) | r27 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.424 ns (func) and 4.543 ns (shift) at slow; across partitions at most 0.549 ns (clk_core, slow); clk_core to clk_half 0.447 ns, to clk_quarter 0.516 ns at slow (fails), fast within budget (`make clock-tree`) | r23, r26 |
-| Flat timing across the hierarchy | no negative slack | setup +0.012 ns (func, slow); hold -0.006 ns at fast in func and shift on one scan input (`make flat-timing`) | r23, r26 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r23 and r24 netlists |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r23 and r24 netlists |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | least 5.34 um | `make topmetal2-spacing`, r26 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.426 ns (func) and 4.545 ns (shift) at slow; across partitions at most 0.546 ns (clk_core, slow); clk_core to clk_half 0.455 ns, to clk_quarter 0.521 ns at slow (fails), fast within budget (`make clock-tree`) | r27 |
+| Flat timing across the hierarchy | no negative slack | setup +0.003 ns (func, slow); hold -0.014 ns at fast in func and shift on one scan input (`make flat-timing`) | r27 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r27 |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r27 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r27 |
 
 ## Using it
 
@@ -98,9 +98,9 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- Flat timing across the hierarchy misses hold by 0.006 ns at fast, on the scan input of one
+- Flat timing across the hierarchy misses hold by 0.014 ns at fast (r27; 0.006 ns on r26), on the scan input of one
   `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
-  and `clk_core` to `clk_quarter` reads 0.516 ns against 0.5 at slow between two registers of
+  and `clk_core` to `clk_quarter` reads 0.521 ns (r27; 0.516 ns on r26) against 0.5 at slow between two registers of
   partition 1, whose `clk_core` tree spreads 0.52 ns from its pin (`make clock-tree`, r23 and
   r26). Both lie inside the partition, whose ECO and tree were not run again after r23.
 - Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor
