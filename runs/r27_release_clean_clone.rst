@@ -77,8 +77,9 @@ to 04:07 UTC, with the two ``--release`` runs beside it):
 shift on the same scan input inside ``u_egress_2`` (-0.006 ns on r26). Flat setup is +0.003 ns
 at slow. Scan shift (4 and 18 chains), reset outputs, TopMetal2 spacing, utilization (55.41%)
 and the abstract's antenna areas pass, and the judged files were unchanged during the runs.
-The partition's ECO result differs from r23's database by content (same figures within 2 ps),
-which is what moves these two figures.
+The partition's ECO result differs from r23's database by content (its sign-off figures agree
+within 2 ps), and the top was built on its views; which of the two moved these figures was not
+checked.
 
 Hand-off views
 --------------
