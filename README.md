@@ -98,17 +98,20 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
 
-- Flat timing across the hierarchy misses hold by 0.014 ns at fast (r27; 0.006 ns on r26), on the scan input of one
-  `clk_half` register fed from a `clk_quarter` register in partition 2 (`make flat-timing`),
-  and `clk_core` to `clk_quarter` reads 0.521 ns (r27; 0.516 ns on r26) against 0.5 at slow between two registers of
-  partition 1, whose `clk_core` tree spreads 0.52 ns from its pin (`make clock-tree`, r23 and
-  r26). Both lie inside the partition, whose ECO and tree were not run again after r23.
-- Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor
-  98 (design review F6) and top survivor 95 of r27's draw, which r26's draw did not leave. Their invariant proofs (`make formal-invariant-head_length`, `make
+- Flat timing across the hierarchy misses hold by 0.014 ns at fast (r27; 0.006 ns on r26) on
+  the scan input of one `clk_half` register fed from a `clk_quarter` register in partition 2
+  (`make flat-timing`), and `clk_core` to `clk_quarter` reads 0.521 ns (r27; 0.516 ns on r26)
+  against 0.5 at slow between two registers of partition 1, whose `clk_core` tree spreads
+  about 0.52 ns from its pin (`make clock-tree`). Both lie inside the partition, whose tree and
+  ECO were not changed after r23.
+- Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor 98
+  (design review F6) and top survivor 95 of r27's draw, which r26's draw did not leave. The
+  invariant proofs of the first two (`make formal-invariant-head_length`, `make
   formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
-  failure.
-- Release 1.0: run r27 is its release record, and it is not made while r27's project checks,
-  hand-off views and `--release` runs are not all recorded.
+  failure; survivor 95 has no proof of its own.
+- Release 1.0 is not made. Run r27 (clean clone: `make signoff`, `make handoff`) is the record
+  that it would name; its project checks miss as above, and its `signoff run --release` runs
+  had not ended when it was written (partial logs under `runs/signoff/`).
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
