@@ -100,12 +100,17 @@ Release runs
 
    SIGNOFF PASS pdr_egress: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``signoff run --release signoff/pdr_top.toml`` had not ended when this record was written
-(04:10 UTC); what it had printed is in ``runs/signoff/r27_release_pdr_top.partial.log``. Its
-``lvs`` stopped with an error (``inside/pdr_egress: nothing shows that this macro is clean:
+``signoff run --release signoff/pdr_top.toml`` ended at 04:32 UTC (log in
+``runs/signoff/r27_release_pdr_top.log``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pdr_top (not signed off): 29 passed; failed: drc, lvs; not applicable: frozen, rebuilt, faults
+
+Its ``lvs`` stopped with an error (``inside/pdr_egress: nothing shows that this macro is clean:
 give its SPICE as netlist, or give its gds and sign that off first``; the partition's release
-run was still going when it looked), and ``drc`` failed on 11,264 Metal1 pin shapes off the
-5 nm grid, which lie inside the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` descriptor SRAM of
+run had not ended when it looked), and ``drc`` failed on 11,264 Metal1 pin shapes off the 5 nm
+grid, which lie inside the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` descriptor SRAM of
 partition 3 (read from the partition's database at the first marker, 4098.08, 659.14 um); the
 release bar checked the partition's inside, which the sign-off runs leave to the partition's
-own report. Release 1.0 is therefore not made.
+own report. Neither was looked into further in this session. Release 1.0 is therefore not made.

@@ -29,7 +29,7 @@ partition (r27), so `make signoff` as a whole fails; one partition survivor and 
 neither caught nor proved. Every miss stands in `signoff/pending`. `make handoff` built
 and checked the 24 hand-off views from r27's databases (manifest in `doc/integration.rst`).
 Release 1.0 is not made: the project checks above miss, and the top's `signoff run --release`
-had not ended when this was written (release record r27).
+failed on drc and lvs (release record r27).
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -110,9 +110,10 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
   failure; survivor 95 has no proof of its own.
 - Release 1.0 is not made. Run r27 (clean clone: `make signoff`, `make handoff`) is the record
-  that it would name; its project checks miss as above; `signoff run --release` passed at the partition, and at the
-  top had reported an lvs error and an off-grid drc fault inside the kit's SRAM before the
-  session ended (logs under `runs/signoff/`).
+  that it would name; its project checks miss as above; `signoff run --release` passed at the partition and failed
+  at the top on drc (off-grid Metal1 pins inside the kit's 256x48 SRAM within a partition) and
+  lvs (an error: the partition was not yet shown clean when it looked); logs under
+  `runs/signoff/`.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
