@@ -59,7 +59,8 @@ The top's control draw caught 18 of 20 mutants here and 19 of 20 in r26. Its sec
 mutants proved equivalent and r27 one. It looks like partition survivor 10, which ``make
 formal-mutant-free_slot_tree`` proves equivalent under the header spacing that ``make
 formal-headers`` proves of the top, but that was not checked further in this run, and the
-survivor is listed in ``signoff/pending``.
+survivor is listed in ``signoff/pending``. The ``--release`` run of the top below, on the same
+databases, left only survivor 98.
 
 Project checks
 --------------
