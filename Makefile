@@ -210,6 +210,11 @@ EGRESS_ECO_STAMP := $(EGRESS_BUILD)/eco.stamp
 # registers that the round left in place read 184.66 ps of clock slew at typical, against
 # 150, after their net was rerouted.
 EGRESS_ECO_FINAL_STAMP := $(EGRESS_BUILD)/eco_final.stamp
+# A hold pass then runs once on the final pass's result, with larger cross-clock hold margins
+# for the scan hops out of clk_quarter (pdr_egress_eco_hold.sdc). A changed hold pass starts
+# again from the routed partition, so that the chain is always round, final pass, hold pass.
+EGRESS_ECO_HOLD_STAMP := $(EGRESS_BUILD)/eco_hold.stamp
+EGRESS_ECO_HOLD_SDC := flow/constraints/pdr_egress_eco_hold.sdc
 EGRESS_ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/eco_extract.tcl $(EGRESS_ECO_SDC)
 EGRESS_ECO_SETTINGS = $(EGRESS_ECO_HOLD_MARGIN) $(EGRESS_ECO_PASSES) $(EGRESS_ECO_CLOCK_DELAY) \
   $(EGRESS_ECO_CLOCK_SLEW) $(EGRESS_ECO_WEAK_SLACK) $(EGRESS_ECO_WEAK_SLEW) $(EGRESS_ECO_CLOCK_REACH) \
@@ -217,6 +222,9 @@ EGRESS_ECO_SETTINGS = $(EGRESS_ECO_HOLD_MARGIN) $(EGRESS_ECO_PASSES) $(EGRESS_EC
 
 .PHONY: egress-closed
 egress-closed: egress-final
+	if test -f $(EGRESS_ECO_HOLD_STAMP) && ! sha256sum --check --status $(EGRESS_ECO_HOLD_STAMP); then \
+	  rm -f $(EGRESS_ECO_STAMP) $(EGRESS_ECO_HOLD_STAMP); \
+	fi
 	if ! { test -f $(EGRESS_ECO_STAMP) && sha256sum --check --status $(EGRESS_ECO_STAMP) \
 	       && grep -qxF 'settings $(strip $(EGRESS_ECO_SETTINGS))' $(EGRESS_ECO_STAMP).settings; }; then \
 	  test ! -f $(EGRESS_ECO_STAMP) || test -f $(EGRESS_ECO_STAMP).route \
@@ -226,11 +234,17 @@ egress-closed: egress-final
 	  $(MAKE) --no-print-directory egress-eco && \
 	  sha256sum $(EGRESS_RESULTS)/5_route.odb $(EGRESS_ECO_SCRIPTS) > $(EGRESS_ECO_STAMP) && \
 	  echo 'settings $(strip $(EGRESS_ECO_SETTINGS))' > $(EGRESS_ECO_STAMP).settings && \
-	  rm -f $(EGRESS_ECO_FINAL_STAMP); \
+	  rm -f $(EGRESS_ECO_FINAL_STAMP) $(EGRESS_ECO_HOLD_STAMP); \
 	fi
-	if ! { test -f $(EGRESS_ECO_FINAL_STAMP) && sha256sum --check --status $(EGRESS_ECO_FINAL_STAMP); }; then \
+	if ! { test -f $(EGRESS_ECO_HOLD_STAMP) || { test -f $(EGRESS_ECO_FINAL_STAMP) \
+	       && sha256sum --check --status $(EGRESS_ECO_FINAL_STAMP); }; }; then \
 	  $(MAKE) --no-print-directory egress-eco EGRESS_ECO_PASSES=1 EGRESS_ECO_LOG=6_0_eco_final && \
 	  sha256sum $(EGRESS_RESULTS)/6_final.odb > $(EGRESS_ECO_FINAL_STAMP); \
+	fi
+	if ! { test -f $(EGRESS_ECO_HOLD_STAMP) && sha256sum --check --status $(EGRESS_ECO_HOLD_STAMP); }; then \
+	  $(MAKE) --no-print-directory egress-eco EGRESS_ECO_PASSES=1 EGRESS_ECO_LOG=6_0_eco_hold \
+	    EGRESS_ECO_SDC=$(EGRESS_ECO_HOLD_SDC) && \
+	  sha256sum $(EGRESS_RESULTS)/6_final.odb $(EGRESS_ECO_HOLD_SDC) flow/lib/eco.tcl > $(EGRESS_ECO_HOLD_STAMP); \
 	fi
 
 # Partition views for the top

@@ -149,7 +149,13 @@ foreach clock {core half quarter} {
   # Root and the run down to the centre
   # The run is cut into equal segments along its length.
   set name trunk_${clock}
-  set net [add_buffer ${name}_root $trunk_buffer $down_x $top_y $root]
+  set feed $root
+  if {[dict exists $::env(TRUNK_TRIM) $clock]} {
+    set trim [[ord::get_db] findMaster [dict get $::env(TRUNK_TRIM) $clock]]
+    set feed [add_buffer ${name}_trim $trim [expr {$down_x - 12.0}] [expr {$top_y + [to_um $row_height]}] $root]
+    lappend trunk_nets $feed
+  }
+  set net [add_buffer ${name}_root $trunk_buffer $down_x $top_y $feed]
   set root_net $net
   lappend trunk_nets $net
   set fall [expr {$top_y - $line_y}]
