@@ -126,12 +126,14 @@ export TRUNK_LINE_HEIGHT = 40
 export TRUNK_LINE_ROWS = 3
 export TRUNK_RUN_SEGMENTS = 3
 export TRUNK_EXTRA_SEGMENTS ?= core 1 half 0 quarter -1
-# A trim buffer between clk_core's gate and its root moves clk_core about 0.1 ns later at
-# slow. On run record r27, make clock-tree read 0.521 ns between a clk_quarter reset
-# synchronizer and the earliest clk_core register of its fan-out, against 0.5, and flat setup
-# from clk_half into clk_core stood at +0.003 ns. The partition's hold pass covers the scan
-# hops out of clk_quarter that this brings nearer (pdr_egress_eco_hold.sdc).
-export TRUNK_TRIM ?= core sg13g2_buf_4
+# A trim buffer between clk_core's gate and its root moves clk_core later. On run record r27,
+# make clock-tree read 0.521 ns between a clk_quarter reset synchronizer and the earliest
+# clk_core register of its fan-out, against 0.5, and flat setup from clk_half into clk_core
+# stood at +0.003 ns. At the tree step's estimate, sg13g2_buf_4 moved the partitions' clk_core
+# pins 0.045 ns later at slow and sg13g2_buf_1 0.098 ns (0.039 ns at fast), which leaves room
+# for the pins' spread after routing (up to 0.047 ns on r27). The partition's hold pass covers
+# the scan hops out of clk_quarter that this brings nearer (pdr_egress_eco_hold.sdc).
+export TRUNK_TRIM ?= core sg13g2_buf_1
 export TRUNK_BAND_HEIGHT = 250
 export TRUNK_TAP_LOADS = 1
 export TOP_CLOCK_SPLIT_BUFFER = sg13g2_buf_8
