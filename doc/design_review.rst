@@ -203,6 +203,8 @@ result yet.
        RTL by induction (``make formal-mutants``): 6 and 11 are registers whose readers are reset
        with them, and 10 changes a slot choice that only a header in the next cycle would use,
        which the top never sends (proved on the top's RTL: headers at least 8 cycles apart).
+       Top survivor 95 of run record r27 inverts only the low input of that node's found bit,
+       in ``u_egress_1``, and is proved the same way on the partition.
        Survivor 8 changes the comparison only for a head length whose low bits are not binary
        11. Every descriptor is written with 111 there, so it is equivalent unless a queue names
        an entry that no descriptor was written to, which no proof yet excludes. Survivor 98
@@ -213,10 +215,10 @@ result yet.
        with a PDU open on buses 7 and 15 in each quarter phase, takes a PDU for every link as
        the controller takes the first beat of the one ahead, and then requires that a quarter
        reset with every link idle leaves ``RESET_DROPS`` unchanged. ``make formal-mutants``
-       proves 6, 10 and 11, and ``make formal-mutants-bad`` fails on a counter that is never
-       reset, on a header gap of 9 cycles, on survivor 8's proof without its assumption and on
-       a wrong claim of each invariant named next. Survivors 8 and 98 stay open in
-       ``signoff/pending``. ``make formal-mutant-deficit_bit`` proves 8 only under a head length
+       proves 6, 10, 11 and top survivor 95, and ``make formal-mutants-bad`` fails on a counter
+       that is never reset, on a header gap of 9 cycles, on survivor 8's proof without its
+       assumption and on a wrong claim of each invariant named next. Survivors 8 and 98 stay open
+       in ``signoff/pending``. ``make formal-mutant-deficit_bit`` proves 8 only under a head length
        invariant that ``make formal-invariant-head_length`` has not proved within its hour, and
        ``make formal-mutant-link_count_zero``, the invariant for 98, has not either. On commit
        9fbda94 the sign-off mutant check scores the partition's draw 26 of 30 and 20 of 20 in

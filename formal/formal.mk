@@ -1,7 +1,9 @@
 # Proofs of the partition's mutants that no bench run can catch
 #
 #   formal-mutants       each closed mutant's equivalence proof, and the top's header spacing that
-#                        the free-slot search's proof rests on
+#                        the two free-slot search proofs rest on
+#   formal-mutant-free_slot_low
+#                        the proof of top survivor 95 on the partition, which covers every copy
 #   formal-mutants-bad   the bad cases in tests/cases, each of which must fail: an equivalence
 #                        proof on mutant_counter_reset.ys and on survivor 8 without its assumption,
 #                        the header proof with a gap of nine cycles, and the two invariants with
@@ -13,10 +15,10 @@
 #                        the invariant that would close top survivor 98 in every copy of the
 #                        partition (signoff/pending)
 #
-# Logs go to build/formal. Each equivalence proof takes 5 to 20 minutes on one thread and stops
+# Logs go to build/formal. Each equivalence proof takes 5 to 25 minutes on one thread and stops
 # at 40, and each invariant stops at an hour.
 
-FORMAL_MUTANTS := link_space event_reset free_slot_tree
+FORMAL_MUTANTS := link_space event_reset free_slot_tree free_slot_low
 
 # Modules whose outputs each invariant takes as free inputs
 HEAD_LENGTH_CUTS := 'pdr_dequeue*' 'pdr_egress_link*' 'pdr_egress_counters*' 'pdr_egress_registers*'

@@ -16,7 +16,7 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
 record r23.
 
-**Status: both levels are signed off; two project checks and three mutants are still open.**
+**Status: both levels are signed off; two project checks and two mutants are still open.**
 Run record r27 is `make signoff` from a clean clone at commit 1cf73c9, on an empty build
 folder: the partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.028 ns,
 hold +0.052 ns, no drc fault), and the top `pdr_top`, built on its views, ends in `SIGNOFF
@@ -25,7 +25,7 @@ fault). The top's clock-pin miss of r24 (232.98 ps) was closed by a buffer besid
 register that the tree builder hangs on an inner clock net (run record r26). The project's
 flat-timing check misses hold by 0.014 ns on one scan input inside a partition, and its
 clock-tree check reads 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
-partition (r27), so `make signoff` as a whole fails; one partition survivor and two top survivors of the mutant draws are
+partition (r27), so `make signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
 neither caught nor proved. Every miss stands in `signoff/pending`. `make handoff` built
 and checked the 24 hand-off views from r27's databases (manifest in `doc/integration.rst`).
 Release 1.0 is not made: the project checks above miss, and the top's `signoff run --release`
@@ -104,11 +104,12 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   against 0.5 at slow between two registers of partition 1, whose `clk_core` tree spreads
   about 0.52 ns from its pin (`make clock-tree`). Both lie inside the partition, whose tree and
   ECO were not changed after r23.
-- Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor 98
-  (design review F6) and top survivor 95 of r27's draw, which r26's draw did not leave. The
-  invariant proofs of the first two (`make formal-invariant-head_length`, `make
+- Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
+  98 (design review F6). Their invariant proofs (`make formal-invariant-head_length`, `make
   formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
-  failure; survivor 95 has no proof of its own.
+  failure. Top survivor 95 of r27's draw, which r26's draw did not leave, is proved equivalent
+  on the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s
+  on one thread).
 - Release 1.0 is not made. Run r27 (clean clone: `make signoff`, `make handoff`) is the record
   that it would name; its project checks miss as above; `signoff run --release` passed at the partition and failed
   at the top on drc (off-grid Metal1 pins inside the kit's 256x48 SRAM within a partition) and
