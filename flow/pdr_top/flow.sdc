@@ -18,6 +18,15 @@ set_output_delay {*}[at_mean_arrival clk_core] -min -0.15 [get_ports {scan_out[*
 # missed by 0.021 ns (run record r11), so the flow asks 0.1 ns more of these ports.
 set_input_delay {*}[at_mean_arrival clk_core] -min -0.1 [get_ports {ingress_data[*] ingress_valid ingress_last}]
 
+# Repair hold into the table SRAMs with more margin
+# The SRAMs take their clock from an inner net of the centre tap's tree, whose wire to the
+# pin the placement estimate reads short. In run r28's first build, u_table_0's clock pin came
+# out 0.15 ns later at fast than the flow had timed it, with 0.384 ns of slew and 0.607 ns of
+# hold time, and ten of its inputs from the AXI4-Lite registers missed hold by up to 0.213 ns
+# where the flow's repair had left them above its 0.1 ns margin. The flow asks 0.3 ns more of
+# every input of both SRAMs.
+set_clock_uncertainty -hold 0.35 [get_pins {u_route_table.u_table_0.u_macro/A_CLK u_route_table.u_table_1.u_macro/A_CLK}]
+
 # Repair the egress outputs' hold for scan shift too
 # In shift the egress outputs count from the mean arrival at the top's registers, which the
 # trunk puts up to 0.32 ns (slow) after the link registers of partitions 1 and 2, and 82 of
