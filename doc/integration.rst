@@ -8,9 +8,9 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. The latest whole run judged the partition of run record r23,
-which is signed off, and the top of run record r24, which is not. Figures that were not
-measured again on them quote the runs before, back to r13 and r15.
+Each figure below names its run. Release 1.0 holds the layouts of run record r27, a ``make
+signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off. Figures
+that were not measured again on them quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -124,12 +124,12 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run records r23 (partition) and r24 (top), with sign-off's extraction of both levels. The skew
+run record r27, with sign-off's extraction of both levels at the slow and fast corners. The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r23 and r24
+.. list-table:: Clock insertion and skew, r27
    :header-rows: 1
 
    * - Mode, corner
@@ -139,75 +139,55 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 3.530 to 4.423 ns
-     - 0.556 ns
+     - 3.507 to 4.426 ns
+     - 0.546 ns
      -
    * - func, slow
      - ``clk_half``
-     - 3.809 to 4.014 ns
-     - 0.176 ns
-     - 0.439 ns
+     - 3.806 to 3.985 ns
+     - 0.167 ns
+     - 0.455 ns
    * - func, slow
      - ``clk_quarter``
-     - 3.802 to 4.182 ns
-     - 0.380 ns
-     - 0.501 ns
-   * - func, typical
-     - ``clk_core``
-     - 2.275 to 2.891 ns
-     - 0.412 ns
-     -
-   * - func, typical
-     - ``clk_half``
-     - 2.431 to 2.581 ns
-     - 0.131 ns
-     - 0.303 ns
-   * - func, typical
-     - ``clk_quarter``
-     - 2.480 to 2.789 ns
-     - 0.309 ns
-     - 0.353 ns
+     - 3.788 to 4.170 ns
+     - 0.382 ns
+     - 0.521 ns
    * - func, fast
      - ``clk_core``
-     - 1.572 to 2.028 ns
-     - 0.302 ns
+     - 1.563 to 2.036 ns
+     - 0.297 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.640 to 1.790 ns
-     - 0.106 ns
-     - 0.265 ns
+     - 1.637 to 1.799 ns
+     - 0.104 ns
+     - 0.267 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.723 to 1.974 ns
+     - 1.722 to 1.972 ns
      - 0.251 ns
-     - 0.276 ns
+     - 0.289 ns
    * - shift, slow
      - ``scan_clk``
-     - 3.649 to 4.542 ns
-     - 0.652 ns
-     -
-   * - shift, typical
-     - ``scan_clk``
-     - 2.348 to 2.963 ns
-     - 0.514 ns
+     - 3.626 to 4.545 ns
+     - 0.663 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.620 to 2.077 ns
-     - 0.402 ns
+     - 1.611 to 2.084 ns
+     - 0.410 ns
      -
 
 The insertion is within 5.1 ns everywhere, and every skew is within its budget but one:
-``clk_quarter`` stands 0.501 ns from ``clk_core`` at slow, between the quarter reset
-synchronizer's output register of partition 2 and a ``clk_core`` register of its enqueue unit.
+``clk_quarter`` stands 0.521 ns from ``clk_core`` at slow, between the quarter reset
+synchronizer's output register of partition 1 and a ``clk_core`` register of its enqueue unit.
 That miss stands in ``signoff/pending``. The top's trunks reach the partitions' pins with
 ``clk_core`` one trunk buffer later and ``clk_quarter`` one earlier than ``clk_half``, because
 each partition clocks its divided clocks' registers later than ``clk_core``'s (specification,
 Clock trunks).
 
-Sign-off's clock check reads 83.7 ps of slew at the clock pins of the top (r15) and 117.9 ps at
-those of a partition (r13), against 150 ps at the typical corner.
+Sign-off's clock check reads 138.12 ps of slew at the clock pins of the top and 111.1 ps at
+those of a partition (r27), against 150 ps at the typical corner.
 
 Port timing
 -----------
@@ -519,17 +499,17 @@ The views below were built by ``make handoff`` from the databases that ``make si
 Open items
 ----------
 
-The block's two levels are signed off, but the release is not made. ``signoff/pending`` lists every miss with its figure, and the main
-ones for integration are these:
+This is release 1.0. Both levels end in ``SIGNOFF PASS`` in run r27, a ``make signoff`` from a
+clean clone (partition setup +0.028 ns and hold +0.052 ns; top setup +0.173 ns, hold +0.068 ns
+and 138.12 ps of clock-pin slew at typical against 150 ps), and ``signoff run --release`` passes
+at both levels on the same layouts. ``signoff/pending`` lists every miss with its figure, and
+the ones that matter for integration are these:
 
-* Both levels end in ``SIGNOFF PASS`` in run r27, a ``make signoff`` from a clean clone
-  (partition setup +0.028 ns and hold +0.052 ns; top setup +0.173 ns, hold +0.068 ns and
-  138.12 ps of clock-pin slew at typical against 150 ps).
-* Flat timing across the hierarchy misses hold by 0.006 ns at fast on one scan input inside
-  partition 2, and ``clk_core`` to ``clk_quarter`` reads 0.516 ns against 0.5 ns at slow inside
-  partition 1 (r23 and r26; 0.004 ns and 0.501 ns on r23 and r24).
-* The clock table above is from r23 and r24. On r26's top, the slow corner in func reads
-  insertion up to 4.424 ns, skew across partitions at most 0.549 ns, and 0.447 ns and 0.516 ns
-  from ``clk_core`` to ``clk_half`` and ``clk_quarter``.
-* The figures that this document quotes from r13 and r15 were not measured again on r23 and
-  r24.
+* Flat timing across the hierarchy misses hold by 0.014 ns at fast, in func and shift, on the
+  scan input of one ``clk_half`` register fed from a ``clk_quarter`` register inside partition 2
+  (r27). A scan hop of that kind is timed in func as well, though the scan enable is low there.
+* ``clk_core`` to ``clk_quarter`` reads 0.521 ns against 0.5 ns at slow inside partition 1, between
+  the quarter reset synchronizer's output and a ``clk_core`` register in its fan-out (r27).
+* Two mutants of the sign-off's draws, partition survivor 8 and top survivor 98, are neither
+  caught nor proved equivalent, because the invariant proofs that would close them time out.
+* The figures that this document quotes from r13 and r15 were not measured again on r27.

@@ -112,6 +112,19 @@ Its ``lvs`` stopped with an error (``inside/pdr_egress: nothing shows that this 
 give its SPICE as netlist, or give its gds and sign that off first``; the partition's release
 run had not ended when it looked), and ``drc`` failed on 11,264 Metal1 pin shapes off the 5 nm
 grid, which lie inside the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist`` descriptor SRAM of
-partition 3 (read from the partition's database at the first marker, 4098.08, 659.14 um); the
-release bar checked the partition's inside, which the sign-off runs leave to the partition's
-own report. Neither was looked into further in this session. Release 1.0 is therefore not made.
+partition 3 (read from the partition's database at the first marker, 4098.08, 659.14 um); with
+no clean report of the partition, the release bar checked the partition's inside.
+
+The top's ``--release`` run was made again on the same databases and views, on eight jobs, once
+the partition's release run had passed (it ended at 06:59 UTC after 71 minutes;
+log in ``runs/signoff/r27_release_pdr_top_rerun.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its ``drc`` and ``lvs`` passed with the partition as a black box, noted as ``passed in
+.../release/pdr_egress/report.json``, and the kit's table SRAM as a black box; ``drc`` notes
+that the kit's extra rules (a release of over 10,000 cells) and density were not run. Its mutant draw left only survivor 98. Both
+levels therefore pass ``signoff run --release`` on r27's layouts, and release 1.0 is made on
+this record, with the project checks' two misses above and two mutants listed as open.

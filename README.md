@@ -16,20 +16,18 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
 record r23.
 
-**Status: both levels are signed off; two project checks and two mutants are still open.**
-Run record r27 is `make signoff` from a clean clone at commit 1cf73c9, on an empty build
-folder: the partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.028 ns,
-hold +0.052 ns, no drc fault), and the top `pdr_top`, built on its views, ends in `SIGNOFF
-PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin slew 138.12 ps, no drc
-fault). The top's clock-pin miss of r24 (232.98 ps) was closed by a buffer beside each
-register that the tree builder hangs on an inner clock net (run record r26). The project's
-flat-timing check misses hold by 0.014 ns on one scan input inside a partition, and its
-clock-tree check reads 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
-partition (r27), so `make signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
-neither caught nor proved. Every miss stands in `signoff/pending`. `make handoff` built
-and checked the 24 hand-off views from r27's databases (manifest in `doc/integration.rst`).
-Release 1.0 is not made: the project checks above miss, and the top's `signoff run --release`
-failed on drc and lvs (release record r27).
+**Status: release 1.0.** Both levels are signed off and pass `signoff run --release`; two
+project checks and two mutants are still open. The release record is run r27
+(`runs/r27_release_clean_clone.rst`): `make signoff` and `make handoff` from a clean clone at
+commit 1cf73c9, on an empty build folder. The partition `pdr_egress` ends in `SIGNOFF PASS` (29
+checks passed, setup +0.028 ns, hold +0.052 ns, no drc fault), and the top `pdr_top`, built on
+its views, ends in `SIGNOFF PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin
+slew 138.12 ps, no drc fault). `signoff run --release` on the same layouts ends in `SIGNOFF
+PASS` at the partition (30 checks) and at the top (31 checks). The project's flat-timing check
+misses hold by 0.014 ns on one scan input inside a partition, and its clock-tree check reads
+0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one partition, so `make
+signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
+neither caught nor proved. Every miss stands in `signoff/pending`.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -94,6 +92,26 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 - `runs/index.rst`: the runs table and one record per run that decided something, with the
   sign-off logs of the full runs under `runs/signoff/`.
 
+## Release 1.0
+
+Release 1.0 is the commit whose README says so. It holds the design, flows and constraints of
+commit 1cf73c9 (later commits up to the release change records, documents, pending rows and
+the proof of top survivor 95, not the design or its flows) and the layouts of run record r27:
+
+| Item | Where |
+| --- | --- |
+| Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` |
+| Sign-off | `runs/signoff/r27_pdr_egress.log`, `r27_pdr_top.log`, `r27_release_pdr_egress.log`, `r27_release_pdr_top_rerun.log` (all `SIGNOFF PASS`) |
+| Project checks | `runs/signoff/r27_summary.txt` |
+| Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
+
+To rebuild it, clone the repository with `build` an empty folder, run `make signoff-build
+NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` and `make handoff`; in r27 this took
+400 minutes on eight threads. Then run `signoff run --release signoff/pdr_egress.toml --out
+build/release/pdr_egress` and, once it has passed, the same for `signoff/pdr_top.toml` with
+`--out build/release/pdr_top`: the top takes the partition as a black box only on a passed
+release report of the partition's own, and checks its inside otherwise.
+
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
@@ -110,12 +128,6 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   failure. Top survivor 95 of r27's draw, which r26's draw did not leave, is proved equivalent
   on the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s
   on one thread).
-- Release 1.0 is not made. Run r27 (clean clone: `make signoff`, `make handoff`) is the record
-  that it would name; its project checks miss as above; `signoff run --release` passed at the partition and failed
-  at the top on drc (off-grid Metal1 pins inside the kit's 256x48 SRAM within a partition) and
-  lvs (an error: the partition was not yet shown clean when it looked); logs under
-  `runs/signoff/`.
-
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
