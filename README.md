@@ -29,6 +29,11 @@ misses hold by 0.014 ns on one scan input inside a partition, and its clock-tree
 signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
 neither caught nor proved. Every miss stands in `signoff/pending`.
 
+**After the release.** Commit f67847e is release 1.0. The commits on main after it change the
+partition's ECO (a hold pass for the scan hops out of `clk_quarter`) and the top's flow (a trim
+buffer on the `clk_core` trunk, more hold margin into the table SRAMs) to close the two
+project-check misses; their run, r28, is not yet recorded, and the figures above are r27's.
+
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
 design review finding P5 (commits up to 5b972b5, "Withdraw any data beat that a core reset
