@@ -207,18 +207,18 @@ result yet.
        11. Every descriptor is written with 111 there, so it is equivalent unless a queue names
        an entry that no descriptor was written to, which no proof yet excludes. Survivor 98
        changes the count only if a link's controller takes the first beat of a PDU that the
-       link never counted, which no test can cause if the count is right, and no proof yet
-       excludes.
+       link never counted, which no test can cause if the count is right.
      - ``+test=backpressure,link_hold`` catches survivors 96 and 97. It resets the whole design
        with a PDU open on buses 7 and 15 in each quarter phase, takes a PDU for every link as
        the controller takes the first beat of the one ahead, and then requires that a quarter
        reset with every link idle leaves ``RESET_DROPS`` unchanged. ``make formal-mutants``
-       proves 6, 10 and 11, and ``make formal-mutants-bad`` fails on a counter that is never
+       proves 6, 10, 11 and 98, and ``make formal-mutants-bad`` fails on a counter that is never
        reset, on a header gap of 9 cycles, on survivor 8's proof without its assumption and on
-       a wrong claim of each invariant named next. Survivors 8 and 98 stay open in
-       ``signoff/pending``. ``make formal-mutant-deficit_bit`` proves 8 only under a head length
-       invariant that ``make formal-invariant-head_length`` has not proved within its hour, and
-       ``make formal-mutant-link_count_zero``, the invariant for 98, has not either. On commit
+       a wrong claim of each invariant named next. ``make formal-mutant-link_count_zero`` proves
+       98 equivalent by induction: after a reset of all three domains, no start without a take
+       finds the count at zero. Survivor 8 stays open in ``signoff/pending``, because ``make
+       formal-mutant-deficit_bit`` proves it only under a head length invariant that ``make
+       formal-invariant-head_length`` has not proved within its hour. On commit
        9fbda94 the sign-off mutant check scores the partition's draw 26 of 30 and 20 of 20 in
        control logic, with 8, 10, 11 and the ``space`` flag (now numbered 19) left, and the
        top's draw 30 of 30 and 19 of 20, with 98 left.

@@ -25,7 +25,7 @@ fault). The top's clock-pin miss of r24 (232.98 ps) was closed by a buffer besid
 register that the tree builder hangs on an inner clock net (run record r26). The project's
 flat-timing check misses hold by 0.014 ns on one scan input inside a partition, and its
 clock-tree check reads 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
-partition (r27), so `make signoff` as a whole fails; one partition survivor and two top survivors of the mutant draws are
+partition (r27), so `make signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
 neither caught nor proved. Every miss stands in `signoff/pending`. `make handoff` built
 and checked the 24 hand-off views from r27's databases (manifest in `doc/integration.rst`).
 Release 1.0 is not made: the project checks above miss, and the top's `signoff run --release`
@@ -77,7 +77,7 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
-| `make formal-mutants` | equivalence proofs of the partition's surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
+| `make formal-mutants` | proofs of the surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
 | `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
 | `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
 | `make help` | every target |
@@ -104,11 +104,13 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   against 0.5 at slow between two registers of partition 1, whose `clk_core` tree spreads
   about 0.52 ns from its pin (`make clock-tree`). Both lie inside the partition, whose tree and
   ECO were not changed after r23.
-- Three mutants are neither killed nor proved equivalent: partition survivor 8, top survivor 98
-  (design review F6) and top survivor 95 of r27's draw, which r26's draw did not leave. The
-  invariant proofs of the first two (`make formal-invariant-head_length`, `make
-  formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
-  failure; survivor 95 has no proof of its own.
+- Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
+  95 of r27's draw, which r26's draw did not leave. The head length invariant that survivor 8's
+  proof assumes (`make formal-invariant-head_length`) times out after an hour, which counts as
+  a failure, and survivor 95 has no proof of its own. Top survivor 98 (design review F6) is
+  proved equivalent: `make formal-mutant-link_count_zero` proves by induction, with its
+  auxiliary invariants, that no start without a take finds the link's count at zero (143 s,
+  160 s of processor time).
 - Release 1.0 is not made. Run r27 (clean clone: `make signoff`, `make handoff`) is the record
   that it would name; its project checks miss as above; `signoff run --release` passed at the partition and failed
   at the top on drc (off-grid Metal1 pins inside the kit's 256x48 SRAM within a partition) and
