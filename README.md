@@ -16,7 +16,7 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
 record r23.
 
-**Status: both levels are signed off; two project checks and three mutants are still open.**
+**Status: both levels are signed off; two project checks and two mutants are still open.**
 Run record r27 is `make signoff` from a clean clone at commit 1cf73c9, on an empty build
 folder: the partition `pdr_egress` ends in `SIGNOFF PASS` (29 checks passed, setup +0.028 ns,
 hold +0.052 ns, no drc fault), and the top `pdr_top`, built on its views, ends in `SIGNOFF
