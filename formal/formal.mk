@@ -19,7 +19,7 @@
 
 FORMAL_MUTANTS := link_space event_reset free_slot_tree
 
-# Modules whose outputs each invariant takes as free inputs
+# Modules whose outputs the head length invariant takes as free inputs
 HEAD_LENGTH_CUTS := 'pdr_dequeue*' 'pdr_egress_link*' 'pdr_egress_counters*' 'pdr_egress_registers*'
 
 # Wires of the flat partition that the link count induction takes as free inputs: the queue
