@@ -33,6 +33,8 @@ neither caught nor proved. Every miss stands in `signoff/pending`.
 partition's ECO (a hold pass for the scan hops out of `clk_quarter`) and the top's flow (a trim
 buffer on the `clk_core` trunk, more hold margin into the table SRAMs) to close the two
 project-check misses; their run, r28, is not yet recorded, and the figures above are r27's.
+Top survivor 98 has since been proved equivalent by induction (`make
+formal-mutant-link_count_zero`), which leaves partition survivor 8 as the one open mutant.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -80,7 +82,7 @@ off.
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
 | `make checks` | the project's own checks on sign-off's final netlists and parasitics |
-| `make formal-mutants` | equivalence proofs of the partition's surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
+| `make formal-mutants` | proofs of the surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
 | `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
 | `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
 | `make help` | every target |
@@ -127,12 +129,14 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Th
   against 0.5 at slow between two registers of partition 1, whose `clk_core` tree spreads
   about 0.52 ns from its pin (`make clock-tree`). Both lie inside the partition, whose tree and
   ECO were not changed after r23.
-- Two mutants are neither killed nor proved equivalent: partition survivor 8 and top survivor
-  98 (design review F6). Their invariant proofs (`make formal-invariant-head_length`, `make
-  formal-mutant-link_count_zero`) time out after an hour, and each time-out counts as a
-  failure. Top survivor 95 of r27's draw, which r26's draw did not leave, is proved equivalent
-  on the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s
-  on one thread).
+- Two mutants, partition survivor 8 and top survivor 98 (design review F6), were neither
+  killed nor proved equivalent at the release. The head length invariant that survivor 8's
+  proof assumes (`make formal-invariant-head_length`) times out after an hour, which counts as
+  a failure. Top survivor 98 is now proved equivalent: `make formal-mutant-link_count_zero`
+  proves by induction, with its auxiliary invariants, that no start without a take finds the
+  link's count at zero (143 s, 160 s of processor time). Top survivor 95 of r27's draw, which
+  r26's draw did not leave, is proved equivalent on the partition under the top's header
+  spacing (`make formal-mutant-free_slot_low`, 1,323 s on one thread).
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
