@@ -478,7 +478,11 @@ rising edges are used, so this duty cycle has no effect on timing.
 edge that first samples it high. The counter is reloaded so that both divided clocks rise at
 S+3 and then keep the new phase. A re-phase may only stretch a divided cycle, never shorten it.
 When the last quarter edge came at S or S+1, the edge at S+3 would come too early, so both
-divided clocks are held off until S+7. The longest divided cycle is therefore seven core cycles.
+divided clocks are held off until S+7. After one pulse the longest divided cycle is therefore
+seven core cycles. A second pulse that comes four core cycles after the first can hold a
+quarter edge off once more, to eight core cycles, and the quarter cycle lies between four and
+eight core cycles in every case (``formal/invariants/clock_period.sv``, proved with the link
+count invariant).
 The interface specification, Clocks and phases, gives the full rule and the registered
 ``half_phase`` and ``quarter_phase`` outputs, which are copies of the gate enables and are high in
 the core cycles that end with a divided edge. The counter has no reset, because any state is a
