@@ -8,6 +8,7 @@
 #   utilization          routed utilization of the partition
 #   checks               every check above
 #   checks-bad           every check on its bad input in tests/cases, each of which must fail
+#   flat-pairs           flat slack by clock pair and place, a report without a verdict
 #
 # Each check also has a target NAME-bad. The checks read sign-off's final netlists and
 # parasitics once a full run has written them for both levels. Until then they read views
@@ -169,6 +170,15 @@ flat-timing: $(foreach run,$(CHECKS_RUNS),$(CHECKS_BUILD)/flat_timing_$(run).log
 $(CHECKS_BUILD)/flat_timing_%.log: checks-always $(CHECKS_VIEWS)
 	$(call checks_run,$@,$(call checks_flat,$(call checks_mode,$*),$(call checks_corner,$*)) \
 	  sta -no_init -exit scripts/flat_timing.tcl)
+
+# Flat slack by clock pair and by place (inside a partition, the top, or between them), a
+# report without a verdict that shows how far each pair of clocks is from its limit.
+.PHONY: flat-pairs
+flat-pairs: $(foreach run,$(CHECKS_RUNS),$(CHECKS_BUILD)/flat_pairs_$(run).log)
+
+$(CHECKS_BUILD)/flat_pairs_%.log: checks-always $(CHECKS_VIEWS)
+	$(call checks_run,$@,$(call checks_flat,$(call checks_mode,$*),$(call checks_corner,$*)) \
+	  sta -no_init -exit scripts/flat_pairs.tcl)
 
 # Sixteen delay cells on the broadcast valid input of partition 2 break setup from the top's
 # repeater, which only a flat run sees.
