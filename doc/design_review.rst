@@ -258,8 +258,11 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        ``clk_core`` and one fewer for ``clk_quarter``, because the partition clocks its
        divided clocks' registers later than ``clk_core``'s (run record r24). ``make
        clock-tree`` on r23 and r24 passes insertion (at most 4.542 ns) and every skew at slow,
-       typical and fast in both modes but one: ``clk_core`` to ``clk_quarter`` reads 0.501 ns
-       at slow in ``func``, listed in ``signoff/pending``.
+       typical and fast in both modes but one: ``clk_core`` to ``clk_quarter`` read 0.501 ns
+       at slow in ``func`` (0.521 ns on r27). A trim buffer after ``clk_core``'s gate now moves
+       that clock 0.1 ns later at slow, and ``make clock-tree`` on r28 passes every figure in
+       both modes at slow and fast: insertion at most 4.637 ns, skew across partitions at most
+       0.579 ns, ``clk_core`` to ``clk_half`` 0.384 ns and to ``clk_quarter`` 0.449 ns.
    * - P2
      - The partition's ``clk_core`` tree spread by about 1 ns, from the control region to the
        link registers, with leaf buffers up to 1,140 um from their registers, and its three
@@ -289,9 +292,11 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        round now gives every weak driver of a slow net on a near-failing path a stronger drive,
        and repairs cross-clock paths with 0.25 ns more setup and 0.10 to 0.15 ns more hold
        margin for the top's trunks; a final pass on the round's result mends what the round
-       routed again. Flat timing across the hierarchy meets setup (+0.018 ns at slow) and
-       misses hold by 0.004 ns at fast on one scan input (r23 and r24, ``make flat-timing``),
-       listed in ``signoff/pending``.
+       routed again. Flat timing across the hierarchy met setup (+0.018 ns at slow) and missed
+       hold by 0.004 ns at fast on one scan input (r23 and r24, ``make flat-timing``; -0.014 ns
+       on r27). A hold pass after the final pass now repairs the scan hops out of
+       ``clk_quarter`` with 0.10 ns more margin, and on r28 flat timing meets setup (+0.040 ns
+       at slow) and hold (+0.031 ns at fast) in both modes at both corners.
    * - P4
      - The egress links' budgets at the top counted from each partition's ``clk_quarter`` pin,
        not from the link registers' arrival as every other port does, which hid the

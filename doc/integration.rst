@@ -9,8 +9,11 @@ map and the behaviour at the ports are given in the interface specification, and
 behind them in the specification.
 
 Each figure below names its run. Release 1.0 holds the layouts of run record r27, a ``make
-signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off. Figures
-that were not measured again on them quote the runs before, back to r13 and r15.
+signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off. The
+views in the manifest below and the clock figures are those of run record r28, a later ``make
+signoff`` in which both levels are signed off and every project check passes; r28 is not a
+release, since it was not run from a clean clone and ``signoff run --release`` was not run on
+it. Figures that were not measured again quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -124,12 +127,12 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run record r27, with sign-off's extraction of both levels at the slow and fast corners. The skew
+run record r28, with sign-off's extraction of both levels at the slow and fast corners. The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r27
+.. list-table:: Clock insertion and skew, r28
    :header-rows: 1
 
    * - Mode, corner
@@ -139,55 +142,52 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 3.507 to 4.426 ns
-     - 0.546 ns
+     - 3.612 to 4.523 ns
+     - 0.534 ns
      -
    * - func, slow
      - ``clk_half``
-     - 3.806 to 3.985 ns
-     - 0.167 ns
-     - 0.455 ns
+     - 3.804 to 4.047 ns
+     - 0.169 ns
+     - 0.384 ns
    * - func, slow
      - ``clk_quarter``
-     - 3.788 to 4.170 ns
-     - 0.382 ns
-     - 0.521 ns
+     - 3.793 to 4.191 ns
+     - 0.398 ns
+     - 0.449 ns
    * - func, fast
      - ``clk_core``
-     - 1.563 to 2.036 ns
-     - 0.297 ns
+     - 1.606 to 2.085 ns
+     - 0.287 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.637 to 1.799 ns
-     - 0.104 ns
-     - 0.267 ns
+     - 1.683 to 1.793 ns
+     - 0.107 ns
+     - 0.269 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.722 to 1.972 ns
-     - 0.251 ns
-     - 0.289 ns
+     - 1.726 to 1.988 ns
+     - 0.263 ns
+     - 0.271 ns
    * - shift, slow
      - ``scan_clk``
-     - 3.626 to 4.545 ns
-     - 0.663 ns
+     - 3.726 to 4.637 ns
+     - 0.579 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.611 to 2.084 ns
-     - 0.410 ns
+     - 1.653 to 2.132 ns
+     - 0.382 ns
      -
 
-The insertion is within 5.1 ns everywhere, and every skew is within its budget but one:
-``clk_quarter`` stands 0.521 ns from ``clk_core`` at slow, between the quarter reset
-synchronizer's output register of partition 1 and a ``clk_core`` register of its enqueue unit.
-That miss stands in ``signoff/pending``. The top's trunks reach the partitions' pins with
-``clk_core`` one trunk buffer later and ``clk_quarter`` one earlier than ``clk_half``, because
-each partition clocks its divided clocks' registers later than ``clk_core``'s (specification,
-Clock trunks).
+The insertion is within 5.1 ns everywhere, and every skew is within its budget. The top's
+trunks reach the partitions' pins with ``clk_core`` one trunk buffer and one trim buffer later,
+and ``clk_quarter`` one trunk buffer earlier, than ``clk_half``, because each partition clocks
+its divided clocks' registers later than ``clk_core``'s (specification, Clock trunks).
 
-Sign-off's clock check reads 138.12 ps of slew at the clock pins of the top and 111.1 ps at
-those of a partition (r27), against 150 ps at the typical corner.
+Sign-off's clock check reads 138.83 ps of slew at the clock pins of the top and 110.96 ps at
+those of a partition (r28), against 150 ps at the typical corner.
 
 Port timing
 -----------
@@ -388,7 +388,7 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
 .. manifest-start
 
 The views below were built by ``make handoff`` from the databases that ``make signoff`` judged
-(r27 at commit 1cf73c9), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
+(r28 at commit 6cd6121), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -400,11 +400,11 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - GDS
      - ``pdr_top.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds``
-     - ``4832e66b25b835e0469cf862f3dcc199e3618c9ddd9f5d1e510372d8b66dc73c``
+     - ``f2f43d2d6efe387a202775acec7c18ee799b9feeef8665c5709763b87110b87f``
    * - GDS
      - ``pdr_egress.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds``
-     - ``ff156ea7b15917977004a71ba96676f97f5bfdff5f79d878349da05cf0335adf``
+     - ``4d0265d95096029139ac8831da67f93bab34ce750b194390b4ad249e90e7098f``
    * - LEF
      - ``pdr_egress.lef``
      - copied from the judged ``build/views/pdr_egress.lef``
@@ -416,67 +416,67 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Liberty
      - ``pdr_egress_slow.lib``
      - copied from the judged ``build/views/pdr_egress_slow.lib``
-     - ``1b698ed2e1db9b37e0f54d4643a367637c46a2fb9dc5a3089e296105b2f456f1``
+     - ``98b6da11f34ece4c4de7157d72a9b44cd6243b3a9e32b79ab7598a536a47c834``
    * - Liberty
      - ``pdr_top_slow.lib``
      - ``make handoff``
-     - ``f582afe600bf6722f6a6a4323a4dc20c57f5d816b0df648ef80aeaad9257f816``
+     - ``3cac1f206d9a7f7ba0486ea4ad091858770821b10ee00ad8f223cba0d479bf05``
    * - Liberty
      - ``pdr_egress_typ.lib``
      - copied from the judged ``build/views/pdr_egress_typ.lib``
-     - ``b5468498cff4eb5ea689c33d6b31067c8663c28b1a9f0b0a0b1d7925721ae380``
+     - ``3b47e8a0d51b532e69332f70bae76495aa4a0cadcd091bfe64f9a5ac3e93d90c``
    * - Liberty
      - ``pdr_top_typ.lib``
      - ``make handoff``
-     - ``134eae3f842fed5b34a123665757a1f3275f01edee35d02944864b067d31e687``
+     - ``eae4207c3b8bc529de4b5403d21cf624c0ca0d946cf0ad343bf717bd6c64875f``
    * - Liberty
      - ``pdr_egress_fast.lib``
      - copied from the judged ``build/views/pdr_egress_fast.lib``
-     - ``39fac55a5d46e6c1b942628879901944a4f38280995ef06ee50bd5e6da459b82``
+     - ``a735bdbd2827b336bec740865dbba376d0e6aa486228573d2a2c27bdad90f910``
    * - Liberty
      - ``pdr_top_fast.lib``
      - ``make handoff``
-     - ``6f9a1c1e2a92582cebf531bbde7d925b39534f034b3c976f9fb4bf37a3038129``
+     - ``444cdcb59aa1ae45e626d8cd24b1bde8b9016ee5155e31e43dc64008f6c32503``
    * - Verilog
      - ``pdr_top.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.v``
-     - ``1bb5aed38a50481e37414a079e1393a7e730ae2cad3bebb14224414d5367615f``
+     - ``b0472ab0522299f9f33f11078538f4095b07f93848f3122ea7652e546621252d``
    * - Verilog with supplies
      - ``pdr_top.pg.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.pg.v``
-     - ``f3685343a17d721e7fd066271e8dd5ae7369a66638fb514650e7414e9e462f64``
+     - ``2a3fae7ffbbbef63a174008884a67461117b38d1e4460f239c47d8370276dd45``
    * - SPEF
      - ``pdr_top_slow.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/slow_1p08V_125C.spef``
-     - ``502cbab16e5c688157143753c387c11d6293d216fc9bf0789ad092bbcea231ad``
+     - ``62ee5c299828156225d9ca5d025a7839a0632b6563426554eebf1c39af3220f8``
    * - SPEF
      - ``pdr_top_typ.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/typ_1p20V_25C.spef``
-     - ``b7adc8e23aa9a5cc7dde03b59f2a84cda4b44d52db07cac0146c31aa92174d14``
+     - ``13bd9f64f225fbf7e1bce031afe69a9f65fd392b78fbe2d9d88c071f7848a97c``
    * - SPEF
      - ``pdr_top_fast.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/fast_1p32V_m40C.spef``
-     - ``4434910578b75c1a19bba1ac17a0edad3d8b3a017f05aa743508f0b8f3881deb``
+     - ``ebc2365d08c6f1e7a780503afd35c0cff65014b5f2ec17d60480e6bdcddd4f92``
    * - Verilog
      - ``pdr_egress.v``
      - copied from the judged ``build/signoff/pdr_egress/layout/final.v``
-     - ``27b02919fce120a81403d78b1a61bb231d44c7ebcf10e10268e54e286b7e8c3e``
+     - ``7f1e989387a2ebe134eb1508ba44d9828ab1c07cfd0af47be43c8a14b971f488``
    * - Verilog with supplies
      - ``pdr_egress.pg.v``
      - copied from the judged ``build/signoff/pdr_egress/layout/final.pg.v``
-     - ``092bc16b752cae0f6feb4004c9c7496b08ce56b6704f2f572995871dfb92fb61``
+     - ``3833189b96863227f01315559ee69548bf2d4ba757944b7ec2b4486e5903db03``
    * - SPEF
      - ``pdr_egress_slow.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef``
-     - ``c2417a62ad86e0f5d53339544af2edc80fdfb23c78359a8bbb6b8e4567eb667c``
+     - ``5451de708c1becb9c62ee2cbc666a0be1725898defddf0e1c44632ba58638e1a``
    * - SPEF
      - ``pdr_egress_typ.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/typ_1p20V_25C.spef``
-     - ``b0713ff8a658ab628c1540d0f37bcd91c4af675484303746de10ed63788c3951``
+     - ``ca7105aab4f384b0ac37ae6385c510e3d584c056b438e138d639833152e0cecc``
    * - SPEF
      - ``pdr_egress_fast.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/fast_1p32V_m40C.spef``
-     - ``d169ec2949b783d2c6ef7289fbda86255958791fd42b8dedffdd5960da0b9430``
+     - ``e46f95df357693eceb4100122fe0ae2bf6ecb10dec5b49a72af47874b8789571``
    * - SDC
      - ``pdr_top_func.sdc``
      - copied from the judged ``flow/constraints/pdr_top_func.sdc``
@@ -499,17 +499,17 @@ The views below were built by ``make handoff`` from the databases that ``make si
 Open items
 ----------
 
-This is release 1.0. Both levels end in ``SIGNOFF PASS`` in run r27, a ``make signoff`` from a
-clean clone (partition setup +0.028 ns and hold +0.052 ns; top setup +0.173 ns, hold +0.068 ns
-and 138.12 ps of clock-pin slew at typical against 150 ps), and ``signoff run --release`` passes
-at both levels on the same layouts. ``signoff/pending`` lists every miss with its figure, and
-the ones that matter for integration are these:
+Release 1.0 (run r27) is signed off at both levels and passes ``signoff run --release`` at
+both, with two project-check misses: flat hold -0.014 ns at fast on one scan input inside
+partition 2, and 0.521 ns between ``clk_core`` and ``clk_quarter`` registers inside partition 1.
+Run r28 closes both (flat hold +0.031 ns, 0.449 ns) with a hold pass in the partition's ECO and
+a trim buffer on the top's ``clk_core`` trunk, and its views are the ones listed above.
+``signoff/pending`` lists what is still open:
 
-* Flat timing across the hierarchy misses hold by 0.014 ns at fast, in func and shift, on the
-  scan input of one ``clk_half`` register fed from a ``clk_quarter`` register inside partition 2
-  (r27). A scan hop of that kind is timed in func as well, though the scan enable is low there.
-* ``clk_core`` to ``clk_quarter`` reads 0.521 ns against 0.5 ns at slow inside partition 1, between
-  the quarter reset synchronizer's output and a ``clk_core`` register in its fan-out (r27).
-* Two mutants of the sign-off's draws, partition survivor 8 and top survivor 98, are neither
-  caught nor proved equivalent, because the invariant proofs that would close them time out.
-* The figures that this document quotes from r13 and r15 were not measured again on r27.
+* Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
+  because the invariant proof that would close it times out.
+* r28 is not a release: a ``make signoff`` and ``make handoff`` from a clean clone and
+  ``signoff run --release`` at both levels have not been run on it.
+* The latest top-level register sees ``scan_clk`` 4.637 ns after the port at slow in r28, within
+  the specification's 5.1 ns but over the 4.6 ns that the closure plan keeps spare.
+* The figures that this document quotes from r13 and r15 were not measured again on r28.

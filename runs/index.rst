@@ -263,3 +263,13 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 723,499 and 204,512
+   * - :doc:`r28_closure_hold_pass`
+     - partition: r27's ECO and a hold pass; top from synthesis with a ``clk_core`` trim buffer
+       and more hold margin into the table SRAMs
+     - GDS, whole sign-off PASS at both levels, every project check PASS, hand-off views built
+     - +0.028 and +0.169 (sign-off)
+     - 0
+     - +0.052 and +0.032
+     - 0
+     - 0
+     - 723,956 and 204,730

@@ -13,27 +13,33 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r26. `runs/pictures/pdr_egress_routed.png` shows the routed partition of run
-record r23.
+of run record r28. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
+run.
 
-**Status: release 1.0.** Both levels are signed off and pass `signoff run --release`; two
-project checks and two mutants are still open. The release record is run r27
+**Status: release 1.0 is made on run r27, and run r28 after it passes `make signoff` as a
+whole.** In release 1.0 both levels are signed off and pass `signoff run --release`, and two
+project checks and two mutants were open. The release record is run r27
 (`runs/r27_release_clean_clone.rst`): `make signoff` and `make handoff` from a clean clone at
 commit 1cf73c9, on an empty build folder. The partition `pdr_egress` ends in `SIGNOFF PASS` (29
 checks passed, setup +0.028 ns, hold +0.052 ns, no drc fault), and the top `pdr_top`, built on
 its views, ends in `SIGNOFF PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin
 slew 138.12 ps, no drc fault). `signoff run --release` on the same layouts ends in `SIGNOFF
-PASS` at the partition (30 checks) and at the top (31 checks). The project's flat-timing check
-misses hold by 0.014 ns on one scan input inside a partition, and its clock-tree check reads
-0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one partition, so `make
-signoff` as a whole fails; one partition survivor and one top survivor of the mutant draws are
-neither caught nor proved. Every miss stands in `signoff/pending`.
+PASS` at the partition (30 checks) and at the top (31 checks). On r27 the project's
+flat-timing check missed hold by 0.014 ns on one scan input inside a partition, and its
+clock-tree check read 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
+partition, so `make signoff` as a whole failed; one partition survivor and one top survivor of
+the mutant draws were neither caught nor proved.
 
-**After the release.** Commit f67847e is release 1.0. The commits on main after it change the
-partition's ECO (a hold pass for the scan hops out of `clk_quarter`) and the top's flow (a trim
-buffer on the `clk_core` trunk, more hold margin into the table SRAMs) to close the two
-project-check misses; their run, r28, is not yet recorded, and the figures above are r27's.
-Top survivor 98 has since been proved equivalent by induction (`make
+**After the release: closure.** Commit f67847e is release 1.0. The commits on main after it
+add a hold pass to the partition's ECO (for the scan hops out of `clk_quarter`) and give the
+top's `clk_core` trunk a trim buffer and the table SRAMs more hold margin in the flow. Run
+record r28 (`runs/r28_closure_hold_pass.rst`) is `make signoff` at commit 6cd6121, on r27's
+partition build with the hold pass added: both levels end in `SIGNOFF PASS` (partition setup
++0.028 ns and hold +0.052 ns, top setup +0.169 ns and hold +0.032 ns), and every project check
+passes, so `make signoff` passes as a whole (flat hold +0.031 ns at fast, `clk_core` to
+`clk_quarter` 0.449 ns). `make handoff` built and checked the 24 views of r28. r28 was not run
+from a clean clone and has no `signoff run --release`, so it is not a release. Top survivors 95
+and 98 have since been proved equivalent (`make formal-mutant-free_slot_low`, `make
 formal-mutant-link_count_zero`), which leaves partition survivor 8 as the one open mutant.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
@@ -45,28 +51,29 @@ for the top.
 
 ## Targets and results
 
-Every figure comes from run record r27 (`make signoff` from a clean clone at commit 1cf73c9;
-summary in `runs/signoff/r27_summary.txt`), unless the row names another run.
+Every figure comes from run record r28 (`make signoff` at commit 6cd6121; summary in
+`runs/signoff/r28_summary.txt`), unless the row names another run. Release 1.0's figures are
+those of r27 (`runs/signoff/r27_summary.txt`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.173 ns (func, slow) | r27 |
-| Hold | met at every corner | partition +0.052 ns; top +0.068 ns (fast) | r27 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.169 ns (func, slow) | r28 |
+| Hold | met at every corner | partition +0.052 ns; top +0.032 ns (fast) | r28 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 90% | r27 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r27 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r28 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r28 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
-| Partition utilization | 54% routed | 55.41% (`make utilization`) | r27 |
-| Global routing | no overflow | 0 at both levels | r27 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass | r27 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.093% (1.11 mV) | r27 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.1 ps and 0.464 ns; top 138.12 ps and 0.197 ns (r24 read 232.98 ps at one routing-table register) | r27 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.426 ns (func) and 4.545 ns (shift) at slow; across partitions at most 0.546 ns (clk_core, slow); clk_core to clk_half 0.455 ns, to clk_quarter 0.521 ns at slow (fails), fast within budget (`make clock-tree`) | r27 |
-| Flat timing across the hierarchy | no negative slack | setup +0.003 ns (func, slow); hold -0.014 ns at fast in func and shift on one scan input (`make flat-timing`) | r27 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r27 |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r27 |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r27 |
+| Partition utilization | 54% routed | 55.44% (`make utilization`) | r28 |
+| Global routing | no overflow | 0 at both levels | r28 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels on r27 | r28 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.095% (1.14 mV) | r28 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.0 ps and 0.464 ns; top 138.83 ps and 0.184 ns (r24 read 232.98 ps at one routing-table register) | r28 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.523 ns (func) and 4.637 ns (shift) at slow; across partitions at most 0.579 ns (scan_clk, slow); clk_core to clk_half 0.384 ns, to clk_quarter 0.449 ns at slow, fast within budget (`make clock-tree`; r27 read 0.521 ns to clk_quarter) | r28 |
+| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.031 ns (func) and +0.030 ns (shift) at fast (`make flat-timing`; r27 read -0.014 ns) | r28 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r28 |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r28 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r28 |
 
 ## Using it
 
@@ -101,7 +108,7 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 
 ## Release 1.0
 
-Release 1.0 is the commit whose README says so. It holds the design, flows and constraints of
+Release 1.0 is commit f67847e, whose README says so. It holds the design, flows and constraints of
 commit 1cf73c9 (later commits up to the release change records, documents, pending rows and
 the proof of top survivor 95, not the design or its flows) and the layouts of run record r27:
 
@@ -121,22 +128,24 @@ release report of the partition's own, and checks its inside otherwise.
 
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure, and each is still run. The main ones:
+Each miss stands in `signoff/pending` with its figure, and each is still run. What is open:
 
-- Flat timing across the hierarchy misses hold by 0.014 ns at fast (r27; 0.006 ns on r26) on
-  the scan input of one `clk_half` register fed from a `clk_quarter` register in partition 2
-  (`make flat-timing`), and `clk_core` to `clk_quarter` reads 0.521 ns (r27; 0.516 ns on r26)
-  against 0.5 at slow between two registers of partition 1, whose `clk_core` tree spreads
-  about 0.52 ns from its pin (`make clock-tree`). Both lie inside the partition, whose tree and
-  ECO were not changed after r23.
-- Two mutants, partition survivor 8 and top survivor 98 (design review F6), were neither
-  killed nor proved equivalent at the release. The head length invariant that survivor 8's
-  proof assumes (`make formal-invariant-head_length`) times out after an hour, which counts as
-  a failure. Top survivor 98 is now proved equivalent: `make formal-mutant-link_count_zero`
-  proves by induction, with its auxiliary invariants, that no start without a take finds the
-  link's count at zero (143 s, 160 s of processor time). Top survivor 95 of r27's draw, which
-  r26's draw did not leave, is proved equivalent on the partition under the top's header
-  spacing (`make formal-mutant-free_slot_low`, 1,323 s on one thread).
+- Partition survivor 8 of the sign-off's mutant draw is neither killed nor proved equivalent.
+  The head length invariant that its proof assumes (`make formal-invariant-head_length`) times
+  out after an hour, which counts as a failure, and an induction on the flat partition with
+  invariants of bus 3's linked lists was tried and did not converge. Top survivor 98 (design
+  review F6) is proved equivalent: `make formal-mutant-link_count_zero` proves by induction,
+  with its auxiliary invariants, that no start without a take finds the link's count at zero
+  (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on the partition under the
+  top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on one thread).
+- Run r28, which closes the two project-check misses of release 1.0 (flat hold -0.014 ns and
+  0.521 ns from `clk_core` to `clk_quarter` on r27), is not a release: it started from r27's
+  partition build, and `signoff run --release` was not run on it. A release of it needs `make
+  signoff` and `make handoff` from a clean clone (400 minutes on r27) and the two release runs.
+- The latest top-level register sees `scan_clk` 4.637 ns after the port at slow on r28: within
+  the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare. Its
+  local tree, not the trunk, sets the figure.
+
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
 flat timing across the hierarchy, the TopMetal2 spacing check, the routed utilization, the
