@@ -114,7 +114,7 @@ the proof of top survivor 95, not the design or its flows) and the layouts of ru
 
 | Item | Where |
 | --- | --- |
-| Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` |
+| Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` at that commit (on main it now lists r28's views) |
 | Sign-off | `runs/signoff/r27_pdr_egress.log`, `r27_pdr_top.log`, `r27_release_pdr_egress.log`, `r27_release_pdr_top_rerun.log` (all `SIGNOFF PASS`) |
 | Project checks | `runs/signoff/r27_summary.txt` |
 | Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
