@@ -154,7 +154,8 @@ Results
      - 55.41%
      - 55.44%
 
-The worst flat hold is now a scan hop from ``clk_half`` into ``clk_core`` inside ``u_egress_1``
+The two worst flat paths are copied in ``runs/signoff/r28_worst_paths.txt``. The worst flat
+hold is now a scan hop from ``clk_half`` into ``clk_core`` inside ``u_egress_1``
 (``cfg_quantum[384]`` into ``u_counters.sent[99]``), and the worst flat setup the partition's own
 ``clk_core`` path from ``u_queues.copy[0]`` to ``u_desc_store.pending_hit[7]``. By clock pair
 (``make flat-pairs`` on r28), the scan hops out of ``clk_quarter`` read +0.063 to +0.145 ns into
