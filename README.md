@@ -145,6 +145,9 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
 - The latest top-level register sees `scan_clk` 4.637 ns after the port at slow on r28: within
   the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare. Its
   local tree, not the trunk, sets the figure.
+- Each partition clocks its `clk_core` registers within about 0.52 ns of each other (r28),
+  against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). The
+  skews that the specification limits pass.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
