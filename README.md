@@ -145,6 +145,9 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
 - The latest top-level register sees `scan_clk` 4.637 ns after the port at slow on r28: within
   the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare. Its
   local tree, not the trunk, sets the figure.
+- Inside a partition `clk_quarter` reaches its latest register 2.409 ns after the pin at slow
+  (r28's view), over the 2.3 ns that the closure plan gives a partition; the whole insertion
+  of `clk_quarter` is at most 4.191 ns, within the specification's 5.1 ns.
 - Each partition clocks its `clk_core` registers within about 0.52 ns of each other (r28),
   against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). The
   skews that the specification limits pass.
