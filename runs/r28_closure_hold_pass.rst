@@ -171,8 +171,21 @@ under it; the local tree of that register, not the trunk, sets the figure.
 ``make handoff`` then built and checked the 24 views from r28's judged databases in 27 s, and
 wrote their manifest into the integration notes.
 
+Release runs
+------------
+
+``signoff run -j 12 --release signoff/pdr_egress.toml --out build/release/pdr_egress`` on r28's
+partition ended at 11:46 UTC after 77 minutes (log in
+``runs/signoff/r28_release_pdr_egress.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_egress: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's ``--release`` run was started on r28's databases once the partition's had passed.
+
 What was not run
 ----------------
 
-r28 is not a run from a clean clone, and ``signoff run --release`` was not run on its layouts.
-The release needs both, and the partition's release run alone took 2.6 hours on r27.
+r28 is not a run from a clean clone, so it cannot be a release record, however its release runs
+end.
