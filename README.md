@@ -38,8 +38,8 @@ partition build with the hold pass added: both levels end in `SIGNOFF PASS` (par
 +0.028 ns and hold +0.052 ns, top setup +0.169 ns and hold +0.032 ns), and every project check
 passes, so `make signoff` passes as a whole (flat hold +0.031 ns at fast, `clk_core` to
 `clk_quarter` 0.449 ns). `make handoff` built and checked the 24 views of r28. r28 was not run
-from a clean clone, so it is not a release; its partition passes `signoff run --release`. Top survivors 95
-and 98 have since been proved equivalent (`make formal-mutant-free_slot_low`, `make
+from a clean clone, so it is not a release; its partition passes `signoff run --release`. Top
+survivors 95 and 98 have since been proved equivalent (`make formal-mutant-free_slot_low`, `make
 formal-mutant-link_count_zero`), which leaves partition survivor 8 as the one open mutant.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
