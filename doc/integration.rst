@@ -509,7 +509,7 @@ a trim buffer on the top's ``clk_core`` trunk, and its views are the ones listed
 * Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
   because the invariant proof that would close it times out.
 * r28 is not a release: a ``make signoff`` and ``make handoff`` from a clean clone have not
-  been run on it. Its partition passes ``signoff run --release``.
+  been run on it. Both its levels pass ``signoff run --release``.
 * The latest top-level register sees ``scan_clk`` 4.637 ns after the port at slow in r28, within
   the specification's 5.1 ns but over the 4.6 ns that the closure plan keeps spare.
 * Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow,

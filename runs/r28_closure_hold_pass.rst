@@ -182,10 +182,16 @@ partition ended at 11:46 UTC after 77 minutes (log in
 
    SIGNOFF PASS pdr_egress: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's ``--release`` run was started on r28's databases once the partition's had passed.
+``signoff run -j 14 --release signoff/pdr_top.toml --out build/release/pdr_top`` on r28's
+databases, started once the partition's had passed, ended (log in
+``runs/signoff/r28_release_pdr_top.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 What was not run
 ----------------
 
-r28 is not a run from a clean clone, so it cannot be a release record, however its release runs
-end.
+Both levels pass ``signoff run --release`` on r28's layouts, but r28 is not a run from a clean
+clone, so it cannot be a release record.

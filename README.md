@@ -38,7 +38,8 @@ partition build with the hold pass added: both levels end in `SIGNOFF PASS` (par
 +0.028 ns and hold +0.052 ns, top setup +0.169 ns and hold +0.032 ns), and every project check
 passes, so `make signoff` passes as a whole (flat hold +0.031 ns at fast, `clk_core` to
 `clk_quarter` 0.449 ns). `make handoff` built and checked the 24 views of r28. r28 was not run
-from a clean clone, so it is not a release; its partition passes `signoff run --release`. Top
+from a clean clone, so it is not a release; both its levels pass `signoff run --release` (30
+and 31 checks). Top
 survivors 95 and 98 have since been proved equivalent (`make formal-mutant-free_slot_low`, `make
 formal-mutant-link_count_zero`), which leaves partition survivor 8 as the one open mutant.
 
@@ -140,9 +141,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on one thread).
 - Run r28, which closes the two project-check misses of release 1.0 (flat hold -0.014 ns and
   0.521 ns from `clk_core` to `clk_quarter` on r27), is not a release: it started from r27's
-  partition build. Its partition passes `signoff run --release` (30 checks). A release of it
-  needs `make signoff` and `make handoff` from a clean clone (400 minutes on r27) and the two
-  release runs.
+  partition build. Both its levels pass `signoff run --release` (30 and 31 checks). A release
+  of it needs `make signoff` and `make handoff` from a clean clone (400 minutes on r27).
 - The latest top-level register sees `scan_clk` 4.637 ns after the port at slow on r28: within
   the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare. Its
   local tree, not the trunk, sets the figure.
