@@ -335,5 +335,6 @@ Findings P1 to P7 come from reading the first full pass, run records r13 (partit
        ``make egress-antennas-bad`` shows it failing on an abstract without the gate area of
        ``bc_valid``. With these areas put into the r15 top's database, ``check_antennas``
        judges 712 partition input pins (the 178 that reach a gate in each partition) and finds
-       no violation. Sign-off's own check at the top sees them once the top is built on the new
-       abstract (not yet run).
+       no violation. The top of run record r28 is built on an abstract with these areas, and
+       sign-off's antenna check there finds no violation and no longer notes the partition's
+       inputs as not checked for want of gate area, as it did on r15.
