@@ -133,12 +133,14 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
 
 - Partition survivor 8 of the sign-off's mutant draw is neither killed nor proved equivalent.
   The head length invariant that its proof assumes (`make formal-invariant-head_length`) times
-  out after an hour, which counts as a failure, and an induction on the flat partition with
-  invariants of bus 3's linked lists was tried and did not converge. Top survivor 98 (design
-  review F6) is proved equivalent: `make formal-mutant-link_count_zero` proves by induction,
-  with its auxiliary invariants, that no start without a take finds the link's count at zero
-  (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on the partition under the
-  top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on one thread).
+  out after an hour, which counts as a failure. Two inductions on the flat partition with
+  invariants of bus 3's linked lists did not converge either, and neither did pdr after ABC's
+  sequential simplification or on a tighter cut set (`signoff/pending` gives the figures). Top
+  survivor 98 (design review F6) is proved equivalent: `make formal-mutant-link_count_zero`
+  proves by induction, with its auxiliary invariants, that no start without a take finds the
+  link's count at zero (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on
+  the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on
+  one thread).
 - Run r28, which closes the two project-check misses of release 1.0 (flat hold -0.014 ns and
   0.521 ns from `clk_core` to `clk_quarter` on r27), is not a release: it started from r27's
   partition build. Both its levels pass `signoff run --release` (30 and 31 checks). A release
