@@ -64,8 +64,11 @@ result yet.
      - ``CTRL.INGRESS_EN`` (reset 0) keeps ``ingress_ready`` low until software has loaded the
        table, and an entry with its valid bit clear or an empty bitmap drops its PDU, counted in
        ``INGRESS_INVALID``.
-     - ``+test=axi`` (PDUs offered before the enable, invalid entries). The four-state
-       simulation of the final netlist after reset (not yet run).
+     - ``+test=axi`` (PDUs offered before the enable, invalid entries). ``make
+       reset-outputs``, a four-state simulation of the final netlists of both levels with the
+       kit's SRAM models, finds the top's 11 control outputs known in the 64 core cycles after
+       reset, ``ingress_ready`` and the egress links' valid, last and abort among them (run
+       record r28).
    * - R6
      - ``rst_core_n`` alone during a routing-table write lets the AXI4-Lite slave complete the
        write with OKAY while the entry is lost. A core reset in the middle of a PDU on bus 3
