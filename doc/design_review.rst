@@ -225,7 +225,9 @@ result yet.
        ``signoff/pending``, because ``make formal-mutant-deficit_bit`` proves it only under a
        head length invariant that ``make formal-invariant-head_length`` has not proved within
        its hour. It stayed undecided with ABC's sequential simplification ahead of pdr, with a
-       tighter cut set, and in an induction over ghost lists of bus 3's entries. On commit
+       tighter cut set, with cuts per instance that leave bus 3's queues and the descriptor
+       store (2,177 latches, frame 29 of pdr in the hour on commit 90a0b0f), and in an
+       induction over ghost lists of bus 3's entries. On commit
        9fbda94 the sign-off mutant check scores the partition's draw 26 of 30 and 20 of 20 in
        control logic, with 8, 10, 11 and the ``space`` flag (now numbered 19) left, and the
        top's draw 30 of 30 and 19 of 20, with 98 left.

@@ -135,7 +135,9 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   The head length invariant that its proof assumes (`make formal-invariant-head_length`) times
   out after an hour, which counts as a failure. Two inductions on the flat partition with
   invariants of bus 3's linked lists did not converge either, and neither did pdr after ABC's
-  sequential simplification or on a tighter cut set (`signoff/pending` gives the figures). Top
+  sequential simplification, on a tighter cut set or with cuts per instance that keep only
+  bus 3's queues, the descriptor store and what feeds bus 3's refills, 2,177 latches against
+  6,326 (`signoff/pending` gives the figures). Top
   survivor 98 (design review F6) is proved equivalent: `make formal-mutant-link_count_zero`
   proves by induction, with its auxiliary invariants, that no start without a take finds the
   link's count at zero (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on
