@@ -8,12 +8,11 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. Release 1.0 holds the layouts of run record r27, a ``make
-signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off. The
-views in the manifest below and the clock figures are those of run record r28, a later ``make
-signoff`` in which both levels are signed off and every project check passes; r28 is not a
-release, since it was not run from a clean clone and ``signoff run --release`` was not run on
-it. Figures that were not measured again quote the runs before, back to r13 and r15.
+Each figure below names its run. Release 1.1 holds the layouts of run record r29, a ``make
+signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off, every
+project check passes and ``signoff run --release`` passes at both levels. The views in the
+manifest below and the clock figures are those of r29. Figures that were not measured again
+quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -127,12 +126,12 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run record r28, with sign-off's extraction of both levels at the slow and fast corners. The skew
+run record r29, with sign-off's extraction of both levels at the slow and fast corners. The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r28
+.. list-table:: Clock insertion and skew, r29
    :header-rows: 1
 
    * - Mode, corner
@@ -143,7 +142,7 @@ between a register of the divided clock and a ``clk_core`` register that it is j
    * - func, slow
      - ``clk_core``
      - 3.612 to 4.523 ns
-     - 0.534 ns
+     - 0.535 ns
      -
    * - func, slow
      - ``clk_half``
@@ -154,22 +153,22 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - ``clk_quarter``
      - 3.793 to 4.191 ns
      - 0.398 ns
-     - 0.449 ns
+     - 0.448 ns
    * - func, fast
      - ``clk_core``
      - 1.606 to 2.085 ns
-     - 0.287 ns
+     - 0.288 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.683 to 1.793 ns
+     - 1.683 to 1.794 ns
      - 0.107 ns
      - 0.269 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.726 to 1.988 ns
-     - 0.263 ns
-     - 0.271 ns
+     - 1.725 to 1.988 ns
+     - 0.262 ns
+     - 0.270 ns
    * - shift, slow
      - ``scan_clk``
      - 3.726 to 4.637 ns
@@ -177,7 +176,7 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.653 to 2.132 ns
+     - 1.652 to 2.132 ns
      - 0.382 ns
      -
 
@@ -187,7 +186,7 @@ and ``clk_quarter`` one trunk buffer earlier, than ``clk_half``, because each pa
 its divided clocks' registers later than ``clk_core``'s (specification, Clock trunks).
 
 Sign-off's clock check reads 138.83 ps of slew at the clock pins of the top and 110.96 ps at
-those of a partition (r28), against 150 ps at the typical corner.
+those of a partition (r29), against 150 ps at the typical corner.
 
 Port timing
 -----------
@@ -388,7 +387,7 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
 .. manifest-start
 
 The views below were built by ``make handoff`` from the databases that ``make signoff`` judged
-(r28 at commit 6cd6121), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
+(r29 at commit f900c94), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -400,11 +399,11 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - GDS
      - ``pdr_top.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds``
-     - ``f2f43d2d6efe387a202775acec7c18ee799b9feeef8665c5709763b87110b87f``
+     - ``e534a14cdbdc29cd0374062f2fdb2300d006c94f12a80c3460c8c948cf6e76b0``
    * - GDS
      - ``pdr_egress.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds``
-     - ``4d0265d95096029139ac8831da67f93bab34ce750b194390b4ad249e90e7098f``
+     - ``48664488f6b5deaa486c98d764c27b80e4d841a96826d2d5099a4690e80fb8f6``
    * - LEF
      - ``pdr_egress.lef``
      - copied from the judged ``build/views/pdr_egress.lef``
@@ -416,7 +415,7 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Liberty
      - ``pdr_egress_slow.lib``
      - copied from the judged ``build/views/pdr_egress_slow.lib``
-     - ``98b6da11f34ece4c4de7157d72a9b44cd6243b3a9e32b79ab7598a536a47c834``
+     - ``7c258bb1d6f94f5e99e364852b4676ad8d3f4e5c41be188208612c9dfa53cec9``
    * - Liberty
      - ``pdr_top_slow.lib``
      - ``make handoff``
@@ -424,7 +423,7 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Liberty
      - ``pdr_egress_typ.lib``
      - copied from the judged ``build/views/pdr_egress_typ.lib``
-     - ``3b47e8a0d51b532e69332f70bae76495aa4a0cadcd091bfe64f9a5ac3e93d90c``
+     - ``118c7b190a02e23c301aafb30bb55717d4571a21ddc7ac52f1fe123f73866e8e``
    * - Liberty
      - ``pdr_top_typ.lib``
      - ``make handoff``
@@ -432,7 +431,7 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Liberty
      - ``pdr_egress_fast.lib``
      - copied from the judged ``build/views/pdr_egress_fast.lib``
-     - ``a735bdbd2827b336bec740865dbba376d0e6aa486228573d2a2c27bdad90f910``
+     - ``69de33d6411f866b2d5acf83223fc3cba8ca6a574b3e884147b31086a3bb6a56``
    * - Liberty
      - ``pdr_top_fast.lib``
      - ``make handoff``
@@ -440,23 +439,23 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Verilog
      - ``pdr_top.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.v``
-     - ``b0472ab0522299f9f33f11078538f4095b07f93848f3122ea7652e546621252d``
+     - ``a178ba70474f51a5e9f2eec8a43951381834498c2b66ae66ede37ac885ebb3e3``
    * - Verilog with supplies
      - ``pdr_top.pg.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.pg.v``
-     - ``2a3fae7ffbbbef63a174008884a67461117b38d1e4460f239c47d8370276dd45``
+     - ``eabd1011ac1cdea2d14a6c7dabb0231ff825a103b7506fc44d16011e158fdb42``
    * - SPEF
      - ``pdr_top_slow.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/slow_1p08V_125C.spef``
-     - ``62ee5c299828156225d9ca5d025a7839a0632b6563426554eebf1c39af3220f8``
+     - ``42f7e4c7a11c39def4445ecb938883aeb7ff7aec13d57b67800f9442603365cb``
    * - SPEF
      - ``pdr_top_typ.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/typ_1p20V_25C.spef``
-     - ``13bd9f64f225fbf7e1bce031afe69a9f65fd392b78fbe2d9d88c071f7848a97c``
+     - ``9af28816b79e706579a676dcd9212d193b6c6a5399dc5fa8c533deb7f1683ddc``
    * - SPEF
      - ``pdr_top_fast.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/fast_1p32V_m40C.spef``
-     - ``ebc2365d08c6f1e7a780503afd35c0cff65014b5f2ec17d60480e6bdcddd4f92``
+     - ``30c6028cdbacb02b1f22307869e69649da09160a47d37c0094738ffc63e3cc50``
    * - Verilog
      - ``pdr_egress.v``
      - copied from the judged ``build/signoff/pdr_egress/layout/final.v``
@@ -468,15 +467,15 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - SPEF
      - ``pdr_egress_slow.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef``
-     - ``5451de708c1becb9c62ee2cbc666a0be1725898defddf0e1c44632ba58638e1a``
+     - ``c52ec6fe70519c953f210fedf58079622098a91491510f7205f0890259e4441f``
    * - SPEF
      - ``pdr_egress_typ.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/typ_1p20V_25C.spef``
-     - ``ca7105aab4f384b0ac37ae6385c510e3d584c056b438e138d639833152e0cecc``
+     - ``dd5b68b7c06dffb9997387f8f3edc090ffc91af714f13c07c37f02699785da3b``
    * - SPEF
      - ``pdr_egress_fast.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/fast_1p32V_m40C.spef``
-     - ``e46f95df357693eceb4100122fe0ae2bf6ecb10dec5b49a72af47874b8789571``
+     - ``192b1508421a84bb7aa560f50cb0bb351b9f4de527e80d96f5cc42f360d095ef``
    * - SDC
      - ``pdr_top_func.sdc``
      - copied from the judged ``flow/constraints/pdr_top_func.sdc``
@@ -499,20 +498,17 @@ The views below were built by ``make handoff`` from the databases that ``make si
 Open items
 ----------
 
-Release 1.0 (run r27) is signed off at both levels and passes ``signoff run --release`` at
-both, with two project-check misses: flat hold -0.014 ns at fast on one scan input inside
-partition 2, and 0.521 ns between ``clk_core`` and ``clk_quarter`` registers inside partition 1.
-Run r28 closes both (flat hold +0.031 ns, 0.449 ns) with a hold pass in the partition's ECO and
-a trim buffer on the top's ``clk_core`` trunk, and its views are the ones listed above.
-``signoff/pending`` lists what is still open:
+Release 1.1 (run r29) is signed off at both levels, passes every project check and passes
+``signoff run --release`` at both levels. Release 1.0 (run r27) missed two project checks, flat
+hold at fast on one scan input inside partition 2 (-0.014 ns) and the skew between
+``clk_core`` and ``clk_quarter`` registers inside partition 1 (0.521 ns); r29 reads +0.029 ns
+and 0.448 ns there. ``signoff/pending`` lists what is still open:
 
 * Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
-  because the invariant proof that would close it times out.
-* r28 is not a release: a ``make signoff`` and ``make handoff`` from a clean clone have not
-  been run on it. Both its levels pass ``signoff run --release``.
-* The latest top-level register sees ``scan_clk`` 4.637 ns after the port at slow in r28, within
+  because the invariant proof that would close it does not end within its hour.
+* The latest top-level register sees ``scan_clk`` 4.637 ns after the port at slow in r29, within
   the specification's 5.1 ns but over the 4.6 ns that the closure plan keeps spare.
 * Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow,
   over the 2.3 ns that the closure plan gives a partition, and each partition clocks its
   ``clk_core`` registers within about 0.52 ns of each other, against about 0.3 ns aimed at.
-* The figures that this document quotes from r13 and r15 were not measured again on r28.
+* The figures that this document quotes from r13 and r15 were not measured again on r29.

@@ -273,3 +273,14 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 723,956 and 204,730
+   * - :doc:`r29_release_1_1`
+     - both levels from a clean clone at r28's flow: make signoff, make handoff and signoff run
+       --release (release 1.1)
+     - GDS, whole sign-off PASS at both levels, every project check PASS, hand-off views built,
+       --release PASS at both levels
+     - +0.028 and +0.169 (sign-off)
+     - 0
+     - +0.052 and +0.032
+     - 0
+     - 0
+     - 723,956 and 204,730

@@ -7,14 +7,14 @@ pdr_egress,core_area_um2,1.56303e+06
 pdr_egress,die_area_um2,1.65529e+06
 pdr_egress,excepted_endpoints,12
 pdr_egress,exceptions,8
-pdr_egress,hold_slack_ns,0.051988
+pdr_egress,hold_slack_ns,0.051982
 pdr_egress,max_delays_ns,3
 pdr_egress,period_ns,7.1428
-pdr_egress,power_mw,39.7061
-pdr_egress,setup_slack_ns,0.027621
+pdr_egress,power_mw,39.7062
+pdr_egress,setup_slack_ns,0.027605
 pdr_egress,synth_cells,36302
 pdr_egress,timed_endpoints,26640
-pdr_egress,wire_length_um,2.90468e+06
+pdr_egress,wire_length_um,2.90469e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7
@@ -23,11 +23,11 @@ pdr_top,core_area_um2,1.30768e+07
 pdr_top,die_area_um2,1.32374e+07
 pdr_top,excepted_endpoints,112
 pdr_top,exceptions,8
-pdr_top,hold_slack_ns,0.031869
+pdr_top,hold_slack_ns,0.032164
 pdr_top,max_delays_ns,3
 pdr_top,period_ns,7.1428
-pdr_top,power_mw,183.861
-pdr_top,setup_slack_ns,0.169415
+pdr_top,power_mw,183.863
+pdr_top,setup_slack_ns,0.169348
 pdr_top,synth_cells,3222
 pdr_top,timed_endpoints,8635
-pdr_top,wire_length_um,1.78884e+06
+pdr_top,wire_length_um,1.78886e+06

@@ -13,35 +13,30 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r28. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
+of run record r29. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: release 1.0 is made on run r27, and run r28 after it passes `make signoff` as a
-whole.** In release 1.0 both levels are signed off and pass `signoff run --release`, and two
-project checks and two mutants were open. The release record is run r27
-(`runs/r27_release_clean_clone.rst`): `make signoff` and `make handoff` from a clean clone at
-commit 1cf73c9, on an empty build folder. The partition `pdr_egress` ends in `SIGNOFF PASS` (29
-checks passed, setup +0.028 ns, hold +0.052 ns, no drc fault), and the top `pdr_top`, built on
-its views, ends in `SIGNOFF PASS` (30 checks passed, setup +0.173 ns, hold +0.068 ns, clock-pin
-slew 138.12 ps, no drc fault). `signoff run --release` on the same layouts ends in `SIGNOFF
-PASS` at the partition (30 checks) and at the top (31 checks). On r27 the project's
-flat-timing check missed hold by 0.014 ns on one scan input inside a partition, and its
-clock-tree check read 0.521 ns against 0.5 between `clk_core` and `clk_quarter` inside one
-partition, so `make signoff` as a whole failed; one partition survivor and one top survivor of
-the mutant draws were neither caught nor proved.
+**Status: release 1.1 is made on run r29.** Run r29 (`runs/r29_release_1_1.rst`) is `make
+signoff` and `make handoff` from a clean clone at commit f900c94 on an empty build folder, with
+the design and flows of run r28. Both levels end in `SIGNOFF PASS`: the partition `pdr_egress`
+with 29 checks passed, setup +0.028 ns and hold +0.052 ns, and the top `pdr_top`, built on the
+partition's views, with 30 checks passed, setup +0.169 ns, hold +0.032 ns and clock-pin slew
+138.83 ps. Every project check passes, so `make signoff` passes as a whole (flat setup
++0.040 ns at slow, flat hold +0.029 ns at fast, `clk_core` to `clk_quarter` 0.448 ns).
+`signoff run --release` on the same layouts ends in `SIGNOFF PASS` at the partition (30 checks)
+and at the top (31 checks). Partition survivor 8 of the mutant draw is neither caught nor
+proved, and three clock budgets of the closure plan are missed; each is listed under Open
+items and in `signoff/pending`.
 
-**After the release: closure.** Commit f67847e is release 1.0. The commits on main after it
-add a hold pass to the partition's ECO (for the scan hops out of `clk_quarter`) and give the
-top's `clk_core` trunk a trim buffer and the table SRAMs more hold margin in the flow. Run
-record r28 (`runs/r28_closure_hold_pass.rst`) is `make signoff` at commit 6cd6121, on r27's
-partition build with the hold pass added: both levels end in `SIGNOFF PASS` (partition setup
-+0.028 ns and hold +0.052 ns, top setup +0.169 ns and hold +0.032 ns), and every project check
-passes, so `make signoff` passes as a whole (flat hold +0.031 ns at fast, `clk_core` to
-`clk_quarter` 0.449 ns). `make handoff` built and checked the 24 views of r28. r28 was not run
-from a clean clone, so it is not a release; both its levels pass `signoff run --release` (30
-and 31 checks). Top
-survivors 95 and 98 have since been proved equivalent (`make formal-mutant-free_slot_low`, `make
-formal-mutant-link_count_zero`), which leaves partition survivor 8 as the one open mutant.
+**Earlier releases.** Release 1.0 (commit f67847e, run r27) was signed off at both levels and
+passed `signoff run --release`, but two project checks missed on it: flat hold by 0.014 ns on
+one scan input inside a partition, and 0.521 ns against 0.5 between `clk_core` and
+`clk_quarter` inside one partition. Run r28 (`runs/r28_closure_hold_pass.rst`) closed both with
+a hold pass in the partition's ECO, a trim buffer on the top's `clk_core` trunk and more hold
+margin at the table SRAMs in the top's flow, but it started from r27's partition build and so
+was not a release. r29 repeats r28's flow from a clean clone: its routed partition before the
+ECO is identical to r27's and r28's, sign-off's slacks agree with r28's within 0.3 ps, and
+the project checks within 2 ps.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -52,29 +47,29 @@ for the top.
 
 ## Targets and results
 
-Every figure comes from run record r28 (`make signoff` at commit 6cd6121; summary in
-`runs/signoff/r28_summary.txt`), unless the row names another run. Release 1.0's figures are
-those of r27 (`runs/signoff/r27_summary.txt`).
+Every figure comes from run record r29 (`make signoff` from a clean clone at commit f900c94;
+summary in `runs/signoff/r29_summary.txt`), unless the row names another run. Release 1.0's
+figures are those of r27 (`runs/signoff/r27_summary.txt`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.169 ns (func, slow) | r28 |
-| Hold | met at every corner | partition +0.052 ns; top +0.032 ns (fast) | r28 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.169 ns (func, slow) | r29 |
+| Hold | met at every corner | partition +0.052 ns; top +0.032 ns (fast) | r29 |
 | Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
 | Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r28 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r28 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r29 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r29 |
 | Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
-| Partition utilization | 54% routed | 55.44% (`make utilization`) | r28 |
-| Global routing | no overflow | 0 at both levels | r28 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels on r27 | r28 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.095% (1.14 mV) | r28 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.0 ps and 0.464 ns; top 138.83 ps and 0.184 ns (r24 read 232.98 ps at one routing-table register) | r28 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.523 ns (func) and 4.637 ns (shift) at slow; across partitions at most 0.579 ns (scan_clk, slow); clk_core to clk_half 0.384 ns, to clk_quarter 0.449 ns at slow, fast within budget (`make clock-tree`; r27 read 0.521 ns to clk_quarter) | r28 |
-| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.031 ns (func) and +0.030 ns (shift) at fast (`make flat-timing`; r27 read -0.014 ns) | r28 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r28 |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r28 |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r28 |
+| Partition utilization | 54% routed | 55.44% (`make utilization`) | r29 |
+| Global routing | no overflow | 0 at both levels | r29 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels | r29 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.095% (1.14 mV) | r29 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.0 ps and 0.464 ns; top 138.83 ps and 0.184 ns (r24 read 232.98 ps at one routing-table register) | r29 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.523 ns (func) and 4.637 ns (shift) at slow; across partitions at most 0.579 ns (scan_clk, slow); clk_core to clk_half 0.384 ns, to clk_quarter 0.448 ns at slow, fast within budget (`make clock-tree`; r27 read 0.521 ns to clk_quarter) | r29 |
+| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.029 ns (func and shift) at fast (`make flat-timing`; r27 read -0.014 ns) | r29 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r29 |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r29 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r29 |
 
 ## Using it
 
@@ -107,25 +102,30 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 - `runs/index.rst`: the runs table and one record per run that decided something, with the
   sign-off logs of the full runs under `runs/signoff/`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f67847e, whose README says so. It holds the design, flows and constraints of
-commit 1cf73c9 (later commits up to the release change records, documents, pending rows and
-the proof of top survivor 95, not the design or its flows) and the layouts of run record r27:
+Release 1.1 is the commit on main whose README first says so. It holds the design, flows and
+constraints of commit f900c94 (the same as at commit 6cd6121, on which r28 ran; the later
+commits change records, documents and pending rows, not the design or its flows) and the
+layouts of run record r29:
 
 | Item | Where |
 | --- | --- |
-| Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` at that commit (on main it now lists r28's views) |
-| Sign-off | `runs/signoff/r27_pdr_egress.log`, `r27_pdr_top.log`, `r27_release_pdr_egress.log`, `r27_release_pdr_top_rerun.log` (all `SIGNOFF PASS`) |
-| Project checks | `runs/signoff/r27_summary.txt` |
+| Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` |
+| Sign-off | `runs/signoff/r29_pdr_egress.log`, `r29_pdr_top.log`, `r29_release_pdr_egress.log`, `r29_release_pdr_top.log` (all `SIGNOFF PASS`) |
+| Project checks | `runs/signoff/r29_summary.txt` (`make signoff: PASS`) |
 | Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
 
 To rebuild it, clone the repository with `build` an empty folder, run `make signoff-build
-NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` and `make handoff`; in r27 this took
-400 minutes on eight threads. Then run `signoff run --release signoff/pdr_egress.toml --out
+NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` and `make handoff`; in r29 this took
+302 minutes on eight threads. Then run `signoff run --release signoff/pdr_egress.toml --out
 build/release/pdr_egress` and, once it has passed, the same for `signoff/pdr_top.toml` with
 `--out build/release/pdr_top`: the top takes the partition as a black box only on a passed
-release report of the partition's own, and checks its inside otherwise.
+release report of the partition's own, and checks its inside otherwise. In r29 they took 61
+and 49 minutes on six jobs each, beside `make signoff`.
+
+Release 1.0 is commit f67847e, on the layouts of run record r27 (design and flows of commit
+1cf73c9). Its README, manifest and logs (`runs/signoff/r27_*`) stay as they were at that commit.
 
 ## Open items
 
@@ -141,19 +141,25 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   link's count at zero (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on
   the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on
   one thread).
-- Run r28, which closes the two project-check misses of release 1.0 (flat hold -0.014 ns and
-  0.521 ns from `clk_core` to `clk_quarter` on r27), is not a release: it started from r27's
-  partition build. Both its levels pass `signoff run --release` (30 and 31 checks). A release
-  of it needs `make signoff` and `make handoff` from a clean clone (400 minutes on r27).
-- The latest top-level register sees `scan_clk` 4.637 ns after the port at slow on r28: within
-  the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare. Its
-  local tree, not the trunk, sets the figure.
+- The latest top-level register sees `scan_clk` 4.637 ns after the port at slow (r29):
+  within the specification's 5.1 ns, but over the 4.6 ns that the closure plan keeps as spare.
+  The local tree of the top's centre tap sets it. On r28's layouts at slow in `func`, nearly
+  all of the top's own `clk_core` registers arrive between 3.9 and 4.3 ns, but 26 routing-table
+  registers behind one leaf buffer, whose feed carries 0.36 pF, arrive at 4.50 to 4.52 ns. No
+  run has yet aimed at that leaf.
 - Inside a partition `clk_quarter` reaches its latest register 2.409 ns after the pin at slow
-  (r28's view), over the 2.3 ns that the closure plan gives a partition; the whole insertion
-  of `clk_quarter` is at most 4.191 ns, within the specification's 5.1 ns.
-- Each partition clocks its `clk_core` registers within about 0.52 ns of each other (r28),
-  against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). The
-  skews that the specification limits pass.
+  (r29's view), over the 2.3 ns that the closure plan gives a partition; the whole insertion
+  of `clk_quarter` is at most 4.191 ns, within the specification's 5.1 ns. The tree step
+  delays `clk_quarter` to `clk_core`'s mean latency (run record r17), and the link registers
+  then spread over about 0.34 ns behind it.
+- Each partition clocks its `clk_core` registers within about 0.52 ns of each other (r29),
+  against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). On
+  r28's partition, read alone at slow, most registers arrive between 1.9 and 2.1 ns after the
+  pin and about 380 (dequeue, counters, link and read-data registers) up to 0.33 ns later.
+  Two changes have narrowed it from about 1 ns on r13: the clock gates placed at their
+  registers' centroid with the link FIFO kept clear of a payload SRAM (r17), and the ECO's
+  moves of slow clock pins to near leaf nets (r23). The skews that the specification limits
+  pass.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
