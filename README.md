@@ -105,9 +105,9 @@ The test command is `bash .ci/run`. It prints one line per step and closes with
 ## Release 1.1
 
 Release 1.1 is the commit on main whose README first says so. It holds the design, flows and
-constraints of commit f900c94 (the same as at commit 6cd6121, on which r28 ran; the later
-commits change records, documents and pending rows, not the design or its flows) and the
-layouts of run record r29:
+constraints of commit f900c94 (the same as at commit 6cd6121, on which r28 ran; the commits
+between them change records, documents, pending rows, formal proofs and a report without a
+verdict, not the design or its flows) and the layouts of run record r29:
 
 | Item | Where |
 | --- | --- |
