@@ -126,7 +126,9 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run record r29, with sign-off's extraction of both levels at the slow and fast corners. The skew
+run record r29, with sign-off's extraction of both levels at the slow, typical and fast corners
+(the typical rows by ``make clock-tree CHECKS_CORNERS=typ`` on the same layouts after the run,
+logs ``runs/signoff/r29_clock_tree_*_typ.log``). The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
@@ -154,6 +156,21 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - 3.793 to 4.191 ns
      - 0.398 ns
      - 0.448 ns
+   * - func, typical
+     - ``clk_core``
+     - 2.326 to 2.964 ns
+     - 0.396 ns
+     -
+   * - func, typical
+     - ``clk_half``
+     - 2.449 to 2.597 ns
+     - 0.128 ns
+     - 0.305 ns
+   * - func, typical
+     - ``clk_quarter``
+     - 2.479 to 2.802 ns
+     - 0.323 ns
+     - 0.332 ns
    * - func, fast
      - ``clk_core``
      - 1.606 to 2.085 ns
@@ -173,6 +190,11 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - ``scan_clk``
      - 3.726 to 4.637 ns
      - 0.579 ns
+     -
+   * - shift, typical
+     - ``scan_clk``
+     - 2.395 to 3.033 ns
+     - 0.476 ns
      -
    * - shift, fast
      - ``scan_clk``

@@ -123,6 +123,12 @@ and the kit's table SRAM as a black box. At both levels ``drc`` notes that the k
 rules were not run, since the release holds over 10,000 cells, and that density was not
 checked. The mutant draws left the same survivors as ``make signoff``.
 
+After the run, ``make clock-tree CHECKS_CORNERS=typ`` read the same layouts at the typical
+corner, which ``make signoff`` does not judge, for the integration notes' clock table: every
+clock figure met in both modes, with insertion up to 2.964 ns (``clk_core``) and 3.033 ns
+(``scan_clk``) and ``clk_core`` to ``clk_quarter`` 0.332 ns (logs
+``runs/signoff/r29_clock_tree_func_typ.log`` and ``r29_clock_tree_shift_typ.log``).
+
 What was not run
 ----------------
 
