@@ -36,8 +36,24 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-WORK_HOME := $(CURDIR)/build/orfs
-VIEWS_DIR := $(CURDIR)/build/views
+
+# Flow variant
+# VARIANT=base builds release 1.1 in build/. Another variant builds in build/VARIANT, with the
+# settings in flow/pdr_egress/VARIANT and flow/pdr_top/VARIANT on top of the base ones, and is
+# judged by signoff/pdr_egress_VARIANT.toml and signoff/pdr_top_VARIANT.toml.
+VARIANT ?= base
+export VARIANT
+ifeq ($(VARIANT),base)
+BUILD := $(CURDIR)/build
+SIGNOFF_EGRESS_CONFIG := signoff/pdr_egress.toml
+SIGNOFF_TOP_CONFIG := signoff/pdr_top.toml
+else
+BUILD := $(CURDIR)/build/$(VARIANT)
+SIGNOFF_EGRESS_CONFIG := signoff/pdr_egress_$(VARIANT).toml
+SIGNOFF_TOP_CONFIG := signoff/pdr_top_$(VARIANT).toml
+endif
+WORK_HOME := $(BUILD)/orfs
+VIEWS_DIR := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
@@ -66,7 +82,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
 # Egress partition
 EGRESS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pdr_egress/config.mk VIEWS_DIR=$(VIEWS_DIR)
 EGRESS_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pdr_egress/base
-EGRESS_BUILD := $(CURDIR)/build/egress
+EGRESS_BUILD := $(BUILD)/egress
 EGRESS_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(addprefix $(VIEWS_DIR)/,$(filter %_slow_1p08V_125C.lib,$(SRAM_LIBS)))
 EGRESS_PLACED ?= egress-place
@@ -74,7 +90,8 @@ EGRESS_CHECK = ODB=$(EGRESS_RESULTS)/3_place.odb LIBERTY="$(EGRESS_LIBERTY)" CON
 
 # Start the flow afresh when a setting, hook or constraint changes, since ORFS follows only
 # the RTL and the SDC from one stage to the next.
-EGRESS_SETTINGS := $(wildcard flow/pdr_egress/*) flow/constraints/pdr_egress_func.sdc
+EGRESS_SETTINGS := $(wildcard flow/pdr_egress/*.tcl flow/pdr_egress/*.mk) flow/constraints/pdr_egress_func.sdc \
+  $(if $(filter-out base,$(VARIANT)),$(wildcard flow/pdr_egress/$(VARIANT)/*))
 EGRESS_STAMP := $(EGRESS_BUILD)/settings.stamp
 
 $(EGRESS_STAMP): $(EGRESS_SETTINGS)
@@ -146,7 +163,7 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 egress-eco: views
 	@test -f $(EGRESS_ECO_INPUT)/6_final.odb || { echo "no routed partition in $(EGRESS_ECO_INPUT)"; exit 1; }
 	mkdir -p $(EGRESS_BUILD) $(EGRESS_ECO)
-	$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics $(EGRESS_ECO_SIGNOFF_ARGS) \
+	$(call signoff_verdict,$(SIGNOFF_EGRESS_CONFIG) --only parasitics $(EGRESS_ECO_SIGNOFF_ARGS) \
 	  --out $(EGRESS_ECO_EXTRACTION),$(EGRESS_BUILD)/extraction_$(EGRESS_ECO_SOURCE).log)
 	cp $(EGRESS_ECO_INPUT)/6_final.odb $(EGRESS_BUILD)/eco_input.odb
 	$(if $(filter-out $(EGRESS_ECO_SOURCE),$(EGRESS_ECO_VARIANT)),cp $(EGRESS_ECO_INPUT)/5_route.sdc $(EGRESS_ECO_INPUT)/6_1_fill.sdc $(EGRESS_ECO)/)
@@ -171,7 +188,7 @@ egress-eco: views
 # worst 100 setup endpoints. The reroute step routes the nets afresh in place of the guides
 # kept in the database. The table goes to build/egress/wires/table.txt.
 WIRES_RESULTS ?= $(EGRESS_RESULTS)
-WIRES_SPEF ?= $(CURDIR)/build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef
+WIRES_SPEF ?= $(BUILD)/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef
 WIRES_BUILD := $(EGRESS_BUILD)/wires
 WIRES_RC := platform:$(PLATFORM_DIR)/setRC.tcl fitted:$(CURDIR)/flow/lib/wire_rc.tcl
 WIRES_STEPS := place:placement groute:global_routing reroute:global_routing
@@ -298,7 +315,8 @@ $(EGRESS_RESULTS)/%.odb:
 $(EGRESS_VIEWS) &: $(EGRESS_RESULTS)/$(EGRESS_VIEWS_STAGE).odb flow/constraints/pdr_egress_func.sdc \
   flow/lib/views.tcl flow/lib/lef_antennas.py $(addprefix $(VIEWS_DIR)/,$(SRAM_LIBS))
 	mkdir -p $(EGRESS_VIEWS_DIR) $(EGRESS_BUILD)
-	$(if $(filter 6_final,$(EGRESS_VIEWS_STAGE)),$(call signoff_verdict,signoff/pdr_egress.toml --only parasitics \
+	$(if $(filter 6_final,$(EGRESS_VIEWS_STAGE)),$(call signoff_verdict,$(SIGNOFF_EGRESS_CONFIG) --only parasitics \
+	  -D egress_results=$(EGRESS_RESULTS) \
 	  --out $(EGRESS_VIEWS_EXTRACTION),$(EGRESS_BUILD)/extraction_views.log))
 	$(call egress_view,fast)
 	$(call egress_view,typ)
@@ -383,14 +401,15 @@ define signoff_verdict
 endef
 
 .PHONY: early-egress early-top
-EARLY_EGRESS_CONFIG ?= signoff/pdr_egress.toml
-EARLY_TOP_CONFIG ?= signoff/pdr_top.toml
+EARLY_EGRESS_CONFIG ?= $(SIGNOFF_EGRESS_CONFIG)
+EARLY_TOP_CONFIG ?= $(SIGNOFF_TOP_CONFIG)
 EARLY_VIEWS := $(EGRESS_BUILD)/views_3_place
-EARLY_TOP := $(CURDIR)/build/top/early
+EARLY_TOP := $(BUILD)/top/early
 
 early-egress: $(EGRESS_PLACED)
 	mkdir -p $(EGRESS_BUILD)
 	$(call signoff_verdict,$(EARLY_EGRESS_CONFIG) --early $(EGRESS_RESULTS)/3_place.odb \
+	  -D egress_results=$(EGRESS_RESULTS) \
 	  --out $(EGRESS_BUILD)/early,$(EGRESS_BUILD)/early.log)
 
 # The top is placed in a variant of its own on the placed partition's views, which have the
@@ -401,7 +420,8 @@ early-top: $(EGRESS_PLACED)
 	  EGRESS_VIEWS_STAGE=3_place
 	mkdir -p $(EARLY_TOP)
 	$(call signoff_verdict,$(EARLY_TOP_CONFIG) --early $(WORK_HOME)/results/ihp-sg13g2/pdr_top/early/3_place.odb \
-	  -D egress_views=$(EARLY_VIEWS) --out $(EARLY_TOP)/signoff,$(EARLY_TOP)/early.log)
+	  -D egress_views=$(EARLY_VIEWS) -D egress_results=$(EGRESS_RESULTS) \
+	  --out $(EARLY_TOP)/signoff,$(EARLY_TOP)/early.log)
 
 .PHONY: clean-egress
 clean-egress:

@@ -14,7 +14,7 @@
 # parasitics once a full run has written them for both levels. Until then they read views
 # estimated from the latest flow database of each level, which checks-views writes.
 
-CHECKS_BUILD := $(CURDIR)/build/checks
+CHECKS_BUILD := $(BUILD)/checks
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 CHECKS_MODES := func shift
@@ -43,8 +43,8 @@ CHECKS_EGRESS_DB := $(call checks_latest,$(CHECKS_EGRESS_RESULTS))
 CHECKS_TOP_DB := $(call checks_latest,$(CHECKS_TOP_RESULTS))
 
 # Netlists and parasitics of both levels
-CHECKS_SIGNOFF_EGRESS := $(CURDIR)/build/signoff/pdr_egress
-CHECKS_SIGNOFF_TOP := $(CURDIR)/build/signoff/pdr_top
+CHECKS_SIGNOFF_EGRESS := $(BUILD)/signoff/pdr_egress
+CHECKS_SIGNOFF_TOP := $(BUILD)/signoff/pdr_top
 ifeq ($(words $(wildcard $(CHECKS_SIGNOFF_EGRESS)/layout/final.v $(CHECKS_SIGNOFF_TOP)/layout/final.v)),2)
 CHECKS_EGRESS_NETLIST := $(CHECKS_SIGNOFF_EGRESS)/layout/final.v
 CHECKS_TOP_NETLIST := $(CHECKS_SIGNOFF_TOP)/layout/final.v

@@ -9,7 +9,7 @@
 # The views come from the databases named by the SIGNOFF_ variables, as make signoff judged
 # them, and the check compares them with its record (build/summary/judged.sha256) by content.
 
-HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/logs
 HANDOFF_EGRESS_RESULTS ?= $(SIGNOFF_EGRESS_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(SIGNOFF_TOP_RESULTS)
@@ -97,7 +97,7 @@ endef
 
 # Views of the placed levels
 # The record of judged files is made here from the placed databases, in place of make signoff's.
-HANDOFF_EARLY := $(CURDIR)/build/handoff_early
+HANDOFF_EARLY := $(BUILD)/handoff_early
 HANDOFF_EARLY_TOP_RESULTS ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_top/early
 HANDOFF_EARLY_SETTINGS = HANDOFF=$(HANDOFF_EARLY)/views HANDOFF_JUDGED=$(HANDOFF_EARLY)/judged.sha256 \
   HANDOFF_RUN=$(HANDOFF_EARLY)/run.txt HANDOFF_EGRESS_RESULTS=$(EGRESS_RESULTS) \

@@ -10,13 +10,16 @@ views=${VIEWS:?}
 jobs=${JOBS:-4}
 make=${MAKE:-make}
 out=${OUT:-$PWD/build/signoff}
+egress_config=${EGRESS_CONFIG:-signoff/pdr_egress.toml}
+top_config=${TOP_CONFIG:-signoff/pdr_top.toml}
+checks_build=${CHECKS_BUILD:-$PWD/build/checks}
 rm -rf "$summary"
 mkdir -p "$summary"
 
 # Keep a partial run out of the folders that the top and the hand-off read
 only=()
 if [ -n "${ONLY:-}" ]; then
-  if [ "$(realpath -m "$out")" = "$(realpath -m build/signoff)" ]; then
+  if [ "$(realpath -m "$out")" = "$(realpath -m "${FULL_OUT:-build/signoff}")" ]; then
     echo "make signoff: SIGNOFF_ONLY needs a SIGNOFF_OUT of its own"
     exit 1
   fi
@@ -65,8 +68,8 @@ step() {
 }
 
 # Judge the partition while the top is built on its views, then the top
-# The top's levels and drc items read the partition's report in build/signoff/pdr_egress.
-step signoff_pdr_egress signoff run -j "$jobs" signoff/pdr_egress.toml "${only[@]}" "${record[@]}" --out "$out/pdr_egress" \
+# The top's levels and drc items read the partition's report in this run's pdr_egress folder.
+step signoff_pdr_egress signoff run -j "$jobs" "$egress_config" "${only[@]}" "${record[@]}" --out "$out/pdr_egress" \
   -D egress_results="$egress_results" &
 egress_run=$!
 if [ -n "${TOP_BUILD:-}" ]; then
@@ -78,8 +81,9 @@ if grep -q '^missing' "$summary/judged_before.sha256"; then
   grep '^missing' "$summary/judged_before.sha256"
 fi
 wait $egress_run
-step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" "${record[@]}" --out "$out/pdr_top" \
-  -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views"
+step signoff_pdr_top signoff run -j "$jobs" "$top_config" "${only[@]}" "${record[@]}" --out "$out/pdr_top" \
+  -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views" \
+  -D egress_report="$out/pdr_egress/report.json"
 
 # Run the project's checks on sign-off's netlists and parasitics
 # Without them the checks would fall back on estimates of the flow's databases, so they fail
@@ -87,7 +91,7 @@ step signoff_pdr_top signoff run -j "$jobs" signoff/pdr_top.toml "${only[@]}" "$
 checks=(egress-antennas scan-shift reset-outputs)
 for mode in func shift; do
   for corner in slow fast; do
-    checks+=("$PWD/build/checks/clock_tree_${mode}_${corner}.log" "$PWD/build/checks/flat_timing_${mode}_${corner}.log")
+    checks+=("$checks_build/clock_tree_${mode}_${corner}.log" "$checks_build/flat_timing_${mode}_${corner}.log")
   done
 done
 checks+=(topmetal2-spacing utilization)

@@ -122,3 +122,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Metal4 and Metal5, and leaves hold to the ECO after routing. Placement reads the floorplan's
 # milder layer setting (FASTROUTE_TCL).
 export PRE_GLOBAL_ROUTE_TCL = $(EGRESS_DIR)/global_route.tcl
+
+# Settings of another flow variant, on top of these
+ifneq ($(filter-out base,$(VARIANT)),)
+include $(EGRESS_DIR)/$(VARIANT)/config.mk
+endif

@@ -166,3 +166,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_ROW_MARGIN = 10
 export FILL_ROW_PAIRS = 2
 export FILL_ROW_GRID = 20
+
+# Settings of another flow variant, on top of these
+ifneq ($(filter-out base,$(VARIANT)),)
+include $(TOP_DIR)/$(VARIANT)/config.mk
+endif

@@ -21,13 +21,14 @@
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
 
-WORK_HOME ?= $(TOP_PROJECT)/build/orfs
-VIEWS_DIR ?= $(TOP_PROJECT)/build/views
+BUILD ?= $(TOP_PROJECT)/build
+WORK_HOME ?= $(BUILD)/orfs
+VIEWS_DIR ?= $(BUILD)/views
 TOP_PARTITION_DIR ?= $(VIEWS_DIR)
 TOP_VARIANT ?= base
 TOP_NUM_CORES := 4
 TOP_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pdr_top/$(TOP_VARIANT)
-TOP_BUILD = $(TOP_PROJECT)/build/top/$(TOP_VARIANT)
+TOP_BUILD = $(BUILD)/top/$(TOP_VARIANT)
 TOP_FINAL ?= top-final
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -39,6 +40,7 @@ TOP_PARTITION_VIEWS = $(addprefix $(TOP_PARTITION_DIR)/pdr_egress,.lef _slow.lib
 # Start the top afresh when a setting, hook, constraint or partition view changes, since ORFS
 # follows only the RTL and the SDC from one stage to the next.
 TOP_SETTINGS = $(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.sdc) $(TOP_FLOW_DIR)/config.mk \
+	$(if $(filter-out base,$(VARIANT)),$(wildcard $(TOP_FLOW_DIR)/$(VARIANT)/*)) \
 	$(wildcard $(TOP_PROJECT)/flow/constraints/pdr_top_*.sdc) $(TOP_PARTITION_VIEWS)
 TOP_STAMP = $(TOP_BUILD)/settings.stamp
 

@@ -298,4 +298,7 @@ foreach inst [$block getInsts] {
 # slew at the typical corner, against 150.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none -clk_nets $local_nets]
+if {[info exists ::env(LOCAL_CTS_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(LOCAL_CTS_ARGS)
+}
 puts "Local trees on [llength $local_nets] nets: $local_nets"
