@@ -231,7 +231,7 @@ result yet.
        9fbda94 the sign-off mutant check scores the partition's draw 26 of 30 and 20 of 20 in
        control logic, with 8, 10, 11 and the ``space`` flag (now numbered 19) left, and the
        top's draw 30 of 30 and 19 of 20, with 98 left. Run record r29 scores the same, with
-       partition survivors 8, 10 and 11 and top survivor 98 left.
+       partition survivors 8, 10, 11 and 19 and top survivor 98 left.
 
 Findings from the first full pass
 ---------------------------------

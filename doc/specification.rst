@@ -583,6 +583,56 @@ the partition's insertion, and it shrinks as the partition's trees approach thei
 table SRAMs hang on the local tree of ``clk_core``'s root tap, one buffer ahead of the
 registers around them.
 
+Clock trees of the compact variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 builds every clock tree of the partition from ``sg13g2_buf_16`` alone. At its tree
+step the partition holds 1,762 tree buffers, 65 latency buffers and 18 delay stages of that
+size, and 379 dummy loads, for 5,370 registers and 100 clock gates, and the clock network draws
+more than half of the partition's power. The compact variant (``VARIANT=compact``) builds the
+trees to the following plan. Each figure is a placement estimate at the slow corner, measured at
+the tree step on the compact outline (run record r30).
+
+.. list-table:: Tree plan of the compact variant
+   :header-rows: 1
+
+   * - Part
+     - Rule
+     - Reason
+   * - leaf
+     - at most 8 sinks within a diameter of 60 um, on an ``sg13g2_buf_8``
+     - the cells' fanout limit is 8, and a leaf net of up to 100 um reads 0.165 ns a stage
+       and 0.064 ns of slew at most. Leaves of ``sg13g2_buf_4`` put the mean register 0.13 ns
+       later and doubled the late tail.
+   * - branch
+     - ``sg13g2_buf_8``, one every 400 um of tree wire
+     - a stage of this buffer reads 0.25 ns and 0.11 ns of slew at its loads over 340 um,
+       and 0.29 ns and 0.17 ns over 490 um, against the clock-pin slew limit of 150 ps at the
+       typical corner
+   * - wide branch point
+     - a copy of the buffer on the same input for each further 8 branches
+     - the tree builder splits a root into up to 16 branches, and the copies keep every
+       register at the same number of stages
+   * - dummy loads
+     - none
+     - they only balance the tree builder's own estimate
+   * - gated branch
+     - the tree builder's latency buffers ahead of the gate
+     - 62 ``sg13g2_buf_8`` bring the gates' registers to the free ones
+   * - divided clocks
+     - ``sg13g2_buf_8`` delay stages after the pin, until the mean arrival meets
+       ``clk_core``'s
+     - the divided trees are shallower (mean 1.17 and 1.88 ns against 2.17 ns). A match by
+       the tree's own structure is not yet built.
+
+On the compact outline the plan gives 322 leaf buffers, 951 branch buffers with 9 copies, 62
+latency buffers and 15 delay stages (11 for ``clk_half``, 4 for ``clk_quarter``), all
+``sg13g2_buf_8``, and no dummy load. At the tree step ``clk_core`` reaches its registers between
+1.92 and 2.47 ns after the pin (5% to 95% between 2.08 and 2.31 ns). OpenSTA's estimate of the
+clock network's power at the typical corner with the default data activity falls from 26.5 mW
+on release 1.1's tree to 13.9 mW. The top's local trees take the same leaf, branch and
+dummy-load rules.
+
 Resets
 ------
 
@@ -730,6 +780,61 @@ is sparse, because its outline is set by the partitions and the aspect ratio rat
 own logic. The longest broadcast wire runs from the broadcast register at the centre to the
 repeater stage above ``u_egress_0`` or ``u_egress_3``, across about half the die's width, and it
 has a whole core cycle.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact variant narrows the partition, since its width sets the top's width and the 1.6:1
+outline then sets the top's height. Its smaller trees take about 54,000 um\ :sup:`2` less
+than release 1.1's 723,956 um\ :sup:`2` of cells (1,845 ``sg13g2_buf_16`` of 45.4 um\ :sup:`2`
+and 379 dummy loads, against about 1,360 ``sg13g2_buf_8`` of 23.6 um\ :sup:`2`), which leaves
+about 669,000 um\ :sup:`2`. At 54% beside the SRAMs the core then needs
+669,000 / 0.54 + 257,211 = 1,496,000 um\ :sup:`2`. The SRAMs keep their places against the
+west channel, so the core's width less the payload banks' 784.48 um and their 10 um keep-out
+is the east channel beside bank 0. The top's width is four partitions, three 40 um channels and
+two 35 um strips, and its height the larger of 1.6:1 and the stack of the south strip, the
+partition, the broadcast band, the two table SRAMs and the lookup channel (447.56 um with the
+margins).
+
+.. list-table:: Partition shapes at the same area
+   :header-rows: 1
+
+   * - Partition die width
+     - Core
+     - East channel at bank 0
+     - Top
+     - Top area
+   * - 1,103.04 um (release 1.1)
+     - 1,052.16 x 1,422 um
+     - 258 um
+     - 4,602 x 2,876 um, set by 1.6:1
+     - 13.24 mm\ :sup:`2`
+   * - 1,000 um
+     - 949.12 x 1,576 um
+     - 155 um
+     - 4,190 x 2,619 um, set by 1.6:1
+     - 10.97 mm\ :sup:`2`
+   * - 900 um (chosen)
+     - 849.12 x 1,727.46 um
+     - 55 um
+     - 3,790 x 2,369 um, set by 1.6:1
+     - 8.98 mm\ :sup:`2`
+   * - 850 um
+     - 799.12 x 1,872 um
+     - 5 um
+     - 3,590 x 2,335 um, set by the stack
+     - 8.38 mm\ :sup:`2`
+
+A partition 1,000 um wide leaves the top above the 10 mm\ :sup:`2` goal. At 850 um the east
+channel closes, and every net between the control region and the payload channel would have to
+pass bank 0 in the west channel alone, which overflowed at release 1.1's first floorplan (run
+record r04). The compact partition is therefore 900.00 x 1,742.58 um, with a core of 1,769
+sites (849.12 um) and 457 rows (1,727.46 um) that starts 45.60 um in from the west edge, as
+before. The data flow keeps release 1.1's order from north to south. The control region is
+1,000 um tall and holds about the same area as before, next to the north pins that bring the
+broadcast in. The SRAMs' pin edges face their logic, and the link strip of 98.28 um lies along
+the south pins, which leave in bus order. The channel of 55 um east of bank 0 has no rows, as
+before.
 
 Power grid
 ----------

@@ -54,9 +54,9 @@ with setup +0.169 ns (func, slow), hold +0.032 ns (fast), clock-pin slew 138.83 
 (``u_reset_half.sync1``), port skew at most 0.184 ns, no drc fault, lvs with the partition
 inside, IR drop 0.095% (1.14 mV), mutants 100% and 95% with survivor 98 left, coverage 100% of
 lines and 99.7% of branches, 183.86 mW and 204,730 um2 of cells (log in
-``runs/signoff/r29_pdr_top.log``). The partition's draw left survivors 8, 10 and 11 (86.7% and
-100%); ``make formal-mutants`` proves 10, 11 and top survivor 98 equivalent, and survivor 8
-stays open.
+``runs/signoff/r29_pdr_top.log``). The partition's draw left survivors 8, 10, 11 and 19 (the link's
+``space`` flag never reset), for 86.7% and 100%; ``make formal-mutants`` proves 10, 11, 19 and
+top survivor 98 equivalent, and survivor 8 stays open.
 
 Project checks
 --------------

@@ -68,7 +68,7 @@ step() {
 }
 
 # Judge the partition while the top is built on its views, then the top
-# The top's levels and drc items read the partition's report in this run's pdr_egress folder.
+# The top's levels and drc items read the partition's report in build/signoff/pdr_egress.
 step signoff_pdr_egress signoff run -j "$jobs" "$egress_config" "${only[@]}" "${record[@]}" --out "$out/pdr_egress" \
   -D egress_results="$egress_results" &
 egress_run=$!
@@ -82,8 +82,7 @@ if grep -q '^missing' "$summary/judged_before.sha256"; then
 fi
 wait $egress_run
 step signoff_pdr_top signoff run -j "$jobs" "$top_config" "${only[@]}" "${record[@]}" --out "$out/pdr_top" \
-  -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views" \
-  -D egress_report="$out/pdr_egress/report.json"
+  -D egress_results="$egress_results" -D top_results="$top_results" -D egress_views="$views"
 
 # Run the project's checks on sign-off's netlists and parasitics
 # Without them the checks would fall back on estimates of the flow's databases, so they fail

@@ -12,7 +12,6 @@ patience = 4
 egress_views = "build/views"
 egress_results = "build/orfs/results/ihp-sg13g2/pdr_egress/base"
 top_results = "build/orfs/results/ihp-sg13g2/pdr_top/base"
-egress_report = "build/signoff/pdr_egress/report.json"
 
 [files]
 synth = "$top_results/1_2_yosys.v"
@@ -38,7 +37,6 @@ name = "pdr_egress"
 lef = "$egress_views/pdr_egress.lef"
 gds = "$egress_results/6_final.gds"
 lib = { slow = "$egress_views/pdr_egress_slow.lib", typical = "$egress_views/pdr_egress_typ.lib", fast = "$egress_views/pdr_egress_fast.lib" }
-report = "$egress_report"
 
 # the table SRAMs' read data: the kit's Liberty gives a load limit of 6.4e-14 in a library
 # whose unit is 1 pF, so the SDCs state the 64 fF that its tables reach
