@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(WORK_HO
 help:
 	@sed -n '/^# Partition targets/,/^# The top/p' Makefile
 	@sed -n '/^#   top-/p' flow/pdr_top/top.mk
-	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/signoff.mk scripts/handoff.mk
+	@sed -n '/^#   [a-z]/,/^$$/p' scripts/checks.mk scripts/census.mk scripts/signoff.mk scripts/handoff.mk
 
 # SRAM views for the flow
 # The SRAMs' Liberty files give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
@@ -413,6 +413,9 @@ include flow/pdr_top/top.mk
 
 # Checks of other parts of the project
 -include scripts/checks.mk
+
+# Clock network census
+include scripts/census.mk
 
 # Proofs of mutants
 include formal/formal.mk
