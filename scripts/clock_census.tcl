@@ -166,15 +166,13 @@ if {[llength $clocks] == 0} {
 say "clocks: [join $clocks {, }]"
 
 # Name the kind of a clock network cell
-# The first match wins. The names are those of the tree builder (clkbuf, clkbuf_leaf, clkbuf_regs
-# for the root of the registers' tree beside the SRAMs, clkload and delaybuf), the partition's
-# clock step (clock_delay), the ECO and the top's clock step (clock_split), and the top's
-# trunks, taps and their alignment delays.
+# The first match wins. The names are those of the tree builder (clkbuf, clkload and delaybuf),
+# the partition's clock step (clock_delay), the ECO and the top's clock step (clock_split), and
+# the top's trunks, taps and their alignment delays. The tree builder names only some of its
+# last buffers clkbuf_leaf, so leaf and inner buffers are told apart by level alone.
 set kinds {
   {clock generator} u_clock_gen.* *
   {clock gate} * *lgcp*
-  {leaf buffer} clkbuf_leaf_* *
-  {register-tree root} clkbuf_regs_* *
   {tree buffer} clkbuf_* *
   {dummy load} clkload* *
   {latency buffer} delaybuf_* *
@@ -462,7 +460,9 @@ if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
 
 # Name a group of registers by what their names share, less bit indices and cell suffixes
 proc group_name {names} {
-  set bases [lsort -unique [lmap name $names { regsub {(\[\d+\])+$} [lindex [split $name $] 0] {} }]]
+  set bases [lsort -unique [lmap name $names {
+    regsub {(\[\d+\])+$} [lindex [split [string map {\\ {}} $name] $] 0] {}
+  }]]
   if {[llength $bases] == 1} {
     return [lindex $bases 0]
   }
@@ -538,6 +538,7 @@ foreach clock $clocks {
   if {[llength $gates]} {
     set counts [lmap gate $gates { dict get $behind $gate }]
     say [format "    registers per gate: min %d, median %s, max %d" [tcl::mathfunc::min {*}$counts] [median $counts] [tcl::mathfunc::max {*}$counts]]
+    set weighted 0.0
     foreach gate [lsort -dictionary $gates] {
       set count [dict get $behind $gate]
       if {$count == 0} {
@@ -552,10 +553,26 @@ foreach clock $clocks {
         }
       }
       set group [expr {$count ? [group_name [dict get $members $gate]] : "-"}]
+      if {$duty ne "-"} {
+        set weighted [expr {$weighted + $count * $duty}]
+      }
       lappend gate_rows [list $clock $gate [lindex [dict get $cells $gate] 2] [lindex [dict get $cells $gate] 3] $count $duty $group]
+      set duty_text $duty
+      if {$duty eq "-"} {
+        set duty_text "not measured"
+      }
       say [format "    %-10s %-15s level %2d %4d registers  duty %-12s %s" $gate [lindex [dict get $cells $gate] 2] \
-        [lindex [dict get $cells $gate] 3] $count [expr {$duty eq "-" ? "not measured" : $duty}] $group]
+        [lindex [dict get $cells $gate] 3] $count $duty_text $group]
     }
+    if {[dict size $duty_of]} {
+      say [format "    in the workload, gated registers see %.1f%% of the clock's edges, and all registers %.1f%%" \
+        [expr {100.0 * $weighted / $gated}] [expr {100.0 * ($registers - $gated + $weighted) / $registers}]]
+    }
+  }
+}
+foreach gate [dict keys $duty_of] {
+  if {![dict exists $cells $gate]} {
+    fail "gate $gate of $::env(ACTIVITY) is not a clock gate of this database"
   }
 }
 write_table registers {clock registers gated gated_percent gates macro_clock_pins} $register_rows
@@ -617,7 +634,8 @@ write_table latency {clock sinks pins min_ns mean_ns max_ns spread_ns earliest l
 # This is an estimate at the tree step, not sign-off's power.
 say ""
 say "Power estimate at $corner_name: clocks at their SDC periods, OpenSTA's default data activity, parasitics from $cap_source"
-say "  (an estimate for comparing tree settings, not sign-off's power)"
+say "  (an estimate for comparing tree settings, not sign-off's power; the gates' enables are not applied,"
+say "  so every clock pin toggles at its clock's rate)"
 foreach clock $clocks {
   say [format "  %s period %.4f ns" $clock [get_property [get_clocks $clock] period]]
 }

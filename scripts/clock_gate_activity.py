@@ -2,6 +2,7 @@
 # Clock gate enable activity in the bench's workload
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -220,14 +221,26 @@ def main():
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
              "-CFLAGS", "-O1", "-Mdir", args.work / "obj"] + includes + [SCRIPTS / "clock_gate_models.v", models] \
         + memories + [args.netlist] + sources + [probe]
-    if run(build, args.work / "build.log") != 0:
-        for line in open(args.work / "build.log").readlines()[-20:]:
-            print("  " + line.rstrip())
-        fail(f"verilator could not build the bench, see {args.work / 'build.log'}")
+    # Keep the build while its command and every input are unchanged, since it takes about 20 minutes
+    digest = hashlib.sha256(" ".join(map(str, build)).encode())
+    for path in build:
+        if isinstance(path, Path) and path.is_file():
+            digest.update(path.read_bytes())
+    stamp = args.work / "build.stamp"
+    binary = args.work / "obj" / f"V{bench['top']}"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        print(f"the bench is built for these inputs already, in {binary}", flush=True)
+    else:
+        stamp.unlink(missing_ok=True)
+        if run(build, args.work / "build.log") != 0:
+            for line in open(args.work / "build.log").readlines()[-20:]:
+                print("  " + line.rstrip())
+            fail(f"verilator could not build the bench, see {args.work / 'build.log'}")
+        stamp.write_text(digest.hexdigest())
 
     # Run the workload from a random start
     print("simulating", flush=True)
-    simulation = subprocess.run([args.work / "obj" / f"V{bench['top']}", "+verilator+rand+reset+2",
+    simulation = subprocess.run([binary, "+verilator+rand+reset+2",
                                  f"+verilator+seed+{args.seed}"] + plusargs,
                                 cwd=PROJECT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (args.work / "sim.log").write_text(simulation.stdout)
@@ -239,12 +252,13 @@ def main():
         fail(f"the workload run did not pass on the netlist, see {args.work / 'sim.log'}")
 
     # Read the counts
-    summary = [line.split() for line in lines if line.startswith("CENSUS headers")]
+    summary = [re.match(r"^CENSUS headers (\d+) core_edges (\d+) window (-?\d+) (-?\d+)$", line) for line in lines
+               if line.startswith("CENSUS headers")]
     counts = {int(words[2]): [int(word) for word in words[3:]] for words in
               (line.split() for line in lines if line.startswith("CENSUS gate"))}
-    if len(summary) != 1 or len(counts) != len(gates):
+    if len(summary) != 1 or not summary[0] or len(counts) != len(gates) or any(len(row) != 6 for row in counts.values()):
         fail(f"the observer reported {len(counts)} of {len(gates)} gates, see {args.work / 'sim.log'}")
-    headers, core_edges, window_from, window_to = (int(word) for word in summary[0][2:6])
+    headers, core_edges, window_from, window_to = (int(word) for word in summary[0].groups())
     if window_from < 0 or window_to <= window_from:
         fail(f"the window did not close: {headers} PDU headers seen, {LAST_PDU + 1} needed")
     window_cycles = window_to - window_from
