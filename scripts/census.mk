@@ -12,7 +12,7 @@
 # CENSUS_SPEF and CENSUS_TOP_SPEF name extracted parasitics; without them the census estimates
 # them from the placement.
 
-CENSUS_BUILD := $(CURDIR)/build/census
+CENSUS_BUILD := $(BUILD)/census
 CENSUS_ODB ?= $(EGRESS_RESULTS)/4_cts.odb
 CENSUS_TOP_ODB ?= $(WORK_HOME)/results/ihp-sg13g2/pdr_top/base/4_cts.odb
 CENSUS_STAGE ?= $(basename $(notdir $(CENSUS_ODB)))
