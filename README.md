@@ -80,7 +80,7 @@ off.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks: lock, bench and mutants, the partition through global placement with its flow and floorplan checks, and `signoff run --early` at both levels |
+| `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the partition through global placement with its flow and floorplan checks, and `signoff run --early` at both levels |
 | `make ci-flow` | the partition through global placement, with the flow checks |
 | `make egress-final`, `make top-final` | each level to GDS |
 | `make egress-eco` | one timing ECO round on the routed partition, from sign-off's extraction |
@@ -91,7 +91,9 @@ off.
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
-`N passed, N failed`.
+`N passed, N failed`. Both levels' bench, coverage and mutants run in the background beside the
+flow, and their logs are kept in `build/ci/`. The run holds itself to 14 processors, and
+`CI_THREADS` sets another count.
 
 ## Documents
 
