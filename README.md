@@ -45,6 +45,15 @@ finds waiting"), each change naming the bench miss that called for it. The outli
 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um
 for the top.
 
+**Compact variant, toward release 2.0.** `VARIANT=compact` builds a second flow beside release
+1.1 in `build/compact`, with its own settings (`flow/pdr_egress/compact`, `flow/pdr_top/compact`)
+and sign-off configurations (`signoff/pdr_egress_compact.toml`, `signoff/pdr_top_compact.toml`),
+which add goals on power and the top's die area. Its clock trees have no `sg13g2_buf_16` and
+no dummy load, and its partition is narrower and taller, to shrink the top below 10 mm2
+(specification, Clock trees of the compact variant and Compact outline). It is not signed off:
+run records r30 to r32 give what it reached. Without `VARIANT`, every target builds and judges
+release 1.1 exactly as before.
+
 ## Targets and results
 
 Every figure comes from run record r29 (`make signoff` from a clean clone at commit f900c94;
@@ -88,6 +97,8 @@ off.
 | `make formal-mutants` | proofs of the surviving mutants that no bench run can catch, with `make formal-mutants-bad` failing on a bad case |
 | `make signoff` | `signoff run` on the partition and then the top, then every project check in both modes at both corners, with one summary in `build/summary/summary.txt` |
 | `make handoff` | the hand-off views of both levels from the databases that `make signoff` judged, checked against them, with their manifest in `doc/integration.rst` |
+| `make clock-census`, `make clock-gate-activity` | clock cells, nets, gating, latency and a power estimate of one database, and the clock gates' enable duty in the bench's workload |
+| `make signoff VARIANT=compact` | the same flow and sign-off for the compact variant, in `build/compact` |
 | `make help` | every target |
 
 The test command is `bash .ci/run`. It prints one line per step and closes with
