@@ -2,10 +2,12 @@
 
 # Outline
 # 900 um wide and 457 rows tall, for the cell area of the smaller clock trees at 54%
-# (specification, Floorplan). The control region keeps about its share of the core.
+# (specification, Compact outline). The payload channel is cut to 218 um, since at 259 um
+# placement filled it with control logic, and global routing overflowed beside bank 0 (run
+# record r31).
 export DIE_AREA = 0 0 900.00 1742.58
 export CORE_AREA = 45.60 7.56 894.72 1735.02
-export CONTROL_HEIGHT = 1000
+export CONTROL_HEIGHT = 1038
 
 # Clock trees
 # Leaves of at most eight sinks within 60 um on an sg13g2_buf_8, branches of sg13g2_buf_8 one
