@@ -831,10 +831,13 @@ pass bank 0 in the west channel alone, which overflowed at release 1.1's first f
 record r04). The compact partition is therefore 900.00 x 1,742.58 um, with a core of 1,769
 sites (849.12 um) and 457 rows (1,727.46 um) that starts 45.60 um in from the west edge, as
 before. The data flow keeps release 1.1's order from north to south. The control region is
-1,000 um tall and holds about the same area as before, next to the north pins that bring the
-broadcast in. The SRAMs' pin edges face their logic, and the link strip of 98.28 um lies along
-the south pins, which leave in bus order. The channel of 55 um east of bank 0 has no rows, as
-before.
+1,038 um tall, next to the north pins that bring the broadcast in, and the payload channel
+between the banks is 218 um tall. With a control region of 1,000 um the channel was 259 um,
+placement filled it with control logic as well, 363 nets crossed bank 0 against 208 on release
+1.1, and global routing overflowed beside bank 0. At 218 um 180 nets cross it, and global
+routing has no overflow (run records r31 and r32). The SRAMs' pin edges face their logic, and
+the link strip of 98.28 um lies along the south pins, which leave in bus order. The channel of
+55 um east of bank 0 has no rows, as before.
 
 Power grid
 ----------

@@ -284,3 +284,31 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 723,956 and 204,730
+   * - :doc:`r30_clock_census_and_tree_trials`
+     - partition: clock census of release 1.1's tree step, and tree trials of the compact
+       variant
+     - tree step
+     - -0.35 (compact, t12)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`r31_compact_first_route`
+     - compact partition, 900 x 1,742.58 um, control region 1,000 um
+     - global routing, stopped on overflow
+     - -
+     - -
+     - -
+     - 12,787
+     - -
+     - -
+   * - :doc:`r32_compact_payload_channel`
+     - compact partition with a 218 um payload channel, then make signoff
+     - global routing (trials); the full run is in its record
+     - +0.101 (global routing, A1)
+     - -12.3
+     - -
+     - 0
+     - -
+     - -
