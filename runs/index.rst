@@ -307,7 +307,7 @@ means the stage did not produce the figure.
      - compact partition with a 218 um payload channel, then make signoff
      - global routing (trials); the full run is in its record
      - +0.101 (global routing, A1)
-     - -12.3
+     - -
      - -
      - 0
      - -
