@@ -346,7 +346,11 @@ proc net_length {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    return [list [expr {double([$wire getLength]) / $dbu}] routed]
+    if {![dict exists $::routed_length [$net getName]]} {
+      fail "net [$net getName] is routed but the router reported no length for it"
+      return [list 0.0 routed]
+    }
+    return [list [dict get $::routed_length [$net getName]] routed]
   }
   set guides [$net getGuides]
   if {[llength $guides]} {
@@ -379,6 +383,28 @@ proc net_length {net} {
   }
   set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   return [list [expr {double($length) / $dbu}] hpwl]
+}
+
+# Read the routed length of the clock nets from the router
+# A routed net's own length in the database comes back as an unconverted 64-bit value in Tcl.
+set ::routed_length {}
+set routed_nets {}
+foreach {name entry} $nets {
+  set net [lindex $entry 3]
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_nets $name
+  }
+}
+if {[llength $routed_nets]} {
+  set length_file [file join $::env(OUT) routed_length.txt]
+  report_wire_length -net $routed_nets -detailed_route -file $length_file
+  set channel [open $length_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "drt:"} {
+      dict set ::routed_length [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $channel
 }
 
 # Add up wire length, capacitance and fanout by level
