@@ -60,3 +60,76 @@ Full run
 ``make signoff VARIANT=compact NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_RUN=r32 RECORD=0`` started at
 commit 5d945a0 from A1's tree-step database, which was built with the same settings on four
 threads, so its later stages do not repeat a clean run exactly.
+
+The partition routed with no overflow and reached ``6_final.odb`` before its ECO. Read before
+the ECO, it holds 1,141 ``clk_core``, 206 ``clk_half`` and 107 ``clk_quarter`` clock cells
+and no ``sg13g2_buf_16`` (``make clock-census`` on sign-off's slow extraction):
+
+.. list-table:: Routed partition before the ECO, release 1.1 (rebuild of r33) against r32
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Compact, r32
+   * - clock cells (``clk_core``, ``clk_half``, ``clk_quarter``)
+     - 1,918, 253, 157
+     - 1,141, 206, 107
+   * - routed clock wire
+     - 300.9 mm
+     - 282.3 mm
+   * - clock net capacitance, slow extraction
+     - 105.64 pF
+     - 76.77 pF
+   * - ``clk_core`` arrival after the pin, slow
+     - 1.910 to 2.370 ns
+     - 1.750 to 2.821 ns
+   * - partition die
+     - 1,103.04 x 1,500.66 um, 1.655 mm2
+     - 900.00 x 1,742.58 um, 1.568 mm2
+
+``signoff run signoff/pdr_egress_compact.toml --only power,goals`` on that layout
+(``runs/signoff/r32_power_before_eco.txt``, 2,040 s on two jobs) measured:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 2040 s
+   groups (mW): power_mw=28.878, clock_power_mw=10.674, sequential_power_mw=13.466,
+     combinational_power_mw=1.543, macro_power_mw=3.195
+
+.. list-table:: Partition power on sign-off's workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (r29)
+     - Compact, r32 before the ECO
+     - Goal
+   * - clock network
+     - 21.38
+     - 10.67
+     - at most 12.8
+   * - sequential
+     - 13.65
+     - 13.47
+     -
+   * - macro
+     - 3.19
+     - 3.19
+     -
+   * - combinational
+     - 1.47
+     - 1.54
+     -
+   * - total
+     - 39.71
+     - 28.88
+     - at most 33.5
+
+The goals check failed in that run only because a run of power alone measures no die area,
+whose goal the limits hold. Both power goals are within their bounds there. Release 1.1's
+groups are those that the release 2.0 job quotes for r29's layouts; the rebuild of r33 measures
+them again.
+
+The latest ``clk_core`` registers arrive 2.821 ns after the pin at slow, 0.35 ns later than the
+tree step's estimate. They are the dequeue's identifier registers behind one clock gate, whose
+root net lost its non-default rule to congestion in global routing. The ECO, the top and
+sign-off were still running when this record was written.
