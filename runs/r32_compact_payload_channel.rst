@@ -130,6 +130,6 @@ groups are those that the release 2.0 job quotes for r29's layouts; the rebuild 
 them again.
 
 The latest ``clk_core`` registers arrive 2.821 ns after the pin at slow, 0.35 ns later than the
-tree step's estimate. They are the dequeue's identifier registers behind one clock gate, whose
-root net lost its non-default rule to congestion in global routing. The ECO, the top and
-sign-off were still running when this record was written.
+tree step's estimate. The latest is a dequeue identifier register behind a clock gate (``u_dequeue.ident[11]``), and
+the earliest a scheduler register (``offer_deadline[5]`` of bus 3); the path between them was
+not traced. The ECO, the top and sign-off were still running when this record was written.
