@@ -630,8 +630,11 @@ latency buffers and 15 delay stages (11 for ``clk_half``, 4 for ``clk_quarter``)
 ``sg13g2_buf_8``, and no dummy load. At the tree step ``clk_core`` reaches its registers between
 1.92 and 2.47 ns after the pin (5% to 95% between 2.08 and 2.31 ns). OpenSTA's estimate of the
 clock network's power at the typical corner with the default data activity falls from 26.5 mW
-on release 1.1's tree to 13.9 mW. The top's local trees take the same leaf, branch and
-dummy-load rules.
+on release 1.1's tree to 13.9 mW. On the routed partition of run record r32, before its ECO,
+sign-off's own workload gives the clock network 10.67 mW, against 21.38 mW on release 1.1's
+layouts (r29), and the ``clk_core`` registers arrive 1.75 to 2.82 ns after the pin at slow.
+The ECO still splits slow clock pins onto ``sg13g2_buf_16`` (8 splits on r32). The top's local
+trees take the same leaf, branch and dummy-load rules.
 
 Resets
 ------
