@@ -312,3 +312,12 @@ means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`r33_release_1_1_power_groups`
+     - release 1.1's partition rebuilt, power alone
+     - GDS after the ECO, sign-off's power (39.706 mW, clock 21.383 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

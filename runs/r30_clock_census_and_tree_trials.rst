@@ -3,7 +3,7 @@ Clock census of release 1.1 and tree trials on the compact outline (r30)
 
 Run r30 measures release 1.1's clock trees at the tree step and tries tree settings for the
 compact variant on its 900 um outline, each from the same placed partition. It built nothing
-past the tree step. The routed figures of release 1.1 come from the rebuild that r33 records.
+past the tree step. The routed figures and power groups of release 1.1 come from the rebuild that r33 records.
 
 Release 1.1 at the tree step
 ----------------------------

@@ -126,8 +126,7 @@ and no ``sg13g2_buf_16`` (``make clock-census`` on sign-off's slow extraction):
 
 The goals check failed in that run only because a run of power alone measures no die area,
 whose goal the limits hold. Both power goals are within their bounds there. Release 1.1's
-groups are those that the release 2.0 job quotes for r29's layouts; the rebuild of r33 measures
-them again.
+groups were measured again on the rebuild of run record r33, with the same total as r29.
 
 The latest ``clk_core`` registers arrive 2.821 ns after the pin at slow, 0.35 ns later than the
 tree step's estimate. The latest is a dequeue identifier register behind a clock gate (``u_dequeue.ident[11]``), and
