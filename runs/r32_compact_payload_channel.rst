@@ -132,3 +132,16 @@ The latest ``clk_core`` registers arrive 2.821 ns after the pin at slow, 0.35 ns
 tree step's estimate. The latest is a dequeue identifier register behind a clock gate (``u_dequeue.ident[11]``), and
 the earliest a scheduler register (``offer_deadline[5]`` of bus 3); the path between them was
 not traced. The ECO, the top and sign-off were still running when this record was written.
+
+The top's build beside the partition's sign-off stopped in global routing. After five extra
+iterations 641 tracks overflowed beside table SRAM 1 (x 1,100 to 1,700 um, y 2,000 to
+2,200 um), where the entry registers take its data, and the router then stopped on a signal
+net:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net _0372_: heap underflow during 3D maze routing.
+
+The compact top is 507 um shorter than release 1.1's, and its lookup channel stayed 60 um. The
+variant's top now takes a 100 um lookup channel, which the 1.6:1 outline leaves room for, and
+the top was built again from synthesis (``make top-final VARIANT=compact``).
