@@ -145,3 +145,13 @@ net:
 The compact top is 507 um shorter than release 1.1's, and its lookup channel stayed 60 um. The
 variant's top now takes a 100 um lookup channel, which the 1.6:1 outline leaves room for, and
 the top was built again from synthesis (``make top-final VARIANT=compact``).
+
+With the 100 um lookup channel the top's global routing ended with no overflow
+(``Total 1760468 188820 10.73% 0 / 0 / 0``) and detailed routing started.
+
+The partition's own sign-off, started by ``make signoff`` on the routed partition after its ECO,
+had passed lock, design, size, placement, structure, antenna, crossings, grid, equiv,
+parasitics, electrical, corners, slack (36 of 36 items), routing, lvs, clocks, constrained,
+exceptions and sdc after 1,722 s. Its power, bench, coverage, macros, ir, rtl, gatesim, drc and
+mutants checks were still running when this record was last written, so the run has no verdict
+here.
