@@ -149,9 +149,51 @@ the top was built again from synthesis (``make top-final VARIANT=compact``).
 With the 100 um lookup channel the top's global routing ended with no overflow
 (``Total 1760468 188820 10.73% 0 / 0 / 0``) and detailed routing started.
 
-The partition's own sign-off, started by ``make signoff`` on the routed partition after its ECO,
-had passed lock, design, size, placement, structure, antenna, crossings, grid, equiv,
-parasitics, electrical, corners, slack (36 of 36 items), routing, lvs, clocks, constrained,
-exceptions and sdc after 1,722 s. Its power, bench, coverage, macros, ir, rtl, gatesim, drc and
-mutants checks were still running when this record was last written, so the run has no verdict
-here.
+The partition's own sign-off, run by ``make signoff`` on the routed partition after its ECO
+(log in ``runs/signoff/r32_pdr_egress_compact.log``), ended:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pdr_egress_compact: run once with --record, and commit it
+   figures: ... die_area_um2=1.5683e+06 ... cell_area_um2=6.6509e+05 wire_length_um=2.7649e+06
+     power_mw=28.99 ... setup_slack_ns=0.012579 hold_slack_ns=0.049546
+   SIGNOFF FAIL pdr_egress_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the design passed, the goals included (3 of 3: die area, clock-network power
+and power). The record check failed because the run was started with ``RECORD=0``, so
+``runs/signoff.csv`` has no row for the variant. The next whole run must write it. The mutant
+draw left survivors 8, 10, 11 and 19, as on release 1.1.
+
+.. list-table:: Partition after the ECO, release 1.1 (r29) against the compact variant (r32)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Compact
+   * - power, clock network
+     - 39.71 mW, 21.38 mW
+     - 28.99 mW, 10.67 mW
+   * - sequential, combinational, macro
+     - 13.65, 1.47, 3.19 mW
+     - 13.47, 1.66, 3.19 mW
+   * - setup, hold
+     - +0.028 ns, +0.052 ns
+     - +0.013 ns, +0.050 ns
+   * - cell area, utilization
+     - 723,956 um2, 55.44%
+     - 665,090 um2, 54.98% (computed from sign-off's figures; ``make utilization`` not run)
+   * - die area
+     - 1,655,288 um2
+     - 1,568,322 um2
+   * - signal wire
+     - 2.905 m
+     - 2.765 m
+
+The top was built again with the 100 um lookup channel (``make top-final VARIANT=compact``, 11
+minutes on four threads). It routed, and its diode check passed at 720 partition inputs and 712
+driven gates. Its final timing read +0.134 ns of setup and +0.176 ns of hold at slow, and
++0.105 ns of hold at fast, on the partition's views. Its picture is
+``runs/pictures/pdr_top_compact_routed.png``. The top's sign-off, the project's checks (flat
+timing, clock tree, scan shift, reset outputs, TopMetal2 spacing, utilization) and the top's
+power against its 160 mW goal had not run when this record was written.
