@@ -52,9 +52,12 @@ which add goals on power and the top's die area. Its clock trees have no `sg13g2
 no dummy load, and its partition is narrower and taller, to shrink the top below 10 mm2
 (specification, Clock trees of the compact variant and Compact outline). It is not signed off:
 run records r30 to r32 give what it reached. Its partition (900.00 x 1,742.58 um) routes with no
-overflow, and the top placed on it is 3,790.00 x 2,368.75 um (8.98 mm2). Before its ECO the
-routed partition draws 28.88 mW on sign-off's workload, 10.67 mW of it in the clock network,
-against release 1.1's 39.71 and 21.38 mW (`signoff run --only power`, r32). Without `VARIANT`,
+overflow, and the top placed on it is 3,790.00 x 2,368.75 um (8.98 mm2). On r32 the compact
+partition passed every design check of `signoff run` (29 checks, its power goals included),
+with 28.99 mW on sign-off's workload, 10.67 mW of it in the clock network, against release
+1.1's 39.71 and 21.38 mW, and setup +0.013 ns. That run still failed sign-off's record check,
+since it was started with `RECORD=0`. The compact top routed, but neither its sign-off nor the
+project's checks have run on it. Without `VARIANT`,
 every target builds and judges release 1.1 exactly as before.
 
 ## Targets and results
@@ -179,8 +182,8 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   moves of slow clock pins to near leaf nets (r23). The skews that the specification limits
   pass.
 
-The compact variant (toward release 2.0) is open as a whole: no run has yet taken it through
-`make signoff`. On r32 its partition's `clk_core` registers spread from 1.750 to 2.821 ns after
+The compact variant (toward release 2.0) is open as a whole: no run has yet taken both its
+levels through `make signoff`. On r32 its partition's `clk_core` registers spread from 1.750 to 2.821 ns after
 the pin before the ECO, wider than release 1.1's, and its divided clocks are still brought to
 `clk_core` by delay stages (`sg13g2_buf_8`) rather than by the tree's structure. The top's trees
 on the compact partition have not been judged after routing.
