@@ -624,6 +624,25 @@ the tree step on the compact outline (run record r30).
        ``clk_core``'s
      - the divided trees are shallower (mean 1.17 and 1.88 ns against 2.17 ns). A match by
        the tree's own structure is not yet built.
+   * - port buffers
+     - an ``sg13g2_buf_16`` beside each clock pin, driving the root net; a divided clock's
+       delay stages go between the pin and it
+     - the pins on the north edge reach their trees' roots in the middle of the partition over
+       about 900 um; on r32's routed partition the ``clk_core`` root's output came 0.69 ns
+       after the pin
+   * - sizing by load
+     - a tree buffer whose estimated load (its pins, and 0.2 fF per um of the net's half
+       perimeter) exceeds 0.12 pF becomes an ``sg13g2_buf_16``
+     - those are the long branches of the upper levels; with the port buffer, the latest
+       ``clk_core`` register moved from 2.50 to 2.19 ns at the tree step (run record r35)
+   * - padding of early subtrees
+     - from the port down, one ``sg13g2_buf_2`` ahead of the highest cell whose whole subtree
+       lies more than half a stage below a floor 0.2 ns under the 99.5% point of ``clk_core``'s
+       arrivals, with a stage of room under that point; repeated on the new arrivals until
+       nothing is added
+     - the gated and free branches end 0.6 ns apart at the tree step; padding high in the tree
+       closes that with 14 buffers, where padding each leaf took 1,405 and overshot
+       (run record r35)
 
 On the compact outline the plan gives 322 leaf buffers, 951 branch buffers with 9 copies, 62
 latency buffers and 15 delay stages (11 for ``clk_half``, 4 for ``clk_quarter``), all
@@ -635,6 +654,15 @@ sign-off's own workload gives the clock network 10.67 mW, against 21.38 mW on re
 layouts (r29), and the ``clk_core`` registers arrive 1.75 to 2.82 ns after the pin at slow.
 The ECO still splits slow clock pins onto ``sg13g2_buf_16`` (8 splits on r32). The top's local
 trees take the same leaf, branch and dummy-load rules.
+
+The last three rows (``flow/pdr_egress/compact/balance.tcl``) came after run record r32 and are
+judged so far only at the tree step of run record r35 (trial b3), where ``clk_core`` reaches
+its registers 1.954 to 2.258 ns after the pin at slow (spread 0.304 ns, against 0.602 ns
+without them), ``clk_half`` 2.064 to 2.185 ns and ``clk_quarter`` 2.027 to 2.387 ns, and
+OpenSTA's clock-power estimate rises from 13.3 to 13.9 mW. ``clk_quarter``'s late end, the link
+registers on the south edge behind their gates, is still over the 2.3 ns budget. The same steps
+without the divided clocks' port buffers (trial b2) routed globally with no overflow; no routed
+partition has been built with these rows yet.
 
 Resets
 ------

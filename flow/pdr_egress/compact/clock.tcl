@@ -41,4 +41,9 @@ foreach buffer [$block getInsts] {
 utl::info FLW 141 "added $copies parallel clock buffers at wide branch points"
 global_connect
 
+# Port buffer, sizing by load and padding of early leaves (compact/balance.tcl)
+if {$::env(CLOCK_BALANCE)} {
+  source [file join [file dirname [info script]] balance.tcl]
+}
+
 source [file join [file dirname [info script]] .. clock.tcl]

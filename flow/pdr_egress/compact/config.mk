@@ -20,3 +20,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export POST_CTS_TCL = $(EGRESS_DIR)/compact/clock.tcl
 export CLOCK_FANOUT_LIMIT = 8
 export CLOCK_DELAY_CELL = sg13g2_buf_8
+
+# Insertion and spread of clk_core (compact/balance.tcl; specification, Clocking)
+export CLOCK_BALANCE ?= 1
+export CLOCK_UPSIZE_CELL ?= sg13g2_buf_16
+export CLOCK_PORT_BUFFERS ?= clk_core clk_half clk_quarter
+export CLOCK_UPSIZE_CAP ?= 0.12
+export CLOCK_PAD_CELL ?= sg13g2_buf_2
+export CLOCK_PAD_STEP ?= 0.1
+export CLOCK_PAD_ROUNDS ?= 6
+export CLOCK_LATE_QUANTILE ?= 0.995
+export CLOCK_SPREAD_TARGET ?= 0.2
