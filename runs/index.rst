@@ -330,3 +330,12 @@ means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`r34_compact_signoff_record`
+     - compact partition and top, r32's layouts judged again with the record
+     - partition SIGNOFF PASS (29); the top's run had not ended (lvs: one open in a trunk net)
+     - +0.013 (partition, sign-off)
+     - -
+     - +0.050 (partition, sign-off)
+     - -
+     - 0 (partition)
+     - 665,088

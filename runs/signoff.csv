@@ -15,6 +15,22 @@ pdr_egress,setup_slack_ns,0.027605
 pdr_egress,synth_cells,36302
 pdr_egress,timed_endpoints,26640
 pdr_egress,wire_length_um,2.90469e+06
+pdr_egress_compact,bench_cycles_per_pdu,8
+pdr_egress_compact,bench_enqueue_latency_bound_cycles,10
+pdr_egress_compact,bench_enqueue_latency_cycles,7
+pdr_egress_compact,cell_area_um2,665088
+pdr_egress_compact,core_area_um2,1.46682e+06
+pdr_egress_compact,die_area_um2,1.56832e+06
+pdr_egress_compact,excepted_endpoints,12
+pdr_egress_compact,exceptions,8
+pdr_egress_compact,hold_slack_ns,0.049546
+pdr_egress_compact,max_delays_ns,3
+pdr_egress_compact,period_ns,7.1428
+pdr_egress_compact,power_mw,28.9896
+pdr_egress_compact,setup_slack_ns,0.012579
+pdr_egress_compact,synth_cells,36302
+pdr_egress_compact,timed_endpoints,26640
+pdr_egress_compact,wire_length_um,2.76491e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7

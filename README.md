@@ -51,13 +51,16 @@ and sign-off configurations (`signoff/pdr_egress_compact.toml`, `signoff/pdr_top
 which add goals on power and the top's die area. Its clock trees have no `sg13g2_buf_16` and
 no dummy load, and its partition is narrower and taller, to shrink the top below 10 mm2
 (specification, Clock trees of the compact variant and Compact outline). It is not signed off:
-run records r30 to r32 give what it reached. Its partition (900.00 x 1,742.58 um) routes with no
-overflow, and the top placed on it is 3,790.00 x 2,368.75 um (8.98 mm2). On r32 the compact
-partition passed every design check of `signoff run` (29 checks, its power goals included),
-with 28.99 mW on sign-off's workload, 10.67 mW of it in the clock network, against release
-1.1's 39.71 and 21.38 mW, and setup +0.013 ns. That run still failed sign-off's record check,
-since it was started with `RECORD=0`. The compact top routed, but neither its sign-off nor the
-project's checks have run on it. Without `VARIANT`,
+run records r30 to r35 give what it reached. Its partition (900.00 x 1,742.58 um) routes with no
+overflow, and the top placed on it is 3,790.00 x 2,368.75 um (8.98 mm2). r32's compact
+partition, judged again with the record in r34, ends `SIGNOFF PASS` (29 checks, its power
+goals included), with 28.99 mW on sign-off's workload, 10.67 mW of it in the clock network,
+against release 1.1's 39.71 and 21.38 mW, and setup +0.013 ns. Its trees miss the
+specification's 0.7 ns of `clk_core` skew across the partitions (1.086 ns, in a flat clock check
+that then stopped on an error), and the top's lvs on it found an open in a clock trunk net
+(r34). The flow now adds port buffers, sizing by load and padding of early subtrees after the
+tree builder (r35: `clk_core` spread 0.304 ns at the tree step, against 0.602 ns), which no
+routed partition has yet. Without `VARIANT`,
 every target builds and judges release 1.1 exactly as before.
 
 ## Targets and results
@@ -183,10 +186,14 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   pass.
 
 The compact variant (toward release 2.0) is open as a whole: no run has yet taken both its
-levels through `make signoff`. On r32 its partition's `clk_core` registers spread from 1.750 to 2.821 ns after
-the pin before the ECO, wider than release 1.1's, and its divided clocks are still brought to
-`clk_core` by delay stages (`sg13g2_buf_8`) rather than by the tree's structure. The top's trees
-on the compact partition have not been judged after routing.
+levels through `make signoff`, and its partition has not been rebuilt with the clock steps of
+run record r35. Before those steps, r32's partition clocks its `clk_core` registers 1.759 to
+2.767 ns after the pin at slow (r35), and the flat clock check fails `clk_core`'s skew across
+the partitions at 1.086 ns against 0.7 ns. At the tree step with them, `clk_core` arrives 1.954
+to 2.258 ns, `clk_half` 2.064 to 2.185 ns and `clk_quarter` 2.027 to 2.387 ns, still over the
+plan's 2.3 ns. The divided clocks are still brought to `clk_core` by delay stages
+(`sg13g2_buf_8`) rather than by the tree's structure. The top's lvs on r32's layouts found an
+open in the clock trunk net `trunk_core_pair_1_net` (r34), not yet looked into.
 
 The checks that the project writes itself, because `signoff` does not make them, are the scan
 shift simulation, the four-state reset simulation, the clock insertion, skew and slew script,
