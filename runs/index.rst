@@ -323,7 +323,7 @@ means the stage did not produce the figure.
      - -
    * - :doc:`r35_compact_clock_balance`
      - compact partition, port buffers, sizing by load and padding of early subtrees
-     - tree step (b0 to b3); global routing of b2
+     - tree step (b0 to b4); global routing of b2
      - -0.27 (global routing, b2)
      - -1.50 (global routing, b2)
      - -

@@ -73,6 +73,13 @@ typical corner with its default data activity, which only compares trials.
      - 2.064 to 2.185
      - 2.027 to 2.387
      - 13.9 mW
+   * - b4
+     - as b3, with the sizing threshold at 0.08 pF (222 buffers to ``sg13g2_buf_16``), aimed at
+       the gated subtree roots on ``clk_quarter``'s late path
+     - 1.916 to 2.268 (0.352)
+     - 2.056 to 2.186
+     - 2.025 to 2.380
+     - 14.6 mW
 
 The port buffer and the sizing alone moved the latest ``clk_core`` register from 2.504 to
 2.191 ns (b1 and b2 log this before padding, ``FLW-0152``). Padding each leaf (b1) took 1,405
@@ -105,6 +112,10 @@ Budgets after r35
    * - clk_core spread inside a partition, slow
      - at most 0.3 ns
      - 0.304 ns (missed by 0.004 ns before routing and the ECO)
+
+b4 moved ``clk_quarter``'s latest register by 7 ps only, widened ``clk_core``'s spread after the
+stage's repair and raised the clock-power estimate, so the flow keeps b3's threshold of
+0.12 pF.
 
 These are one attempt, the second after r30's tree plan, and only estimates. The next step
 named by the figures is ``clk_quarter``'s late end: matching the divided clocks by their late
