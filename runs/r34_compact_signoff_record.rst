@@ -69,7 +69,7 @@ written when the top's lvs looked. The first is an open in one of the top's cloc
 of the kind that release 1.1's top met after an antenna repair in a session of its own (run
 record r26); the compact top has not been looked into for its cause.
 
-The top run was still going at the end of the session; the items it had reached are above.
+When the session ended, the top run had passed lock, size, design, structure, equiv, antenna, placement and grid, and had not yet reached routing, parasitics, slack, power, drc or the goals, so the top's power (goal 160 mW) and die area (goal 10 mm2) were not judged. The top step of `make signoff` itself, started after the partition's run, had passed grid, placement and crossings.
 
 What was not run
 ----------------
