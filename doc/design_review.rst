@@ -146,9 +146,11 @@ result yet.
      - high
      - A PDU open at the ingress when a core reset closes it is recorded on ``clk_half``. After
        the release the top discards words up to and including the first ``ingress_last`` and
-       counts the PDU in ``INGRESS_CUT``.
-     - ``+test=reset`` (core reset cutting an ingress PDU, and one between PDUs) and
-       ``+test=reset_min``
+       counts the PDU in ``INGRESS_CUT``. A half reset alone keeps the record, and only a reset
+       of both domains together drops it.
+     - ``+test=reset`` (core reset cutting an ingress PDU, and one between PDUs),
+       ``+test=reset_min`` and ``+test=reset_half`` (half resets after, with and inside the
+       core reset)
    * - S4
      - The controller has accepted 15 of the 16 beats of a 64-byte PDU when a core reset clears
        the FIFO. The closing ``egress_last`` lands on beat 16, so the length matches the header

@@ -62,15 +62,28 @@ any reset.
        it are lost. If the reset cut a PDU at the ingress (its header accepted and its last word
        not), the top accepts and discards ingress words after the release up to and
        including the first ``ingress_last``, and counts one PDU in ``INGRESS_CUT``. The
-       record of the cut is kept on ``clk_half``, so a reset of both domains together
-       discards nothing, and neither does a core reset between PDUs. The discarded rest
-       opens no slot and needs ``CTRL.INGRESS_EN`` like a new PDU, and ``INGRESS_CUT`` counts
-       when its ``ingress_last`` is accepted.
+       discarded rest opens no slot and needs ``CTRL.INGRESS_EN`` like a new PDU.
+       ``INGRESS_CUT`` counts when its ``ingress_last`` is accepted, and the next header can
+       be accepted at the edge after it. A core reset between PDUs discards nothing.
+       The record of the cut is kept on ``clk_half``. A half reset alone keeps it, and a
+       reset of the core and half domains together drops it, so that such a reset discards
+       nothing. The two domains are reset together when a ``clk_half`` edge samples both
+       of their notices high. A domain raises its notice at the second of its own edges
+       after its pin is first sampled low, so only a later edge samples it high, and drops
+       it at the edge at which its reset ends. Once dropped, the record stays
+       dropped until the core reset ends. A closing beat that a quarter reset leaves owed on
+       a link is dropped in the same way, at a ``clk_core`` edge that finds both domains down
+       (see `Resets of an egress link`_). If the core reset ends at core edge R,
+       ``ingress_ready`` rises at R+3 at the earliest, so the first word after the reset can be
+       accepted at R+4.
      - Every queued PDU is lost. A PDU that was being sent on a link ends with one closing
        beat that has ``egress_last`` and ``egress_abort`` high, and is counted in the bus's
-       ``CUT`` counter. A data beat that a link offers and you have not taken when the link
-       sees the core reset is withdrawn. If its PDU was open on the link, the closing beat
-       follows, and otherwise the PDU is lost with the others.
+       ``CUT`` counter. The link sees the core reset at the third ``clk_quarter`` edge after
+       core edge n+2. A data beat that a link offers and you have not taken by that edge is
+       withdrawn there. If its PDU was open on the link, the closing beat follows, and
+       otherwise the PDU is lost with the others. If you take a data beat at that edge and its
+       PDU stays open, the closing beat is offered at once, and otherwise at the third
+       ``clk_quarter`` edge after the edge at which the core reset ends.
      - Core-domain counters clear. AXI4-Lite holds ``AWREADY`` and ``ARREADY`` low for the
        counters, the routing table and the partitions. The blocking and ``STATUS`` bit 0
        follow the half domain's view of the core reset and end at the second ``clk_half`` edge
@@ -78,8 +91,13 @@ any reset.
        ready at the next ``clk_half`` edge, so its handshake completes two ``clk_half`` cycles
        after they end.
    * - ``rst_half_n``
-     - Traffic continues. The AXI4-Lite slave and every register return to reset values,
-       so ``CTRL.INGRESS_EN`` clears and ``ingress_ready`` falls at the next slot.
+     - Traffic continues. If the pin is first sampled low at ``clk_half`` edge n, the half
+       domain raises its notice at core edge n+4 and enters reset at n+12. A header can be
+       accepted up to n+7, the third core edge after the notice, and none later. A PDU whose
+       header was accepted is taken whole. The AXI4-Lite slave and every register return to
+       reset values (see `AXI4-Lite port`_), so ``CTRL.INGRESS_EN`` clears and the ingress
+       stays closed until you set it again. The record of a PDU cut at the ingress by a core
+       reset is kept, and the rest of that PDU is still discarded.
      - Traffic already queued continues with reset scheduler settings.
      - All registers return to reset values.
    * - ``rst_quarter_n``
@@ -286,15 +304,18 @@ header:
 
 The length of a PDU counts whole words. A PDU of ``n`` words has a length of ``8n`` bytes.
 
-``ingress_ready`` is a register. It is high only while ``CTRL.INGRESS_EN`` is set, the core
-domain and every partition are out of reset and a new slot may start. It falls in the cycle
-after a word with ``ingress_last`` is accepted, and rises again eight cycles after the
-PDU's header was accepted, or in the cycle after the last word, whichever is later. A PDU
-therefore takes a slot of at least eight core cycles, however short it is. Gaps in
-``ingress_valid`` within a PDU are allowed and lengthen its slot.
+``ingress_ready`` is a register. A new PDU can start only while ``CTRL.INGRESS_EN`` is set,
+the core domain and every partition are out of reset and the slot of the previous PDU has
+ended. If a header is accepted at core edge A and the word with ``ingress_last`` at edge L, the
+next header can be accepted at edge A+8 or L+1, whichever is later, and is accepted there if it
+is offered. ``ingress_ready`` is low in between, so a PDU takes a slot of at least eight core
+cycles, however short it is. Gaps in ``ingress_valid`` within a PDU are allowed and lengthen
+its slot. A word that has not been accepted may be changed or withdrawn.
 
 A word after the eighth of one PDU is discarded with the rest of that PDU up to its
-``ingress_last``, and the PDU counts in ``INGRESS_LONG``. Its first eight words are routed.
+``ingress_last``, and the PDU counts in ``INGRESS_LONG``. Its first eight words are routed, and
+its eighth word is its last word L in the rules of `Concurrent requests`_ (the enqueue at L+5,
+``ENQUEUED``). Its slot still ends only after the word with ``ingress_last``.
 
 Routing
 -------
@@ -377,7 +398,9 @@ In deficit round-robin mode (``CONFIG.MODE`` = 0), each queue has a deficit in b
 non-empty queue is eligible while its deficit is at least the head's length. Sending a PDU
 takes its length from the deficit. When every non-empty queue has its head present, none of
 those heads is late and none is eligible, every non-empty queue adds its quantum in the same
-cycle. An empty queue's deficit is zero.
+cycle. The condition is judged in every cycle on that cycle's deficits, so the additions repeat
+in consecutive cycles until a deficit covers its head's length. An empty queue's deficit is
+zero.
 
 In time-slot mode (``CONFIG.MODE`` = 1), a slot counter steps through four slots, spending
 ``SLOT_CYCLES`` core cycles in each. A non-empty queue is eligible while the current slot's
@@ -389,15 +412,21 @@ sent on that bus. A copy that would exceed the cap is dropped at the enqueue and
 most ``64 - QUEUES_PER_BUS`` copies, and a copy that finds no free entry is also dropped and
 counted in ``CAP_DROPS``. A cap above that number has no further effect. A PDU that finds
 no free payload slot is dropped for every bus of the partition and counted in
-``SLOT_DROPS``. With the four caps of a partition summing to 64 or less, no PDU is dropped
-for want of a slot.
+``SLOT_DROPS``. A copy over its bus's cap, or without a free descriptor entry, is counted
+in ``CAP_DROPS`` also when its PDU is dropped for want of a slot. With the four caps of a
+partition summing to 64 or less, and no bus holding more references than its cap, no PDU is
+dropped for want of a slot. References above a lowered cap can take the slots of the other
+buses until they drain.
 
 Register map
 ------------
 
 The AXI4-Lite port addresses bytes. Registers are 32 bits at word addresses, and
-``s_axi_wstrb`` is ignored. Every access gets ``OKAY``. Reads of unused addresses return
-zero, and writes to them are ignored.
+``s_axi_wstrb`` is ignored. Every access gets ``OKAY``. Bits that a register does not name
+read as zero and ignore writes, except that ``SLOT_MASK01`` and ``SLOT_MASK23`` keep all 32
+bits. Reads of unused addresses return zero, and writes to them are ignored. An unused address
+in a partition's window (0x2000 to 0x2FFF) is answered like a partition register and, like one,
+waits for a core reset to end. Every other unused address is answered like ``ID``.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -648,7 +677,8 @@ Concurrent requests
 Two requests meet when they reach one register, table entry, queue or memory port close enough
 together that their order matters. This section gives the outcome of every such meeting in the
 design, or states that the order is free, with the cycle rule that decides it. What a reset does
-to a transfer in flight is given under `Resets`_.
+to a transfer in flight is given under `Resets`_, and for the register port under
+`AXI4-Lite port`_.
 
 The rules count rising edges of ``clk_core``. ``A`` is the core edge at which the header of a
 PDU is accepted at the ingress (``ingress_valid`` and ``ingress_ready`` high), and ``L`` the
@@ -656,8 +686,13 @@ edge at which its last word is accepted, so ``L = A`` for a one-word PDU. ``H`` 
 ``clk_half`` edge at which the AXI4-Lite address handshake of a transaction completes
 (``AWVALID`` and ``AWREADY``, or ``ARVALID`` and ``ARREADY``, high). ``clk_half`` edges fall on
 every second core edge, so ``H+2`` and ``H+4`` are the next two ``clk_half`` edges. A
-``div_sync`` re-phase between ``H`` and the response stretches those half cycles, and the rules
-then hold with every count of two core edges read as one ``clk_half`` cycle.
+``div_sync`` re-phase between ``H`` and the response stretches those half cycles. The rules of
+the registers on ``clk_half`` then hold with every count of two core edges read as one
+``clk_half`` cycle. The table accesses run on ``clk_core`` and keep their count in core edges.
+The entry is read or written at the core edge after the first ``clk_half`` edge that follows
+``H``, or one core edge later when a header is accepted at that ``clk_half`` edge. ``BVALID``
+rises at the second ``clk_half`` edge after the write, and ``RVALID`` at the second ``clk_half``
+edge after the core edge that follows the read by two.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~
@@ -667,9 +702,25 @@ master must hold each valid until a ``clk_half`` edge at which the matching read
 although the ready is also high at the core edge in between. The slave serves one transaction at
 a time, from its address handshake to the handshake of its response. It raises ``AWREADY`` and ``WREADY`` together, or ``ARREADY`` alone, for one
 ``clk_half`` cycle, beginning at the first ``clk_half`` edge at which it is idle and sees the
-request, so the handshake completes at the next ``clk_half`` edge. After a response handshake,
-the ready of the next transaction rises at the following ``clk_half`` edge at the earliest. A
-write is taken only when ``AWVALID`` and ``WVALID`` are both high.
+request, so the handshake completes at the next ``clk_half`` edge. The slave carries out the
+request only if its valids (``AWVALID`` and ``WVALID`` for a write, ``ARVALID`` for a read) are
+still high at that edge. Otherwise it lowers its readies there and returns to idle, with no
+access and no response. After a response handshake, the ready of the next transaction rises at
+the following ``clk_half`` edge at the earliest. A write is taken only when ``AWVALID`` and
+``WVALID`` are both high.
+
+``rst_half_n`` is the port's reset, and the master must drive ``AWVALID``, ``WVALID`` and
+``ARVALID`` low while it is low. With n the first ``clk_half`` edge that samples ``rst_half_n``
+low, as under `Resets`_, the slave raises no ready after the half domain's notice at n+4, so
+the last address handshake can complete at n+6. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID``
+and ``RVALID`` are low from edge n+12 on, where the half domain enters reset, and a response
+that you have not taken by then is lost. A transaction whose address handshake
+completed at ``H`` otherwise runs as given in the tables below, with two exceptions. A
+``TABLE_HI`` write or a ``TABLE_LO`` read reaches the table only if ``H <= n+2``, because the
+core domain serves no table access once it has seen the notice, and a later one gets no
+response. A response due at n+12 or later is not offered. An entry written to the table stays,
+and so does a low word staged by a ``TABLE_LO`` write, while the registers return to their
+reset values with the reset.
 
 .. list-table:: Order of requests that wait together
    :header-rows: 1
@@ -843,9 +894,11 @@ reordering any PDU that the bus has already taken.
 The bus takes a PDU, and so fixes it in its order, when the PDU's offer meets an idle dequeue.
 It takes the next one as soon as the read of the current PDU's last word has been issued. While
 ``egress_ready`` of the bus is held low, it therefore takes PDUs until the two words of its
-FIFO are filled and one more PDU waits for room, which are the PDUs holding the first three
-words of its sequence. A setting written while the link is held off acts only on the PDUs
-after those.
+FIFO are filled and one more PDU waits for room. With a first beat waiting on the link, these
+are the PDUs that hold the waiting word and the next two words of the bus's sequence, three
+words in all. With a second beat waiting, whose word has left the FIFO (see Egress links
+below), they hold four words, the waiting one and the next three. A setting written while the
+link is held off acts only on the PDUs after those.
 
 Queues
 ~~~~~~
@@ -878,7 +931,7 @@ ports:
    * - empty, or its only head taken or dropped by cycle ``L+4``
      - ``L+7``
    * - one head, taken or dropped in cycle ``p >= L+5``
-     - ``p+3``, while at most ``4 + o - c`` descriptor writes of the partition have followed
+     - ``p+3``, while at most ``4 + o - c`` descriptor writes of later PDUs have followed
        the new descriptor's own. Otherwise as in the next row.
    * - two or more descriptors ahead, the one before it popped in cycle ``p``
      - ``p+4`` from the write buffer, ``p+6`` from the SRAM at the earliest, later while
@@ -944,7 +997,9 @@ Egress links
 
 A beat stays on ``egress_data``, with ``egress_valid`` high, until it is accepted. The FIFO of a
 link holds two words, and the dequeue reads a word for a link only when the FIFO has room for
-it, so a link held off never loses or overwrites a word. Each bus's link is independent of the
+it, so a link held off never loses or overwrites a word. A word leaves the FIFO when its second
+beat is loaded onto ``egress_data``, so a second beat that waits to be accepted waits outside
+the FIFO, which then has room for two more words. Each bus's link is independent of the
 others.
 
 Register bus of the partition

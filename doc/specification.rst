@@ -295,11 +295,13 @@ the CAN arbitration model, a bus makes no offer while any of its non-empty queue
 has not been present for a full cycle, since a higher identifier could otherwise win.
 
 Each bus may hold at most ``CONFIG.CAP`` payload references (reset value 16), counted from the
-header of a PDU until the read of its last word has been issued or its head is dropped. A copy
-that would pass the cap is dropped at the header and counted. With the four caps of a partition
-summing to 64, the number of payload slots in use cannot reach 64 while some bus is below its
-cap. A PDU for that bus therefore always finds a free slot, so a stalled link never starves the
-other buses, and ``bc_ready`` never falls for want of space.
+header of a PDU until the read of its last word has been issued or its head is dropped. A copy that
+would pass the cap is dropped at the header and counted. With the four caps of a partition summing
+to 64 and no bus holding more references than its cap, the number of payload slots in use cannot
+reach 64 while some bus is below its cap. References held above a lowered cap stay until they drain,
+and meanwhile they can take the slots of the other buses. A PDU for that bus therefore always finds
+a free slot, so a stalled link never starves the other buses, and ``bc_ready`` never falls for want
+of space.
 
 Scheduling
 ----------
@@ -670,8 +672,10 @@ Resets
 Each clock domain has its own active-low reset pin (``rst_core_n``, ``rst_half_n`` and
 ``rst_quarter_n``). In each domain, at each level, a reset sequencer (``pdr_reset_ctrl``) samples
 the pin on the domain's own clock through two flops. Assertion is therefore as synchronous as
-release, and no flop of the logic changes between two edges of its clock. The top sequences its
-core and half domains, and each partition sequences its own three domains from the same pins.
+release. The top sequences its core and half domains, and each partition sequences its own three
+domains from the same pins. The partition's flops take the sequencer's reset asynchronously. The
+top's flops take it synchronously, so the top's sequencers assert it one edge early, and at both
+levels the logic takes its reset values at the edge at which the domain enters reset.
 
 The first flop samples the pin and the second retimes it, and one edge later the sequencer
 raises the domain's ``down`` signal. Every domain that exchanges data with it receives ``down`` through a two-stage
@@ -719,17 +723,23 @@ a reset of one domain alone acts on traffic in flight as follows.
   the free lists, the payload references and the core-domain counters. A PDU open at the ingress
   when ready fell is recorded on ``clk_half``. After the release the top discards ingress words up
   to and including the first ``ingress_last``, counts the PDU in ``INGRESS_CUT`` and clears the
-  record. The dequeue takes no new PDU once ``down`` is up. On each link the quarter domain,
+  record. The record has no reset of its own, so a half reset alone keeps it. It is dropped at a
+  ``clk_half`` edge at which the half domain and the core domain are both down, and it stays dropped
+  until the core reset ends, so a reset of both domains together discards nothing. The record
+  samples the core domain's ``down`` directly at ``clk_half`` edges, since ``clk_half`` rises with
+  ``clk_core``. The dequeue takes no new PDU once ``down`` is up. On each link the quarter domain,
   seeing the core domain down, reads nothing more from the FIFO, and if a PDU is open it sends one
   closing beat, counted in ``CUT``. While the half domain sees the core domain down, the AXI4-Lite
   slave holds ``AWREADY`` and ``ARREADY`` low for the counters, the routing table and the
   partitions, and answers only the registers that live on ``clk_half``.
-* ``rst_half_n``. The AXI4-Lite slave, the register bus, the staging register, the cut record and
-  every register return to their reset values. The top's core domain, seeing the half domain
-  down, serves no table access and starts no new slot, so a request cut by the reset never reaches
-  the table. Traffic goes on. Queued PDUs are sent under the reset scheduler settings, and
-  ``CTRL.INGRESS_EN`` is clear after the reset, so the ingress stays closed until software sets it
-  again.
+* ``rst_half_n``. The AXI4-Lite slave, the register bus and every register return to their reset
+  values. The staging register has no reset, and the cut record is kept. The slave's readies and a
+  pending response fall at the edge at which the half domain enters reset, and it raises no ready
+  once the half domain's ``down`` is up. The
+  top's core domain, seeing the half domain down, serves no table access and starts no new slot, so
+  a request cut by the reset never reaches the table. Traffic goes on. Queued PDUs are sent under
+  the reset scheduler settings, and ``CTRL.INGRESS_EN`` is clear after the reset, so the ingress
+  stays closed until software sets it again.
 * ``rst_quarter_n``. The links hold ``egress_valid`` low. The core domain, seeing the quarter
   domain down, clears the FIFO's write side, abandons the PDU that each bus was reading and
   releases its payload slot, and takes no PDU for a link that is down. Queued PDUs wait, still

@@ -38,12 +38,17 @@ module pdr_axi_slave (
   logic read_core_space;
   logic write_go;
   logic read_go;
+  logic handshake;
 
   // Find addresses whose logic is on the core clock
   // Counters, the routing table and the partitions cannot be reached while the core
   // domain is in reset.
   assign write_core_space = (s_axi_awaddr[15:4] == 12'h001) | (s_axi_awaddr[15:12] == 4'h1) | (s_axi_awaddr[15:12] == 4'h2);
   assign read_core_space = (s_axi_araddr[15:4] == 12'h001) | (s_axi_araddr[15:12] == 4'h1) | (s_axi_araddr[15:12] == 4'h2);
+
+  // Carry out a request only if its valids are still high at the handshake
+  // A master in reset lowers its valids while the slave's readies are up.
+  assign handshake = request_write ? s_axi_awvalid & s_axi_wvalid : s_axi_arvalid;
 
   // Take a write ahead of a read
   assign write_go = s_axi_awvalid & s_axi_wvalid & ~half_down & ~(core_down & write_core_space);
@@ -78,8 +83,12 @@ module pdr_axi_slave (
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
           s_axi_arready <= 1'b0;
-          request <= 1'b1;
-          state <= WAIT;
+          if (handshake) begin
+            request <= 1'b1;
+            state <= WAIT;
+          end else begin
+            state <= IDLE;
+          end
         end
         WAIT: begin
           request <= 1'b0;

@@ -1,6 +1,7 @@
 // Reset sequencer of one clock domain
 module pdr_reset_ctrl #(
-  parameter int QUIESCE = 16
+  parameter int QUIESCE = 16,
+  parameter bit SYNCHRONOUS = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n_pin,
@@ -29,7 +30,9 @@ module pdr_reset_ctrl #(
   end
 
   // Hold the domain out of reset in test mode
+  // A domain whose flops reset synchronously gets its reset one edge ahead, so that they take
+  // their reset values at the entry edge, as asynchronous-reset flops do. Release is the same.
   assign down = down_q & ~test_mode;
-  assign rst_n = ~rst_q | test_mode;
+  assign rst_n = ~(rst_q | (SYNCHRONOUS & delay[QUIESCE-1])) | test_mode;
 
 endmodule

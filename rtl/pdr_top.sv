@@ -127,7 +127,8 @@ module pdr_top (
 
   // Resets and their notice to the other domain
   pdr_reset_ctrl #(
-    .QUIESCE(16)
+    .QUIESCE(16),
+    .SYNCHRONOUS(1'b1)
   ) u_reset_core (
     .clk(clk_core_gated),
     .rst_n_pin(rst_core_n),
@@ -137,7 +138,8 @@ module pdr_top (
   );
 
   pdr_reset_ctrl #(
-    .QUIESCE(4)
+    .QUIESCE(4),
+    .SYNCHRONOUS(1'b1)
   ) u_reset_half (
     .clk(clk_half),
     .rst_n_pin(rst_half_n),
@@ -186,7 +188,8 @@ module pdr_top (
 
   pdr_cut_record u_cut_record (
     .clk(clk_half),
-    .rst_n(half_rst_n),
+    .half_down(half_down),
+    .core_down(core_down),
     .open_at_down(open_at_down),
     .cut_done(cut_done),
     .cut_pending(cut_pending)

@@ -4067,6 +4067,7 @@ module pdr_top_tb;
 
   `include "reset_cut_test.svh"
   `include "concurrency_tests.svh"
+  `include "reset_half_test.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -4187,6 +4188,10 @@ module pdr_top_tb;
         test_reset();
         test_reset_cut();
       end
+      "reset_half": test_reset_half(1'b1, 1'b1, 1'b1);
+      "reset_half_cut": test_reset_half(1'b1, 1'b0, 1'b0);
+      "reset_half_request": test_reset_half(1'b0, 1'b1, 1'b0);
+      "reset_half_response": test_reset_half(1'b0, 1'b0, 1'b1);
       "concurrency": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -26,6 +26,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# SRAM read data
+# The kit's Liberty gives A_DOUT a load limit of 6.4e-14 pF, which no load meets. The 64 fF
+# that was meant, the last load of its tables, is stated here for both payload banks and the
+# descriptor SRAM.
+set_max_capacitance 0.064 [get_pins {u_payload_0.u_macro/A_DOUT[*] u_payload_1.u_macro/A_DOUT[*] u_queue_engine.u_desc_store.u_desc_sram.u_macro/A_DOUT[*]}]
+
 # Test controls
 # Scan shift and test mode are off in functional operation.
 set_case_analysis 0 [get_ports scan_mode]
