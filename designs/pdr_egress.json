@@ -86,8 +86,7 @@
       "+test=deadline",
       "+test=backpressure,link_hold",
       "+test=overload",
-      "+test=reset,reset_cut",
-      "+test=reset_half",
+      "+test=reset,reset_cut +reset_half",
       "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=div_sync",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8"

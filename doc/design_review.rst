@@ -149,8 +149,8 @@ result yet.
        counts the PDU in ``INGRESS_CUT``. A half reset alone keeps the record, and only a reset
        of both domains together drops it.
      - ``+test=reset`` (core reset cutting an ingress PDU, and one between PDUs),
-       ``+test=reset_min`` and ``+test=reset_half`` (half resets after, with and inside the
-       core reset)
+       ``+test=reset_min`` and ``+reset_half`` after ``+test=reset,reset_cut`` (half resets
+       after, with and inside the core reset)
    * - S4
      - The controller has accepted 15 of the 16 beats of a 64-byte PDU when a core reset clears
        the FIFO. The closing ``egress_last`` lands on beat 16, so the length matches the header

@@ -4202,6 +4202,11 @@ module pdr_top_tb;
     if (test_name == "concurrency" || $test$plusargs("concurrency")) begin
       test_concurrency();
     end
+
+    // Run the half-reset cases after another test
+    if ($test$plusargs("reset_half")) begin
+      test_reset_half(1'b1, 1'b1, 1'b1);
+    end
     finish_run();
   end
 
