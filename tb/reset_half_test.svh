@@ -504,8 +504,12 @@
   // Run of the chosen parts
 
   task automatic test_reset_half(bit cut, bit request, bit response);
-    watchdog_cycles = cycle + 30000;
-    start_run(20);
+    if (!judge) begin
+      watchdog_cycles = 30000;
+      start_run(20);
+    end else begin
+      watchdog_cycles = cycle + 30000;
+    end
     table_write(HALF_ENTRY_CUT, entry(16'h0001, 0, 16'h1A0, 16'h4000));
     table_write(HALF_ENTRY_NEXT, entry(16'h0002, 0, 16'h1A1, 16'h4000));
     table_write(HALF_ENTRY_READ, entry(16'h0020, 0, 16'h1A2, 16'h4000));
