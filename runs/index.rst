@@ -339,3 +339,12 @@ means the stage did not produce the figure.
      - -
      - 0 (partition)
      - 665,088
+   * - :doc:`r36_reset_repairs`
+     - both levels, reset repairs
+     - final, ECO and hold pass (partition); final (top)
+     - +0.01 (partition, ECO extraction)
+     - 0.00 (partition, ECO extraction)
+     - +0.009 (top, flow, fast)
+     - 0
+     - -
+     - -

@@ -1,0 +1,68 @@
+Reset repairs laid out on both levels (r36)
+===========================================
+
+Run r36 lays out the design of commit fa11b72, which mends three reset faults of the RTL and one
+gap in the partition's constraints, with release 1.1's flows on eight threads.
+
+Changes
+-------
+
+* ``pdr_cut_record``: the record of an ingress PDU cut by a core reset was cleared by the half
+  domain's own reset, so a half reset after a core reset made the top route the rest of the cut
+  PDU. The record is now dropped only at a ``clk_half`` edge that finds the core and half domains
+  both down.
+* ``pdr_axi_slave``: a request whose valids fell before the handshake edge (a master in reset)
+  was still carried out and answered. The slave now returns to idle unless the valids are high
+  at the edge at which its readies are high.
+* ``pdr_reset_ctrl``: the top's synchronous-reset flops took their reset values one edge after
+  the domain's entry into reset, so ``BVALID`` and ``RVALID`` stayed offered into a half reset.
+  The top's sequencers now assert their reset one edge early (parameter ``SYNCHRONOUS``). The
+  partition keeps the default, and its synthesized database has the same SHA-256 as before the
+  change (``1_synth.odb``), with a netlist that differs only in source-line attributes.
+* Both partition SDCs set ``max_capacitance 0.064`` on ``A_DOUT`` of both payload banks and the
+  descriptor SRAM, the pins that sign-off's macro-pin waiver holds to the SDC's limit.
+
+Bench
+-----
+
+``tb/reset_half_test.svh`` runs after ``+test=reset,reset_cut`` in the same bench run
+(``+reset_half``), since sign-off allows at most 12 runs. The bench of commit 74be5f3, built with
+Verilator as ``tb/concurrency.mk`` builds it, on the RTL before the repairs (commit 0f3fd4e) and on
+the repaired RTL:
+
+.. code-block:: text
+
+   +test=reset,reset_cut +reset_half
+     0f3fd4e: reset,reset_cut: 69889 cycles, 35 bench errors, 3 model errors  BENCH FAIL
+       ERROR 1 cycle 65176: reset_half cut, half reset after the core reset: 10 egress beats
+         after the rest of the cut PDU was sent, where it must be discarded
+     repaired: reset,reset_cut: 69889 cycles, 0 bench errors, 0 model errors  BENCH PASS
+   +test=reset_half_cut       0f3fd4e: 15 bench and 3 model errors    repaired: BENCH PASS
+   +test=reset_half_request   0f3fd4e: 10 bench errors                repaired: BENCH PASS
+   +test=reset_half_response  0f3fd4e: 10 bench errors                repaired: BENCH PASS
+
+With one repair undone at a time, only that fault's test failed (a run of the bench on three such
+copies of the RTL, outside the project).
+
+The first chained form (commit 69d33f8) released resets that it had never asserted and read
+``ingress_ready high before the ingress is enabled`` on the repaired RTL; commit 74be5f3
+continues the run instead, as the cut cases do.
+
+How it was run
+--------------
+
+* ``make signoff-build NUM_CORES=8`` built the partition from synthesis through its ECO round,
+  final pass, hold pass and views, from 02:31 to 05:14 UTC. The ECO's passes read, on sign-off's
+  extraction with the ECO's margins, worst setup -1.78, -0.39, -0.01 and +0.01 ns.
+* ``make top-final`` (run by ``make signoff``, which was then stopped because its bench was the
+  first chained form) built the top on the partition's views from 07:25 to about 07:45 UTC:
+  setup +0.156 ns at slow and hold +0.009 ns at fast in ``func`` on the flow's estimate.
+* ``make signoff NUM_CORES=8 SIGNOFF_JOBS=12 SIGNOFF_RUN=r36 SIGNOFF_BUILD= SIGNOFF_TOP_BUILD=``
+  judges both levels and runs the project's checks on these databases. The partition was not
+  built again at the commits after fa11b72 because they change only the bench and documents,
+  and ORFS would have started over from synthesis on the changed RTL files' dates.
+
+Results
+-------
+
+Not yet recorded.

@@ -16,7 +16,19 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r29. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: release 1.1 is made on run r29.** Run r29 (`runs/r29_release_1_1.rst`) is `make
+**Status: the reset repairs are laid out in run r36, whose sign-off is not yet recorded.**
+Commit fa11b72 mends three reset faults of the RTL and one gap in the partition's constraints:
+a half reset no longer ends the discard of an ingress PDU cut by a core reset, the AXI4-Lite
+slave carries out no request whose valids fell before the handshake, the top's flops take their
+reset values at the edge at which their domain enters reset (so no response stays offered into
+a half reset), and both partition SDCs hold the SRAMs' `A_DOUT` pins to 64 fF. The bench's
+`+reset_half` cases fail on the RTL before the repairs and pass on it. Run r36
+(`runs/r36_reset_repairs.rst`) built the partition with `make signoff-build NUM_CORES=8` and the
+top with `make top-final` on its views. Until its `make signoff` is recorded there, the layouts
+of this commit's design are not signed off, and release 1.1 below is the last signed-off design,
+on the RTL before the repairs.
+
+**Release 1.1 is made on run r29.** Run r29 (`runs/r29_release_1_1.rst`) is `make
 signoff` and `make handoff` from a clean clone at commit f900c94 on an empty build folder, with
 the design and flows of run r28. Both levels end in `SIGNOFF PASS`: the partition `pdr_egress`
 with 29 checks passed, setup +0.028 ns and hold +0.052 ns, and the top `pdr_top`, built on the
@@ -41,7 +53,8 @@ the project checks within 2 ps.
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
 design review finding P5 (commits up to 5b972b5, "Withdraw any data beat that a core reset
-finds waiting"), each change naming the bench miss that called for it. The outlines that the
+finds waiting") and for the reset repairs of commit fa11b72, each change naming the bench miss
+that called for it. The outlines that the
 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um
 for the top.
 
