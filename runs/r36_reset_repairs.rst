@@ -65,4 +65,15 @@ How it was run
 Results
 -------
 
-Not yet recorded.
+The partition ended (log in ``runs/signoff/r36_pdr_egress.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_egress: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.0276 ns, hold +0.0520 ns, 723,960 um2 of cells, 39.71 mW and 2.905 m of wire, the
+figures of r29 within 0.01 ps, since the partition's flow and design are those of r29. The
+electrical check now holds the 176 ``A_DOUT`` pins to the SDCs' 64 fF and passes, so no pin
+needed a repair. The mutant draw left survivors 8, 10, 11 and 19, as in r29.
+
+The top's sign-off and the project's checks are not yet recorded.

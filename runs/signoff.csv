@@ -7,14 +7,14 @@ pdr_egress,core_area_um2,1.56303e+06
 pdr_egress,die_area_um2,1.65529e+06
 pdr_egress,excepted_endpoints,12
 pdr_egress,exceptions,8
-pdr_egress,hold_slack_ns,0.051982
+pdr_egress,hold_slack_ns,0.051988
 pdr_egress,max_delays_ns,3
 pdr_egress,period_ns,7.1428
-pdr_egress,power_mw,39.7062
-pdr_egress,setup_slack_ns,0.027605
+pdr_egress,power_mw,39.7061
+pdr_egress,setup_slack_ns,0.027621
 pdr_egress,synth_cells,36302
 pdr_egress,timed_endpoints,26640
-pdr_egress,wire_length_um,2.90469e+06
+pdr_egress,wire_length_um,2.90468e+06
 pdr_egress_compact,bench_cycles_per_pdu,8
 pdr_egress_compact,bench_enqueue_latency_bound_cycles,10
 pdr_egress_compact,bench_enqueue_latency_cycles,7
