@@ -76,4 +76,37 @@ figures of r29 within 0.01 ps, since the partition's flow and design are those o
 electrical check now holds the 176 ``A_DOUT`` pins to the SDCs' 64 fF and passes, so no pin
 needed a repair. The mutant draw left survivors 8, 10, 11 and 19, as in r29.
 
-The top's sign-off and the project's checks are not yet recorded.
+The top, built on the partition's views, ended (log in ``runs/signoff/r36_pdr_top.log``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: r29 against r36 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - r29
+     - r36
+   * - partition setup, hold
+     - +0.0276, +0.0520 ns
+     - +0.0276, +0.0520 ns
+   * - top setup, hold
+     - +0.1693, +0.0322 ns
+     - +0.0951, +0.0174 ns
+   * - top cells after synthesis, cell area
+     - 3,222, 204,730 um2
+     - 3,188, 207,280 um2
+   * - top power, wire
+     - 183.86 mW, 1.789 m
+     - 185.45 mW, 1.790 m
+   * - top mutants
+     - 100% and 95%, survivor 98
+     - passed, survivor 99
+
+Top survivor 99 of r36's draw is the mutant that r29's draw numbered 98 (the link's ``waiting !=
+2'd0`` stuck at 1 in ``u_egress_2.gen_link[1]``). ``make formal-mutant-link_count_zero`` proves
+it equivalent again on this commit (induction passed in 95 s). The top is a new layout from
+synthesis, so its slacks differ from r29's, and both stay positive.
+
+The project's checks are not yet recorded.

@@ -34,16 +34,16 @@ pdr_egress_compact,wire_length_um,2.76491e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7
-pdr_top,cell_area_um2,204730
+pdr_top,cell_area_um2,207275
 pdr_top,core_area_um2,1.30768e+07
 pdr_top,die_area_um2,1.32374e+07
-pdr_top,excepted_endpoints,112
+pdr_top,excepted_endpoints,108
 pdr_top,exceptions,8
-pdr_top,hold_slack_ns,0.032164
+pdr_top,hold_slack_ns,0.017409
 pdr_top,max_delays_ns,3
 pdr_top,period_ns,7.1428
-pdr_top,power_mw,183.863
-pdr_top,setup_slack_ns,0.169348
-pdr_top,synth_cells,3222
-pdr_top,timed_endpoints,8635
-pdr_top,wire_length_um,1.78886e+06
+pdr_top,power_mw,185.446
+pdr_top,setup_slack_ns,0.095056
+pdr_top,synth_cells,3188
+pdr_top,timed_endpoints,8636
+pdr_top,wire_length_um,1.79034e+06
