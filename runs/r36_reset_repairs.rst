@@ -102,11 +102,14 @@ The top, built on the partition's views, ended (log in ``runs/signoff/r36_pdr_to
      - 185.45 mW, 1.790 m
    * - top mutants
      - 100% and 95%, survivor 98
-     - passed, survivor 99
+     - 100% and 95%, survivor 99
 
 Top survivor 99 of r36's draw is the mutant that r29's draw numbered 98 (the link's ``waiting !=
 2'd0`` stuck at 1 in ``u_egress_2.gen_link[1]``). ``make formal-mutant-link_count_zero`` proves
 it equivalent again on this commit (induction passed in 95 s). The top is a new layout from
 synthesis, so its slacks differ from r29's, and both stay positive.
 
-The project's checks are not yet recorded.
+Of the project's checks, scan shift (all 4 partition chains and all 18 top chains shift), reset
+outputs (11 control outputs known in the 64 core cycles after reset) and the abstract's antenna
+areas pass. The clock-tree, flat-timing, TopMetal2 and utilization checks had not ended when
+this record was written.

@@ -16,17 +16,19 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r29. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: the reset repairs are laid out in run r36, whose sign-off is not yet recorded.**
-Commit fa11b72 mends three reset faults of the RTL and one gap in the partition's constraints:
-a half reset no longer ends the discard of an ingress PDU cut by a core reset, the AXI4-Lite
-slave carries out no request whose valids fell before the handshake, the top's flops take their
-reset values at the edge at which their domain enters reset (so no response stays offered into
-a half reset), and both partition SDCs hold the SRAMs' `A_DOUT` pins to 64 fF. The bench's
-`+reset_half` cases fail on the RTL before the repairs and pass on it. Run r36
-(`runs/r36_reset_repairs.rst`) built the partition with `make signoff-build NUM_CORES=8` and the
-top with `make top-final` on its views. Until its `make signoff` is recorded there, the layouts
-of this commit's design are not signed off, and release 1.1 below is the last signed-off design,
-on the RTL before the repairs.
+**Status: the design of this commit is signed off at both levels on run r36.** Commit fa11b72
+mends three reset faults of the RTL and one gap in the partition's constraints: a half reset no
+longer ends the discard of an ingress PDU cut by a core reset, the AXI4-Lite slave carries out
+no request whose valids fell before the handshake, the top's flops take their reset values at
+the edge at which their domain enters reset (so no response stays offered into a half reset),
+and both partition SDCs hold the SRAMs' `A_DOUT` pins to 64 fF. The bench's `+reset_half` cases
+fail on the RTL before the repairs and pass on it. Run r36 (`runs/r36_reset_repairs.rst`) built
+the partition with `make signoff-build NUM_CORES=8` and the top with `make top-final` on its
+views, and `make signoff` judged them: the partition ends in `SIGNOFF PASS` (29 checks, setup
++0.028 ns, hold +0.052 ns, the figures of r29) and the top in `SIGNOFF PASS` (30 checks, setup
++0.095 ns, hold +0.017 ns). Of the project's checks that `make signoff` then runs, scan shift (4 and 18 chains), reset outputs (11 known) and the abstract's antenna areas pass, and the clock, flat-timing, TopMetal2 and utilization checks had not ended when this was written. r36 is not a release: it did not start from a
+clean clone, and neither `make handoff` nor `signoff run --release` was run on it, so the
+hand-off views and integration notes are still those of release 1.1.
 
 **Release 1.1 is made on run r29.** Run r29 (`runs/r29_release_1_1.rst`) is `make
 signoff` and `make handoff` from a clean clone at commit f900c94 on an empty build folder, with
@@ -78,7 +80,8 @@ every target builds and judges release 1.1 exactly as before.
 
 ## Targets and results
 
-Every figure comes from run record r29 (`make signoff` from a clean clone at commit f900c94;
+The table gives release 1.1's figures, and run record r36 gives the same figures for the design
+with the reset repairs. Every figure comes from run record r29 (`make signoff` from a clean clone at commit f900c94;
 summary in `runs/signoff/r29_summary.txt`), unless the row names another run. Release 1.0's
 figures are those of r27 (`runs/signoff/r27_summary.txt`).
 
