@@ -109,7 +109,45 @@ Top survivor 99 of r36's draw is the mutant that r29's draw numbered 98 (the lin
 it equivalent again on this commit (induction passed in 95 s). The top is a new layout from
 synthesis, so its slacks differ from r29's, and both stay positive.
 
-Of the project's checks, scan shift (all 4 partition chains and all 18 top chains shift), reset
-outputs (11 control outputs known in the 64 core cycles after reset) and the abstract's antenna
-areas pass. The clock-tree, flat-timing, TopMetal2 and utilization checks had not ended when
-this record was written.
+``make signoff`` then ran every project check on sign-off's netlists and parasitics, from
+07:46 to 09:57 UTC in all (summary in ``runs/signoff/r36_summary.txt``):
+
+.. code-block:: text
+
+   make signoff: PASS, both levels signed off and every project check within its target
+
+.. list-table:: Project checks, r29 against r36
+   :header-rows: 1
+
+   * - Figure
+     - r29
+     - r36
+   * - flat setup at slow (func), flat hold at fast (func, shift)
+     - +0.040, +0.029 ns
+     - +0.040, +0.025 ns
+   * - ``clk_core`` to ``clk_quarter``, to ``clk_half`` at slow
+     - 0.448, 0.384 ns
+     - 0.422, 0.350 ns
+   * - insertion at slow, func and shift
+     - 4.523, 4.637 ns
+     - 4.274, 4.390 ns
+   * - skew across partitions at slow (``clk_core``, ``scan_clk``)
+     - 0.535, 0.579 ns
+     - 0.533, 0.540 ns
+   * - partition utilization
+     - 55.44%
+     - 55.44%
+
+Scan shift (all 4 partition chains and all 18 top chains), reset outputs (11 control outputs
+known in the 64 core cycles after reset), TopMetal2 spacing and the abstract's antenna areas
+pass, and the judged files were unchanged during the runs. The top's new layout brings its
+latest register to 4.390 ns of ``scan_clk`` at slow, under the closure plan's 4.6 ns spare line
+that r29 missed at 4.637 ns, so that pending row is closed on r36. The worst flat hold is now the
+top's own ``u_broadcast.read_word[17]`` to ``entry_word[17]`` at fast.
+
+What was not run
+----------------
+
+r36 did not start from a clean clone, and ``make handoff`` and ``signoff run --release`` were not
+run on it. The partition's other clock budgets were not worked on, since its layout repeats
+r29's. CI was not run on a clean clone of these commits.
