@@ -178,7 +178,7 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   sequential simplification, on a tighter cut set or with cuts per instance that keep only
   bus 3's queues, the descriptor store and what feeds bus 3's refills, 2,177 latches against
   6,326 (`signoff/pending` gives the figures). Top
-  survivor 98 (design review F6) is proved equivalent: `make formal-mutant-link_count_zero`
+  survivor 98 (design review F6; survivor 99 of r36's draw) is proved equivalent: `make formal-mutant-link_count_zero`
   proves by induction, with its auxiliary invariants, that no start without a take finds the
   link's count at zero (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on
   the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on
