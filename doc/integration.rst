@@ -8,11 +8,13 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. Release 1.1 holds the layouts of run record r29, a ``make
-signoff`` and ``make handoff`` from a clean clone, in which both levels are signed off, every
-project check passes and ``signoff run --release`` passes at both levels. The views in the
-manifest below and the clock figures are those of r29. Figures that were not measured again
-quote the runs before, back to r13 and r15.
+Each figure below names its run. The views in the manifest below and the clock figures are those
+of run record r36, the design with the reset repairs: ``make signoff`` passed on it as a whole
+(both levels signed off, every project check within its target), ``make handoff`` built the
+views from the databases that it judged, and ``signoff run --release`` passes at both levels on
+them. r36 was built in a working checkout, not from a clean clone, so it is not a numbered
+release. Release 1.1 (commit ffe98be) holds run record r29's layouts and views, made from a
+clean clone. Figures that were not measured again quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -126,14 +128,14 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run record r29, with sign-off's extraction of both levels at the slow, typical and fast corners
+run record r36, with sign-off's extraction of both levels at the slow, typical and fast corners
 (the typical rows by ``make clock-tree CHECKS_CORNERS=typ`` on the same layouts after the run,
-logs ``runs/signoff/r29_clock_tree_*_typ.log``). The skew
+logs ``runs/signoff/r36_clock_tree_*_typ.log``). The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r29
+.. list-table:: Clock insertion and skew, r36
    :header-rows: 1
 
    * - Mode, corner
@@ -143,63 +145,63 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 3.612 to 4.523 ns
-     - 0.535 ns
+     - 3.594 to 4.274 ns
+     - 0.533 ns
      -
    * - func, slow
      - ``clk_half``
-     - 3.804 to 4.047 ns
-     - 0.169 ns
-     - 0.384 ns
+     - 3.805 to 4.080 ns
+     - 0.163 ns
+     - 0.350 ns
    * - func, slow
      - ``clk_quarter``
-     - 3.793 to 4.191 ns
-     - 0.398 ns
-     - 0.448 ns
+     - 3.786 to 4.134 ns
+     - 0.348 ns
+     - 0.422 ns
    * - func, typical
      - ``clk_core``
-     - 2.326 to 2.964 ns
-     - 0.396 ns
+     - 2.310 to 2.761 ns
+     - 0.394 ns
      -
    * - func, typical
      - ``clk_half``
-     - 2.449 to 2.597 ns
-     - 0.128 ns
-     - 0.305 ns
+     - 2.443 to 2.586 ns
+     - 0.121 ns
+     - 0.241 ns
    * - func, typical
      - ``clk_quarter``
-     - 2.479 to 2.802 ns
-     - 0.323 ns
-     - 0.332 ns
+     - 2.472 to 2.750 ns
+     - 0.278 ns
+     - 0.311 ns
    * - func, fast
      - ``clk_core``
-     - 1.606 to 2.085 ns
-     - 0.288 ns
+     - 1.593 to 1.916 ns
+     - 0.287 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.683 to 1.794 ns
-     - 0.107 ns
-     - 0.269 ns
+     - 1.677 to 1.781 ns
+     - 0.104 ns
+     - 0.175 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.725 to 1.988 ns
-     - 0.262 ns
-     - 0.270 ns
+     - 1.719 to 1.943 ns
+     - 0.223 ns
+     - 0.252 ns
    * - shift, slow
      - ``scan_clk``
-     - 3.726 to 4.637 ns
-     - 0.579 ns
+     - 3.710 to 4.390 ns
+     - 0.540 ns
      -
    * - shift, typical
      - ``scan_clk``
-     - 2.395 to 3.033 ns
-     - 0.476 ns
+     - 2.381 to 2.832 ns
+     - 0.440 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.652 to 2.132 ns
-     - 0.382 ns
+     - 1.640 to 1.990 ns
+     - 0.350 ns
      -
 
 The insertion is within 5.1 ns everywhere, and every skew is within its budget. The top's
@@ -207,8 +209,8 @@ trunks reach the partitions' pins with ``clk_core`` one trunk buffer and one tri
 and ``clk_quarter`` one trunk buffer earlier, than ``clk_half``, because each partition clocks
 its divided clocks' registers later than ``clk_core``'s (specification, Clock trunks).
 
-Sign-off's clock check reads 138.83 ps of slew at the clock pins of the top and 110.96 ps at
-those of a partition (r29), against 150 ps at the typical corner.
+Sign-off's clock check reads 75.54 ps of slew at the clock pins of the top and 110.96 ps at
+those of a partition (r36), against 150 ps at the typical corner.
 
 Port timing
 -----------
@@ -302,7 +304,10 @@ short:
   remaining words discarded after the release, and a PDU cut on a link ends with one beat that
   has ``egress_last`` and ``egress_abort`` high.
 * A half reset returns every register to its reset value. ``CTRL.INGRESS_EN`` clears with it, so
-  software must set it again.
+  software must set it again. ``rst_half_n`` is the AXI4-Lite port's reset: reset the port's
+  master with it, so that it drives ``AWVALID``, ``WVALID`` and ``ARVALID`` low while the pin is
+  low. A response not taken when the half domain enters reset is lost. The remaining words of
+  a PDU cut at the ingress by a core reset are still discarded.
 * A quarter reset stops the links. A PDU cut on a link ends with an abort beat after the reset.
 
 The routing table and the payload store are not cleared by any reset. Bring the block up in
@@ -409,7 +414,7 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
 .. manifest-start
 
 The views below were built by ``make handoff`` from the databases that ``make signoff`` judged
-(r29 at commit f900c94), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
+(r36 at commit 74be5f3), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -421,11 +426,11 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - GDS
      - ``pdr_top.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds``
-     - ``e534a14cdbdc29cd0374062f2fdb2300d006c94f12a80c3460c8c948cf6e76b0``
+     - ``5318945e8c26e4202f98d75331425fb7b062d02c5cf872eecc079a5c41ed8784``
    * - GDS
      - ``pdr_egress.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds``
-     - ``48664488f6b5deaa486c98d764c27b80e4d841a96826d2d5099a4690e80fb8f6``
+     - ``3f2483b8b3fcc323945df27553292f86ad128f454ca9d25277b6e32a71e55cb1``
    * - LEF
      - ``pdr_egress.lef``
      - copied from the judged ``build/views/pdr_egress.lef``
@@ -433,51 +438,51 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - LEF
      - ``pdr_top.lef``
      - ``make handoff``
-     - ``03c43d4f33e71e26349430b4280aebd0aef8b9bd094aeaf3493506cc6ba4b7a3``
+     - ``14aee7423a3ff2b4177bcb75ad3c9004dfe0b23a4ba55c166e5d3da3e85dc4a7``
    * - Liberty
      - ``pdr_egress_slow.lib``
      - copied from the judged ``build/views/pdr_egress_slow.lib``
-     - ``7c258bb1d6f94f5e99e364852b4676ad8d3f4e5c41be188208612c9dfa53cec9``
+     - ``98b6da11f34ece4c4de7157d72a9b44cd6243b3a9e32b79ab7598a536a47c834``
    * - Liberty
      - ``pdr_top_slow.lib``
      - ``make handoff``
-     - ``3cac1f206d9a7f7ba0486ea4ad091858770821b10ee00ad8f223cba0d479bf05``
+     - ``bd1e2aef61fae39e53a4cf2f75e1800ae9993b23e771015f8cad0ada845e5d6c``
    * - Liberty
      - ``pdr_egress_typ.lib``
      - copied from the judged ``build/views/pdr_egress_typ.lib``
-     - ``118c7b190a02e23c301aafb30bb55717d4571a21ddc7ac52f1fe123f73866e8e``
+     - ``3b47e8a0d51b532e69332f70bae76495aa4a0cadcd091bfe64f9a5ac3e93d90c``
    * - Liberty
      - ``pdr_top_typ.lib``
      - ``make handoff``
-     - ``eae4207c3b8bc529de4b5403d21cf624c0ca0d946cf0ad343bf717bd6c64875f``
+     - ``f10c47a0999340c6bb4117353a381f25bdd05ba9569e32ea4252dcb4fde6ae00``
    * - Liberty
      - ``pdr_egress_fast.lib``
      - copied from the judged ``build/views/pdr_egress_fast.lib``
-     - ``69de33d6411f866b2d5acf83223fc3cba8ca6a574b3e884147b31086a3bb6a56``
+     - ``a735bdbd2827b336bec740865dbba376d0e6aa486228573d2a2c27bdad90f910``
    * - Liberty
      - ``pdr_top_fast.lib``
      - ``make handoff``
-     - ``444cdcb59aa1ae45e626d8cd24b1bde8b9016ee5155e31e43dc64008f6c32503``
+     - ``377996ba960459c7034550106671583ae1e168a940e063a18015d0c1d5ff27e5``
    * - Verilog
      - ``pdr_top.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.v``
-     - ``a178ba70474f51a5e9f2eec8a43951381834498c2b66ae66ede37ac885ebb3e3``
+     - ``75bc0612c06a67b080f27461889edab5570a603829844fe6b057072632c56a67``
    * - Verilog with supplies
      - ``pdr_top.pg.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.pg.v``
-     - ``eabd1011ac1cdea2d14a6c7dabb0231ff825a103b7506fc44d16011e158fdb42``
+     - ``f90beba80a279a96d05eab3affa42c75fc051ec09c834508968c1c6b0876a917``
    * - SPEF
      - ``pdr_top_slow.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/slow_1p08V_125C.spef``
-     - ``42f7e4c7a11c39def4445ecb938883aeb7ff7aec13d57b67800f9442603365cb``
+     - ``99b64d620c1edd29d22112fc970ec7505951247354a538ee257fce9a72faab5c``
    * - SPEF
      - ``pdr_top_typ.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/typ_1p20V_25C.spef``
-     - ``9af28816b79e706579a676dcd9212d193b6c6a5399dc5fa8c533deb7f1683ddc``
+     - ``9f4aab65c524d0fb9f9075b65e0df747c98112787697c3d22686b9981be78108``
    * - SPEF
      - ``pdr_top_fast.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/fast_1p32V_m40C.spef``
-     - ``30c6028cdbacb02b1f22307869e69649da09160a47d37c0094738ffc63e3cc50``
+     - ``40e4a0bab3174f45d26bd3f96d62e88417f26f5f2e5a1513028831c98b9f6029``
    * - Verilog
      - ``pdr_egress.v``
      - copied from the judged ``build/signoff/pdr_egress/layout/final.v``
@@ -489,15 +494,15 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - SPEF
      - ``pdr_egress_slow.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef``
-     - ``c52ec6fe70519c953f210fedf58079622098a91491510f7205f0890259e4441f``
+     - ``2b8c3856492a2293f38291402107982e51f45fbd96634c451429600f03f858f5``
    * - SPEF
      - ``pdr_egress_typ.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/typ_1p20V_25C.spef``
-     - ``dd5b68b7c06dffb9997387f8f3edc090ffc91af714f13c07c37f02699785da3b``
+     - ``b7a9954d9ecd1432eecaf970b552302c5f4637f8dbc2808e6f01affd1778c318``
    * - SPEF
      - ``pdr_egress_fast.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/fast_1p32V_m40C.spef``
-     - ``192b1508421a84bb7aa560f50cb0bb351b9f4de527e80d96f5cc42f360d095ef``
+     - ``975ebcd05599f10361087b6ee0f82eb0f34040e73edff3b782dcf7e28738ce89``
    * - SDC
      - ``pdr_top_func.sdc``
      - copied from the judged ``flow/constraints/pdr_top_func.sdc``
@@ -509,28 +514,26 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - SDC
      - ``pdr_egress_func.sdc``
      - copied from the judged ``flow/constraints/pdr_egress_func.sdc``
-     - ``2790d22ca76682c14c90c931ddce6592e614a14dfe078e6c23fd0d7c1f411379``
+     - ``9ba784ec4689db2465324fd69570dbfc2c737b06d89f7ba2ee03e5cc55e62a03``
    * - SDC
      - ``pdr_egress_shift.sdc``
      - copied from the judged ``flow/constraints/pdr_egress_shift.sdc``
-     - ``dea3859c8b593f2b0d4638494f30274071b5c94eaf5a74071bd2207817cc6fc6``
+     - ``68825cb050475fa6008bd6a12b8bfa5c63fca9574d5778f7f4b7efedc5edf3a3``
 
 .. manifest-end
 
 Open items
 ----------
 
-Release 1.1 (run r29) is signed off at both levels, passes every project check and passes
-``signoff run --release`` at both levels. Release 1.0 (run r27) missed two project checks, flat
-hold at fast on one scan input inside partition 2 (-0.014 ns) and the skew between
-``clk_core`` and ``clk_quarter`` registers inside partition 1 (0.521 ns); r29 reads +0.029 ns
-and 0.448 ns there. ``signoff/pending`` lists what is still open:
+Run r36, whose views are in the manifest, is signed off at both levels, passes every project
+check and passes ``signoff run --release`` at both levels, as release 1.1 (run r29) does. Its
+top is a new layout, and its partition repeats r29's within 0.01 ps of slack. ``signoff/pending``
+lists what is still open:
 
 * Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
   because the invariant proof that would close it does not end within its hour.
-* The latest top-level register sees ``scan_clk`` 4.637 ns after the port at slow in r29, within
-  the specification's 5.1 ns but over the 4.6 ns that the closure plan keeps spare.
-* Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow,
-  over the 2.3 ns that the closure plan gives a partition, and each partition clocks its
-  ``clk_core`` registers within about 0.52 ns of each other, against about 0.3 ns aimed at.
-* The figures that this document quotes from r13 and r15 were not measured again on r29.
+* Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow
+  (r36's view), over the 2.3 ns that the closure plan gives a partition, and each partition
+  clocks its ``clk_core`` registers within 0.519 ns of each other at slow (r36), against about
+  0.3 ns aimed at.
+* The figures that this document quotes from r13 and r15 were not measured again on r36.

@@ -341,7 +341,7 @@ means the stage did not produce the figure.
      - 665,088
    * - :doc:`r36_reset_repairs`
      - both levels, reset repairs
-     - final, ECO and hold pass (partition); final (top)
+     - final, ECO and hold pass (partition); final (top); make signoff, make handoff and signoff --release PASS at both levels
      - +0.01 (partition, ECO extraction)
      - 0.00 (partition, ECO extraction)
      - +0.009 (top, flow, fast)

@@ -145,9 +145,41 @@ latest register to 4.390 ns of ``scan_clk`` at slow, under the closure plan's 4.
 that r29 missed at 4.637 ns, so that pending row is closed on r36. The worst flat hold is now the
 top's own ``u_broadcast.read_word[17]`` to ``entry_word[17]`` at fast.
 
+Hand-off and release
+--------------------
+
+After the run, on the same databases (build folder unchanged, checked against
+``judged.sha256``):
+
+* ``make handoff NUM_CORES=8 SIGNOFF_RUN=r36`` built and checked the 24 views in 28 s and wrote
+  their manifest (r36 at commit 74be5f3) into the integration notes.
+* ``make clock-tree CHECKS_CORNERS=typ`` gave the typical rows of the integration notes' clock
+  table (logs ``runs/signoff/r36_clock_tree_*_typ.log``): insertion 2.310 to 2.761 ns for
+  ``clk_core`` and up to 2.832 ns for ``scan_clk``, ``clk_core`` to ``clk_quarter`` 0.311 ns,
+  every figure met.
+* ``signoff run -j 12 --release signoff/pdr_egress.toml --out build/release/pdr_egress`` ended
+  after 58 minutes (log in ``runs/signoff/r36_release_pdr_egress.log``):
+
+  .. code-block:: text
+
+     SIGNOFF PASS pdr_egress: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+* ``signoff run -j 12 --release signoff/pdr_top.toml --out build/release/pdr_top`` then ended
+  after 50 minutes, taking the partition as a black box on that report (log in
+  ``runs/signoff/r36_release_pdr_top.log``):
+
+  .. code-block:: text
+
+     SIGNOFF PASS pdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  At both levels drc notes that the kit's extra rules were not run (a release of over 10,000
+  cells) and that density was not checked, as in r29.
+* The layout pictures in ``runs/pictures/`` (``pdr_top_routed.png``, ``pdr_egress_routed.png``)
+  were drawn again from r36's final DEFs by ``scripts/layout_picture.py``.
+
 What was not run
 ----------------
 
-r36 did not start from a clean clone, and ``make handoff`` and ``signoff run --release`` were not
-run on it. The partition's other clock budgets were not worked on, since its layout repeats
-r29's. CI was not run on a clean clone of these commits.
+r36 did not start from a clean clone, so it is not a numbered release; its partition and top
+were built from synthesis in a working checkout on the committed inputs. The partition's other
+clock budgets were not worked on, since its layout repeats r29's.

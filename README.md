@@ -13,26 +13,26 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r29. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
+of run record r36. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: the design of this commit is signed off at both levels on run r36.** Commit fa11b72
-mends three reset faults of the RTL and one gap in the partition's constraints: a half reset no
-longer ends the discard of an ingress PDU cut by a core reset, the AXI4-Lite slave carries out
-no request whose valids fell before the handshake, the top's flops take their reset values at
-the edge at which their domain enters reset (so no response stays offered into a half reset),
-and both partition SDCs hold the SRAMs' `A_DOUT` pins to 64 fF. The bench's `+reset_half` cases
-fail on the RTL before the repairs and pass on it. Run r36 (`runs/r36_reset_repairs.rst`) built
-the partition with `make signoff-build NUM_CORES=8` and the top with `make top-final` on its
-views, and `make signoff` judged them: the partition ends in `SIGNOFF PASS` (29 checks, setup
-+0.028 ns, hold +0.052 ns, the figures of r29) and the top in `SIGNOFF PASS` (30 checks, setup
-+0.095 ns, hold +0.017 ns). Every project check passes, so `make signoff` passes as a whole (flat setup +0.040 ns at
-slow, flat hold +0.025 ns at fast, `clk_core` to `clk_quarter` 0.422 ns, insertion up to
-4.390 ns). r36 is not a release: it did not start from a
-clean clone, and neither `make handoff` nor `signoff run --release` was run on it, so the
-hand-off views and integration notes are still those of release 1.1.
+**Status: the design of this commit is signed off at both levels on run r36, and its hand-off
+views are r36's.** Commit fa11b72 mends three reset faults of the RTL and one gap in the
+partition's constraints: a half reset no longer ends the discard of an ingress PDU cut by a core
+reset, the AXI4-Lite slave carries out no request whose valids fell before the handshake, the
+top's flops take their reset values at the edge at which their domain enters reset (so no
+response stays offered into a half reset), and both partition SDCs hold the SRAMs' `A_DOUT` pins
+to 64 fF. The bench's `+reset_half` cases fail on the RTL before the repairs and pass on it. Run
+r36 (`runs/r36_reset_repairs.rst`) built the partition with `make signoff-build NUM_CORES=8` and
+the top with `make top-final` on its views, and `make signoff` judged them: the partition ends
+in `SIGNOFF PASS` (29 checks, setup +0.028 ns, hold +0.052 ns, the figures of r29) and the top
+in `SIGNOFF PASS` (30 checks, setup +0.095 ns, hold +0.017 ns). Every project check passes, so
+`make signoff` passes as a whole. `make handoff` then built the 24 hand-off views from the
+databases that it judged (manifest in `doc/integration.rst`), and `signoff run --release`
+ends in `SIGNOFF PASS` at the partition (30 checks) and at the top (31 checks). r36 was
+built in a working checkout, not from a clean clone, so it is not a numbered release.
 
-**Release 1.1 is made on run r29.** Run r29 (`runs/r29_release_1_1.rst`) is `make
+**Release 1.1 is made on run r29** (commit ffe98be). Run r29 (`runs/r29_release_1_1.rst`) is `make
 signoff` and `make handoff` from a clean clone at commit f900c94 on an empty build folder, with
 the design and flows of run r28. Both levels end in `SIGNOFF PASS`: the partition `pdr_egress`
 with 29 checks passed, setup +0.028 ns and hold +0.052 ns, and the top `pdr_top`, built on the
@@ -41,8 +41,8 @@ partition's views, with 30 checks passed, setup +0.169 ns, hold +0.032 ns and cl
 +0.040 ns at slow, flat hold +0.029 ns at fast, `clk_core` to `clk_quarter` 0.448 ns).
 `signoff run --release` on the same layouts ends in `SIGNOFF PASS` at the partition (30 checks)
 and at the top (31 checks). Partition survivor 8 of the mutant draw is neither caught nor
-proved, and three clock budgets of the closure plan are missed on it (one of them, the top's spare insertion, is met on r36); each is listed under Open
-items and in `signoff/pending`.
+proved, and three clock budgets of the closure plan are missed on it (one of them, the top's
+spare insertion, is met on r36); each is listed under Open items and in `signoff/pending`.
 
 **Earlier releases.** Release 1.0 (commit f67847e, run r27) was signed off at both levels and
 passed `signoff run --release`, but two project checks missed on it: flat hold by 0.014 ns on
@@ -62,8 +62,8 @@ that called for it. The outlines that the
 54% utilization gave are 1,103.04 x 1,500.66 um for the partition and about 4,602 x 2,876 um
 for the top.
 
-**Compact variant, toward release 2.0.** `VARIANT=compact` builds a second flow beside release
-1.1 in `build/compact`, with its own settings (`flow/pdr_egress/compact`, `flow/pdr_top/compact`)
+**Compact variant, toward release 2.0.** `VARIANT=compact` builds a second flow beside the
+default one in `build/compact`, with its own settings (`flow/pdr_egress/compact`, `flow/pdr_top/compact`)
 and sign-off configurations (`signoff/pdr_egress_compact.toml`, `signoff/pdr_top_compact.toml`),
 which add goals on power and the top's die area. Its clock trees have no `sg13g2_buf_16` and
 no dummy load, and its partition is narrower and taller, to shrink the top below 10 mm2
@@ -77,35 +77,36 @@ specification's 0.7 ns of `clk_core` skew across the partitions (1.086 ns, in a 
 that then stopped on an error), and the top's lvs on it found an open in a clock trunk net
 (r34). The flow now adds port buffers, sizing by load and padding of early subtrees after the
 tree builder (r35: `clk_core` spread 0.304 ns at the tree step, against 0.602 ns), which no
-routed partition has yet. Without `VARIANT`,
-every target builds and judges release 1.1 exactly as before.
+routed partition has yet. It reads the same RTL and constraints as the default flow, but its
+runs r30 to r35 were made on the RTL before the reset repairs. Without `VARIANT`, every target
+builds and judges the default flow, that of release 1.1 and of r36.
 
 ## Targets and results
 
-The table gives release 1.1's figures, and run record r36 gives the same figures for the design
-with the reset repairs. Every figure comes from run record r29 (`make signoff` from a clean clone at commit f900c94;
-summary in `runs/signoff/r29_summary.txt`), unless the row names another run. Release 1.0's
-figures are those of r27 (`runs/signoff/r27_summary.txt`).
+The table gives the figures of the design of this commit. Every figure comes from run record r36
+(`make signoff` on the reset repairs; summary in `runs/signoff/r36_summary.txt`), unless the row
+names another run. Release 1.1's figures are those of r29 (`runs/signoff/r29_summary.txt`), and
+release 1.0's those of r27 (`runs/signoff/r27_summary.txt`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.169 ns (func, slow) | r29 |
-| Hold | met at every corner | partition +0.052 ns; top +0.032 ns (fast) | r29 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`) |
-| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r29 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r29 |
-| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r23 |
-| Partition utilization | 54% routed | 55.44% (`make utilization`) | r29 |
-| Global routing | no overflow | 0 at both levels | r29 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels | r29 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.095% (1.14 mV) | r29 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 111.0 ps and 0.464 ns; top 138.83 ps and 0.184 ns (r24 read 232.98 ps at one routing-table register) | r29 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.523 ns (func) and 4.637 ns (shift) at slow; across partitions at most 0.579 ns (scan_clk, slow); clk_core to clk_half 0.384 ns, to clk_quarter 0.448 ns at slow, fast within budget (`make clock-tree`; r27 read 0.521 ns to clk_quarter) | r29 |
-| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.029 ns (func and shift) at fast (`make flat-timing`; r27 read -0.014 ns) | r29 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r29 |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r29 |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um (least 5.34 um on r26) | `make topmetal2-spacing`, r29 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.095 ns (func, slow) | r36 |
+| Hold | met at every corner | partition +0.052 ns; top +0.017 ns (fast) | r36 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`); sign-off's bench on r36 reads 8.0 |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`); sign-off's bench on r36 reads 7 to 10 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r36 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r36 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r36 |
+| Partition utilization | 54% routed | 55.44% (`make utilization`) | r36 |
+| Global routing | no overflow | 0 at both levels | r36 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels | r36 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.136% (1.63 mV) | r36 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 110.96 ps and 0.464 ns; top 75.54 ps and 0.180 ns | r36 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.274 ns (func) and 4.390 ns (shift) at slow; across partitions at most 0.540 ns (scan_clk, slow); clk_core to clk_half 0.350 ns, to clk_quarter 0.422 ns at slow, fast within budget (`make clock-tree`) | r36 |
+| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.025 ns (func and shift) at fast (`make flat-timing`) | r36 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r36 |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r36 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um | `make topmetal2-spacing`, r36 |
 
 ## Using it
 
@@ -142,30 +143,41 @@ flow, and their logs are kept in `build/ci/`. The run holds itself to 14 process
 - `runs/index.rst`: the runs table and one record per run that decided something, with the
   sign-off logs of the full runs under `runs/signoff/`.
 
-## Release 1.1
+## Hand-off
 
-Release 1.1 is the commit on main whose README first says so. It holds the design, flows and
-constraints of commit f900c94 (the same as at commit 6cd6121, on which r28 ran; the commits
-between them change records, documents, pending rows, formal proofs and a report without a
-verdict, not the design or its flows) and the layouts of run record r29:
+The hand-off views of this commit come from the layouts of run record r36, built from the
+design, flows and constraints of commit 74be5f3 (the commits after it change records,
+documents and pending rows only):
 
 | Item | Where |
 | --- | --- |
 | Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` |
-| Sign-off | `runs/signoff/r29_pdr_egress.log`, `r29_pdr_top.log`, `r29_release_pdr_egress.log`, `r29_release_pdr_top.log` (all `SIGNOFF PASS`) |
-| Project checks | `runs/signoff/r29_summary.txt` (`make signoff: PASS`) |
+| Sign-off | `runs/signoff/r36_pdr_egress.log`, `r36_pdr_top.log`, `r36_release_pdr_egress.log`, `r36_release_pdr_top.log` (all `SIGNOFF PASS`) |
+| Project checks | `runs/signoff/r36_summary.txt` (`make signoff: PASS`) |
 | Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
 
 To rebuild it, clone the repository with `build` an empty folder, run `make signoff-build
-NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` and `make handoff`; in r29 this took
-302 minutes on eight threads. Then run `signoff run --release signoff/pdr_egress.toml --out
+NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` and `make handoff`. In r36 the
+partition took 163 minutes, the top about 20 and `make signoff` 131 on eight threads (twelve
+jobs for sign-off). Then run `signoff run --release signoff/pdr_egress.toml --out
 build/release/pdr_egress` and, once it has passed, the same for `signoff/pdr_top.toml` with
 `--out build/release/pdr_top`: the top takes the partition as a black box only on a passed
-release report of the partition's own, and checks its inside otherwise. In r29 they took 61
-and 49 minutes on six jobs each, beside `make signoff`.
+release report of the partition's own, and checks its inside otherwise. On r36 they took
+58 and 50 minutes on twelve jobs each. At both levels the release's drc notes that the kit's
+extra rules were not run (a release of over 10,000 cells) and that density was not checked.
+r36 itself was not run from a clean clone: its partition and top were built from synthesis in a working checkout, on the
+same committed inputs. No script or patch of an earlier layout was set aside: the partition's
+ECO round, final pass and hold pass and the top's trunk trim are stages of the flow, and r36
+ran them on its own layouts.
 
-Release 1.0 is commit f67847e, on the layouts of run record r27 (design and flows of commit
-1cf73c9). Its README, manifest and logs (`runs/signoff/r27_*`) stay as they were at that commit.
+## Releases
+
+Release 1.1 is commit ffe98be, on the layouts of run record r29 (design, flows and constraints
+of commit f900c94). It was made from a clean clone by the commands above (302 minutes on eight
+threads, then `signoff run --release` in 61 and 49 minutes on six jobs each), and its README,
+manifest and logs (`runs/signoff/r29_*`) stay as they were at that commit; check that commit
+out to rebuild it. Release 1.0 is commit f67847e, on the layouts of run record r27 (design and
+flows of commit 1cf73c9), kept in the same way (`runs/signoff/r27_*`).
 
 ## Open items
 
@@ -184,11 +196,11 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on
   one thread).
 - Inside a partition `clk_quarter` reaches its latest register 2.409 ns after the pin at slow
-  (r29's view), over the 2.3 ns that the closure plan gives a partition; the whole insertion
-  of `clk_quarter` is at most 4.191 ns, within the specification's 5.1 ns. The tree step
+  (r36's view, as r29's), over the 2.3 ns that the closure plan gives a partition; the whole
+  insertion of `clk_quarter` is at most 4.134 ns (r36), within the specification's 5.1 ns. The tree step
   delays `clk_quarter` to `clk_core`'s mean latency (run record r17), and the link registers
   then spread over about 0.34 ns behind it.
-- Each partition clocks its `clk_core` registers within about 0.52 ns of each other (r29),
+- Each partition clocks its `clk_core` registers within 0.519 ns of each other (r36, as r29),
   against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). On
   r28's partition, read alone at slow, most registers arrive between 1.9 and 2.1 ns after the
   pin and about 380 (dequeue, counters, link and read-data registers) up to 0.33 ns later.
