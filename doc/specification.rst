@@ -709,10 +709,11 @@ rises (the quiesce period of 16 cycles for ``clk_core``, 4 for ``clk_half`` and 
      - 2
      - 8
 
-The partition's half domain holds only settings and reads counter values, which need no notice,
-so it has no ``down`` signal. In ``shift`` mode ``test_mode`` holds every ``down`` low and every
-domain out of reset. The phase counter runs through every reset, so the divided clocks keep their
-phase.
+The partition's half domain holds only settings and reads counter values, so no neighbour needs
+notice of its reset. Its ``down`` goes only to the links, which clear their copy of the open-PDU
+flag and an owed closing beat while the core and half domains are both down. In ``shift`` mode
+``test_mode`` holds every ``down`` low and every domain out of reset. The phase counter runs
+through every reset, so the divided clocks keep their phase.
 
 The interface specification, Resets, gives what each reset does at the ports. Inside the design,
 a reset of one domain alone acts on traffic in flight as follows.
