@@ -174,6 +174,8 @@ After the run, on the same databases (build folder unchanged, checked against
 
   At both levels drc notes that the kit's extra rules were not run (a release of over 10,000
   cells) and that density was not checked, as in r29.
+* ``bash .ci/run`` on a clean clone of commit d8f33eb, with an empty HOME: 9 passed, 0 failed,
+  in 1,691 s.
 * The layout pictures in ``runs/pictures/`` (``pdr_top_routed.png``, ``pdr_egress_routed.png``)
   were drawn again from r36's final DEFs by ``scripts/layout_picture.py``.
 
