@@ -8,13 +8,14 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. The views in the manifest below and the clock figures are those
-of run record r36, the design with the reset repairs: ``make signoff`` passed on it as a whole
-(both levels signed off, every project check within its target), ``make handoff`` built the
-views from the databases that it judged, and ``signoff run --release`` passes at both levels on
-them. r36 was built in a working checkout, not from a clean clone, so it is not a numbered
-release. Release 1.1 (commit ffe98be) holds run record r29's layouts and views, made from a
-clean clone. Figures that were not measured again quote the runs before, back to r13 and r15.
+Each figure below names its run. The design that these notes describe, with the reset repairs,
+is not signed off: no ``make signoff`` from a clean checkout has been made of it, which the
+requirements ask for before a design is called signed off. The views in the manifest below and
+the clock figures are those of run record r36, whose layouts were built from the committed
+inputs in a working checkout. They pass ``signoff`` at both levels and every project check, and
+``signoff run --release`` passes at both levels on them. The last signed-off design is release
+1.1 (commit ffe98be), on run record r29's layouts and views, made from a clean clone. Figures
+that were not measured again quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -409,7 +410,7 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
    * - SPEF
      - parasitics of the top and of the partition at each extraction corner
    * - SDC
-     - the constraints of ``func`` and ``shift`` of each level, as signed off
+     - the constraints of ``func`` and ``shift`` of each level, as judged by ``signoff``
 
 .. manifest-start
 
@@ -525,11 +526,13 @@ The views below were built by ``make handoff`` from the databases that ``make si
 Open items
 ----------
 
-Run r36, whose views are in the manifest, is signed off at both levels, passes every project
-check and passes ``signoff run --release`` at both levels, as release 1.1 (run r29) does. Its
-top is a new layout, and its partition repeats r29's within 0.01 ps of slack. ``signoff/pending``
-lists what is still open:
+Run r36, whose views are in the manifest, passes ``signoff`` and every project check at both
+levels and ``signoff run --release`` at both levels, but it was built in a working checkout, so
+the design is not signed off until a ``make signoff`` from a clean checkout passes on it. Its
+top is a new layout, and its partition repeats r29's within 0.01 ps of slack.
+``signoff/pending`` lists what is still open:
 
+* No ``make signoff`` from a clean checkout has been made of this design.
 * Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
   because the invariant proof that would close it does not end within its hour.
 * Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow

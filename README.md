@@ -16,43 +16,16 @@ TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from
 of run record r36. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: the design of this commit is signed off at both levels on run r36, and its hand-off
-views are r36's.** Commit fa11b72 mends three reset faults of the RTL and one gap in the
-partition's constraints: a half reset no longer ends the discard of an ingress PDU cut by a core
-reset, the AXI4-Lite slave carries out no request whose valids fell before the handshake, the
-top's flops take their reset values at the edge at which their domain enters reset (so no
-response stays offered into a half reset), and both partition SDCs hold the SRAMs' `A_DOUT` pins
-to 64 fF. The bench's `+reset_half` cases fail on the RTL before the repairs and pass on it. Run
-r36 (`runs/r36_reset_repairs.rst`) built the partition with `make signoff-build NUM_CORES=8` and
-the top with `make top-final` on its views, and `make signoff` judged them: the partition ends
-in `SIGNOFF PASS` (29 checks, setup +0.028 ns, hold +0.052 ns, the figures of r29) and the top
-in `SIGNOFF PASS` (30 checks, setup +0.095 ns, hold +0.017 ns). Every project check passes, so
-`make signoff` passes as a whole. `make handoff` then built the 24 hand-off views from the
-databases that it judged (manifest in `doc/integration.rst`), and `signoff run --release`
-ends in `SIGNOFF PASS` at the partition (30 checks) and at the top (31 checks). r36 was
-built in a working checkout, not from a clean clone, so it is not a numbered release.
-
-**Release 1.1 is made on run r29** (commit ffe98be). Run r29 (`runs/r29_release_1_1.rst`) is `make
-signoff` and `make handoff` from a clean clone at commit f900c94 on an empty build folder, with
-the design and flows of run r28. Both levels end in `SIGNOFF PASS`: the partition `pdr_egress`
-with 29 checks passed, setup +0.028 ns and hold +0.052 ns, and the top `pdr_top`, built on the
-partition's views, with 30 checks passed, setup +0.169 ns, hold +0.032 ns and clock-pin slew
-138.83 ps. Every project check passes, so `make signoff` passes as a whole (flat setup
-+0.040 ns at slow, flat hold +0.029 ns at fast, `clk_core` to `clk_quarter` 0.448 ns).
-`signoff run --release` on the same layouts ends in `SIGNOFF PASS` at the partition (30 checks)
-and at the top (31 checks). Partition survivor 8 of the mutant draw is neither caught nor
-proved, and three clock budgets of the closure plan are missed on it (one of them, the top's
-spare insertion, is met on r36); each is listed under Open items and in `signoff/pending`.
-
-**Earlier releases.** Release 1.0 (commit f67847e, run r27) was signed off at both levels and
-passed `signoff run --release`, but two project checks missed on it: flat hold by 0.014 ns on
-one scan input inside a partition, and 0.521 ns against 0.5 between `clk_core` and
-`clk_quarter` inside one partition. Run r28 (`runs/r28_closure_hold_pass.rst`) closed both with
-a hold pass in the partition's ECO, a trim buffer on the top's `clk_core` trunk and more hold
-margin at the table SRAMs in the top's flow, but it started from r27's partition build and so
-was not a release. r29 repeats r28's flow from a clean clone: its routed partition before the
-ECO is identical to r27's and r28's, sign-off's slacks agree with r28's within 0.3 ps, and
-the project checks within 2 ps.
+**Status: the design of this commit is not signed off.** The requirements call a design signed
+off when one `make signoff` from a clean checkout rebuilds every level to GDS and ends in
+`SIGNOFF PASS` at each, with the project's checks passing, and no such run has been made of
+this design. The last signed-off design is release 1.1 (commit ffe98be, run r29); the reset
+repairs of commit fa11b72 are outside it. The layouts of this design are those of run r36
+(`runs/r36_reset_repairs.rst`), built from the committed inputs in a working checkout: they
+pass `signoff` at the partition (29 checks, setup +0.028 ns, hold +0.052 ns) and at the top
+(30 checks, setup +0.095 ns, hold +0.017 ns), every project check, and `signoff run --release`
+at both levels (30 and 31 checks). `signoff/pending` lists the missing run
+(`clean_checkout_signoff`) with the other misses.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -84,7 +57,7 @@ builds and judges the default flow, that of release 1.1 and of r36.
 ## Targets and results
 
 The table gives the figures of the design of this commit. Every figure comes from run record r36
-(`make signoff` on the reset repairs; summary in `runs/signoff/r36_summary.txt`), unless the row
+(`make signoff` in a working checkout; summary in `runs/signoff/r36_summary.txt`), unless the row
 names another run. Release 1.1's figures are those of r29 (`runs/signoff/r29_summary.txt`), and
 release 1.0's those of r27 (`runs/signoff/r27_summary.txt`).
 
@@ -156,33 +129,43 @@ documents and pending rows only):
 | Project checks | `runs/signoff/r36_summary.txt` (`make signoff: PASS`) |
 | Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
 
-To rebuild it, clone the repository with `build` an empty folder, run `make signoff-build
-NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` and `make handoff`. In r36 the
-partition took 163 minutes, the top about 20 and `make signoff` 131 on eight threads (twelve
-jobs for sign-off). Then run `signoff run --release signoff/pdr_egress.toml --out
+To rebuild from a clean checkout, clone the repository with `build` an empty folder, run `make
+signoff-build NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` and `make handoff`.
+In r36 the partition took 163 minutes, the top about 20 and `make signoff` 131 on eight threads
+(twelve jobs for sign-off). Then run `signoff run --release signoff/pdr_egress.toml --out
 build/release/pdr_egress` and, once it has passed, the same for `signoff/pdr_top.toml` with
 `--out build/release/pdr_top`: the top takes the partition as a black box only on a passed
-release report of the partition's own, and checks its inside otherwise. On r36 they took
-58 and 50 minutes on twelve jobs each. At both levels the release's drc notes that the kit's
-extra rules were not run (a release of over 10,000 cells) and that density was not checked.
-r36 itself was not run from a clean clone: its partition and top were built from synthesis in a working checkout, on the
-same committed inputs. No script or patch of an earlier layout was set aside: the partition's
-ECO round, final pass and hold pass and the top's trunk trim are stages of the flow, and r36
-ran them on its own layouts.
+release report of the partition's own, and checks its inside otherwise. On r36 they took 58 and
+50 minutes on twelve jobs each. At both levels the release's drc notes that the kit's extra
+rules were not run (a release of over 10,000 cells) and that density was not checked.
+
+No ECO script or metal patch is kept apart from the flow: the partition's ECO round, final pass
+and hold pass and the top's trunk trim are stages of the flow, which each build runs on its own
+layout, and no earlier layout's script or patch has been removed from the tree.
 
 ## Releases
 
-Release 1.1 is commit ffe98be, on the layouts of run record r29 (design, flows and constraints
-of commit f900c94). It was made from a clean clone by the commands above (302 minutes on eight
-threads, then `signoff run --release` in 61 and 49 minutes on six jobs each), and its README,
-manifest and logs (`runs/signoff/r29_*`) stay as they were at that commit; check that commit
-out to rebuild it. Release 1.0 is commit f67847e, on the layouts of run record r27 (design and
-flows of commit 1cf73c9), kept in the same way (`runs/signoff/r27_*`).
+- Release 1.1 is commit ffe98be, on the layouts of run record r29 (design, flows and constraints
+  of commit f900c94), made from a clean clone by the commands above (302 minutes on eight
+  threads, then `signoff run --release` in 61 and 49 minutes on six jobs each). Partition:
+  `SIGNOFF PASS` (29 checks), setup +0.028 ns, hold +0.052 ns. Top: `SIGNOFF PASS` (30
+  checks), setup +0.169 ns, hold +0.032 ns, clock-pin slew 138.83 ps. Every project check
+  passes (flat setup +0.040 ns at slow, flat hold +0.029 ns at fast, `clk_core` to
+  `clk_quarter` 0.448 ns), and `signoff run --release` passes at both levels (30 and 31
+  checks). Its README, manifest and logs (`runs/signoff/r29_*`) stay as they were at that
+  commit; check that commit out to rebuild it.
+- Release 1.0 is commit f67847e, on the layouts of run record r27 (design and flows of commit
+  1cf73c9), kept in the same way (`runs/signoff/r27_*`). Both levels end in `SIGNOFF PASS` and
+  pass `signoff run --release`, but two project checks miss on it: flat hold by 0.014 ns on one
+  scan input inside a partition, and 0.521 ns against 0.5 between `clk_core` and `clk_quarter`
+  inside one partition.
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. What is open:
 
+- No `make signoff` from a clean checkout has been made of this design, so it is not signed off
+  (row `clean_checkout_signoff`). Its layouts (r36) were built in a working checkout.
 - Partition survivor 8 of the sign-off's mutant draw is neither killed nor proved equivalent.
   The head length invariant that its proof assumes (`make formal-invariant-head_length`) times
   out after an hour, which counts as a failure. Two inductions on the flat partition with
