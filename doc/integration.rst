@@ -8,14 +8,12 @@ controller, the AXI4-Lite interconnect and the bus controller cluster. The ports
 map and the behaviour at the ports are given in the interface specification, and the design
 behind them in the specification.
 
-Each figure below names its run. The design that these notes describe, with the reset repairs,
-is not signed off: no ``make signoff`` from a clean checkout has been made of it, which the
-requirements ask for before a design is called signed off. The views in the manifest below and
-the clock figures are those of run record r36, whose layouts were built from the committed
-inputs in a working checkout. They pass ``signoff`` at both levels and every project check, and
-``signoff run --release`` passes at both levels on them. The last signed-off design is release
-1.1 (commit ffe98be), on run record r29's layouts and views, made from a clean clone. Figures
-that were not measured again quote the runs before, back to r13 and r15.
+Each figure below names its run. The views in the manifest below and the clock figures are those
+of run record r37, release 1.2: ``make signoff`` from a clean clone of commit 4fb1d50 passed on
+it as a whole (both levels ``SIGNOFF PASS``, every project check within its target), ``make
+handoff`` built the views from the databases that it judged, and ``signoff run --release``
+passes at both levels on them. Release 1.1 (commit ffe98be) holds run record r29's layouts and
+views. Figures that were not measured again quote the runs before, back to r13 and r15.
 
 Outline and pins
 ----------------
@@ -129,14 +127,14 @@ controller cluster to the same insertion, because the port budgets count from th
 registers.
 
 The table gives the insertion and skew that ``make clock-tree`` measured on the flat layout of
-run record r36, with sign-off's extraction of both levels at the slow, typical and fast corners
+run record r37, with sign-off's extraction of both levels at the slow, typical and fast corners
 (the typical rows by ``make clock-tree CHECKS_CORNERS=typ`` on the same layouts after the run,
-logs ``runs/signoff/r36_clock_tree_*_typ.log``). The skew
+logs ``runs/signoff/r37_clock_tree_*_typ.log``). The skew
 across partitions is the spread of one clock over the registers of all four partitions, so it
 holds each partition's own spread as well. The skew to ``clk_core`` is the largest difference
 between a register of the divided clock and a ``clk_core`` register that it is joined to.
 
-.. list-table:: Clock insertion and skew, r36
+.. list-table:: Clock insertion and skew, r37
    :header-rows: 1
 
    * - Mode, corner
@@ -146,63 +144,63 @@ between a register of the divided clock and a ``clk_core`` register that it is j
      - Skew to ``clk_core``
    * - func, slow
      - ``clk_core``
-     - 3.594 to 4.274 ns
-     - 0.533 ns
+     - 3.593 to 4.258 ns
+     - 0.535 ns
      -
    * - func, slow
      - ``clk_half``
      - 3.805 to 4.080 ns
-     - 0.163 ns
-     - 0.350 ns
+     - 0.175 ns
+     - 0.363 ns
    * - func, slow
      - ``clk_quarter``
-     - 3.786 to 4.134 ns
-     - 0.348 ns
-     - 0.422 ns
+     - 3.791 to 4.144 ns
+     - 0.353 ns
+     - 0.429 ns
    * - func, typical
      - ``clk_core``
-     - 2.310 to 2.761 ns
-     - 0.394 ns
+     - 2.310 to 2.747 ns
+     - 0.395 ns
      -
    * - func, typical
      - ``clk_half``
-     - 2.443 to 2.586 ns
-     - 0.121 ns
-     - 0.241 ns
+     - 2.444 to 2.586 ns
+     - 0.130 ns
+     - 0.251 ns
    * - func, typical
      - ``clk_quarter``
-     - 2.472 to 2.750 ns
-     - 0.278 ns
-     - 0.311 ns
+     - 2.475 to 2.756 ns
+     - 0.281 ns
+     - 0.315 ns
    * - func, fast
      - ``clk_core``
-     - 1.593 to 1.916 ns
-     - 0.287 ns
+     - 1.592 to 1.904 ns
+     - 0.288 ns
      -
    * - func, fast
      - ``clk_half``
-     - 1.677 to 1.781 ns
-     - 0.104 ns
-     - 0.175 ns
+     - 1.677 to 1.788 ns
+     - 0.111 ns
+     - 0.183 ns
    * - func, fast
      - ``clk_quarter``
-     - 1.719 to 1.943 ns
-     - 0.223 ns
-     - 0.252 ns
+     - 1.721 to 1.947 ns
+     - 0.225 ns
+     - 0.254 ns
    * - shift, slow
      - ``scan_clk``
-     - 3.710 to 4.390 ns
-     - 0.540 ns
+     - 3.709 to 4.373 ns
+     - 0.551 ns
      -
    * - shift, typical
      - ``scan_clk``
-     - 2.381 to 2.832 ns
-     - 0.440 ns
+     - 2.380 to 2.826 ns
+     - 0.446 ns
      -
    * - shift, fast
      - ``scan_clk``
-     - 1.640 to 1.990 ns
-     - 0.350 ns
+     - 1.640 to 1.994 ns
+     - 0.354 ns
      -
 
 The insertion is within 5.1 ns everywhere, and every skew is within its budget. The top's
@@ -210,8 +208,8 @@ trunks reach the partitions' pins with ``clk_core`` one trunk buffer and one tri
 and ``clk_quarter`` one trunk buffer earlier, than ``clk_half``, because each partition clocks
 its divided clocks' registers later than ``clk_core``'s (specification, Clock trunks).
 
-Sign-off's clock check reads 75.54 ps of slew at the clock pins of the top and 110.96 ps at
-those of a partition (r36), against 150 ps at the typical corner.
+Sign-off's clock check reads 76.28 ps of slew at the clock pins of the top and 112.19 ps at
+those of a partition (r37), against 150 ps at the typical corner.
 
 Port timing
 -----------
@@ -410,12 +408,12 @@ judged at each level. Liberty and SPEF come for each corner, and the constraints
    * - SPEF
      - parasitics of the top and of the partition at each extraction corner
    * - SDC
-     - the constraints of ``func`` and ``shift`` of each level, as judged by ``signoff``
+     - the constraints of ``func`` and ``shift`` of each level, as signed off
 
 .. manifest-start
 
 The views below were built by ``make handoff`` from the databases that ``make signoff`` judged
-(r36 at commit 74be5f3), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
+(r37 at commit 4fb1d50), with the verdicts ``pdr_top`` PASS and ``pdr_egress`` PASS.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +425,11 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - GDS
      - ``pdr_top.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_top/base/6_final.gds``
-     - ``5318945e8c26e4202f98d75331425fb7b062d02c5cf872eecc079a5c41ed8784``
+     - ``b9352d700af5be43fe6c77be25de3ca65a4cef98fb6176eed3370bdb2d7ea692``
    * - GDS
      - ``pdr_egress.gds``
      - copied from the judged ``build/orfs/results/ihp-sg13g2/pdr_egress/base/6_final.gds``
-     - ``3f2483b8b3fcc323945df27553292f86ad128f454ca9d25277b6e32a71e55cb1``
+     - ``48b4ed388b665f1cf49149f8b15c64de9c8043bfc036f611ba6a9d3907b7f735``
    * - LEF
      - ``pdr_egress.lef``
      - copied from the judged ``build/views/pdr_egress.lef``
@@ -443,47 +441,47 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - Liberty
      - ``pdr_egress_slow.lib``
      - copied from the judged ``build/views/pdr_egress_slow.lib``
-     - ``98b6da11f34ece4c4de7157d72a9b44cd6243b3a9e32b79ab7598a536a47c834``
+     - ``166e30f7ce6a621c352b0c5b0b0d0e68c1093905f164de2e1b443f2251eda4ca``
    * - Liberty
      - ``pdr_top_slow.lib``
      - ``make handoff``
-     - ``bd1e2aef61fae39e53a4cf2f75e1800ae9993b23e771015f8cad0ada845e5d6c``
+     - ``d412c106d4a054e995ac5eb9430e28863747c9ad2c91987f798d99d57ba9c130``
    * - Liberty
      - ``pdr_egress_typ.lib``
      - copied from the judged ``build/views/pdr_egress_typ.lib``
-     - ``3b47e8a0d51b532e69332f70bae76495aa4a0cadcd091bfe64f9a5ac3e93d90c``
+     - ``1cad109c3026dcd3011d89c6d2ce569bede02a80d1edbb69afd58eb8449d7794``
    * - Liberty
      - ``pdr_top_typ.lib``
      - ``make handoff``
-     - ``f10c47a0999340c6bb4117353a381f25bdd05ba9569e32ea4252dcb4fde6ae00``
+     - ``fe6bc92edf43d44fd6e9164509e25204ca815141c3500dbd90ba5f94adf22b7f``
    * - Liberty
      - ``pdr_egress_fast.lib``
      - copied from the judged ``build/views/pdr_egress_fast.lib``
-     - ``a735bdbd2827b336bec740865dbba376d0e6aa486228573d2a2c27bdad90f910``
+     - ``f3b13d21beaecc04f42efe5d408b728b5281bb1386358e7a36c2edfa8366f52b``
    * - Liberty
      - ``pdr_top_fast.lib``
      - ``make handoff``
-     - ``377996ba960459c7034550106671583ae1e168a940e063a18015d0c1d5ff27e5``
+     - ``d1a464b52b6bebb2a8e28d247e1bd3ee920beb17c82150529af5f6c40dc8d053``
    * - Verilog
      - ``pdr_top.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.v``
-     - ``75bc0612c06a67b080f27461889edab5570a603829844fe6b057072632c56a67``
+     - ``c56dffe3c91e686bf881a3d1a6cc95bf03d67f44c024b67fc46891b5be3eadb4``
    * - Verilog with supplies
      - ``pdr_top.pg.v``
      - copied from the judged ``build/signoff/pdr_top/layout/final.pg.v``
-     - ``f90beba80a279a96d05eab3affa42c75fc051ec09c834508968c1c6b0876a917``
+     - ``bfeddef2a99314ad3bad419c51537b3a0198db4cdfc84f352932a26ff76369e1``
    * - SPEF
      - ``pdr_top_slow.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/slow_1p08V_125C.spef``
-     - ``99b64d620c1edd29d22112fc970ec7505951247354a538ee257fce9a72faab5c``
+     - ``269e7f99222941390faca023415677b7643dd0d3d41942b2772745a77d551c37``
    * - SPEF
      - ``pdr_top_typ.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/typ_1p20V_25C.spef``
-     - ``9f4aab65c524d0fb9f9075b65e0df747c98112787697c3d22686b9981be78108``
+     - ``761a9284d98467475db8256edee5149f597ef98539096fdafc4cbe4bb86d12e9``
    * - SPEF
      - ``pdr_top_fast.spef``
      - copied from the judged ``build/signoff/pdr_top/parasitics/fast_1p32V_m40C.spef``
-     - ``40e4a0bab3174f45d26bd3f96d62e88417f26f5f2e5a1513028831c98b9f6029``
+     - ``71553a68e8de096f4a4a6b990a06b36c44eb48c9174831872c2dc98188fa00d5``
    * - Verilog
      - ``pdr_egress.v``
      - copied from the judged ``build/signoff/pdr_egress/layout/final.v``
@@ -495,15 +493,15 @@ The views below were built by ``make handoff`` from the databases that ``make si
    * - SPEF
      - ``pdr_egress_slow.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/slow_1p08V_125C.spef``
-     - ``2b8c3856492a2293f38291402107982e51f45fbd96634c451429600f03f858f5``
+     - ``d16e6730add3e032fbedc6dff53d6dd860a0983247155485ad12f8b175e2f78b``
    * - SPEF
      - ``pdr_egress_typ.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/typ_1p20V_25C.spef``
-     - ``b7a9954d9ecd1432eecaf970b552302c5f4637f8dbc2808e6f01affd1778c318``
+     - ``cf545c705b5b31a9b7b68bbbb67e62c2b347e5100e1c34c0a56df84038a01eeb``
    * - SPEF
      - ``pdr_egress_fast.spef``
      - copied from the judged ``build/signoff/pdr_egress/parasitics/fast_1p32V_m40C.spef``
-     - ``975ebcd05599f10361087b6ee0f82eb0f34040e73edff3b782dcf7e28738ce89``
+     - ``c57479751213932138ccd8d3b722b4de1a7b03248912defb9a3c190232cbbf3e``
    * - SDC
      - ``pdr_top_func.sdc``
      - copied from the judged ``flow/constraints/pdr_top_func.sdc``
@@ -526,17 +524,14 @@ The views below were built by ``make handoff`` from the databases that ``make si
 Open items
 ----------
 
-Run r36, whose views are in the manifest, passes ``signoff`` and every project check at both
-levels and ``signoff run --release`` at both levels, but it was built in a working checkout, so
-the design is not signed off until a ``make signoff`` from a clean checkout passes on it. Its
-top is a new layout, and its partition repeats r29's within 0.01 ps of slack.
-``signoff/pending`` lists what is still open:
+Run r37, whose views are in the manifest, is signed off at both levels, passes every project
+check and passes ``signoff run --release`` at both levels. ``signoff/pending`` lists what is
+still open:
 
-* No ``make signoff`` from a clean checkout has been made of this design.
 * Partition survivor 8 of the sign-off's mutant draw is neither caught nor proved equivalent,
   because the invariant proof that would close it does not end within its hour.
-* Inside a partition ``clk_quarter`` reaches its latest register 2.409 ns after the pin at slow
-  (r36's view), over the 2.3 ns that the closure plan gives a partition, and each partition
-  clocks its ``clk_core`` registers within 0.519 ns of each other at slow (r36), against about
+* Inside a partition ``clk_quarter`` reaches its latest register 2.414 ns after the pin at slow
+  (r37's view), over the 2.3 ns that the closure plan gives a partition, and each partition
+  clocks its ``clk_core`` registers within 0.520 ns of each other at slow (r37), against about
   0.3 ns aimed at.
-* The figures that this document quotes from r13 and r15 were not measured again on r36.
+* The figures that this document quotes from r13 and r15 were not measured again on r37.

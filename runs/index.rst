@@ -348,3 +348,14 @@ means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`r37_clean_clone`
+     - both levels from a clean clone of the reset repairs: make signoff, make handoff and signoff
+       run --release (release 1.2)
+     - GDS, whole sign-off PASS at both levels, every project check PASS, hand-off views built,
+       --release PASS at both levels
+     - +0.027 and +0.108 (sign-off)
+     - 0
+     - +0.052 and +0.017
+     - 0
+     - 0
+     - 723,956 and 207,313

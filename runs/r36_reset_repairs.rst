@@ -185,5 +185,5 @@ What was not run
 r36 did not start from a clean clone, so it is not the ``make signoff`` from a clean checkout
 that the requirements ask for before a design is called signed off, and not a numbered release;
 its partition and top were built from synthesis in a working checkout on the committed inputs.
-The make signoff line above is the command's own verdict on the databases it judged. The partition's other
+The make signoff line above is the command's own verdict on the databases it judged. Run record r37 is that run, made of the same design, flows and constraints. The partition's other
 clock budgets were not worked on, since its layout repeats r29's.

@@ -7,14 +7,14 @@ pdr_egress,core_area_um2,1.56303e+06
 pdr_egress,die_area_um2,1.65529e+06
 pdr_egress,excepted_endpoints,12
 pdr_egress,exceptions,8
-pdr_egress,hold_slack_ns,0.051988
+pdr_egress,hold_slack_ns,0.051982
 pdr_egress,max_delays_ns,3
 pdr_egress,period_ns,7.1428
-pdr_egress,power_mw,39.7061
-pdr_egress,setup_slack_ns,0.027621
+pdr_egress,power_mw,39.706
+pdr_egress,setup_slack_ns,0.02665
 pdr_egress,synth_cells,36302
 pdr_egress,timed_endpoints,26640
-pdr_egress,wire_length_um,2.90468e+06
+pdr_egress,wire_length_um,2.90465e+06
 pdr_egress_compact,bench_cycles_per_pdu,8
 pdr_egress_compact,bench_enqueue_latency_bound_cycles,10
 pdr_egress_compact,bench_enqueue_latency_cycles,7
@@ -34,16 +34,16 @@ pdr_egress_compact,wire_length_um,2.76491e+06
 pdr_top,bench_cycles_per_pdu,8
 pdr_top,bench_enqueue_latency_bound_cycles,10
 pdr_top,bench_enqueue_latency_cycles,7
-pdr_top,cell_area_um2,207275
+pdr_top,cell_area_um2,207313
 pdr_top,core_area_um2,1.30768e+07
 pdr_top,die_area_um2,1.32374e+07
-pdr_top,excepted_endpoints,108
+pdr_top,excepted_endpoints,104
 pdr_top,exceptions,8
-pdr_top,hold_slack_ns,0.017409
+pdr_top,hold_slack_ns,0.016516
 pdr_top,max_delays_ns,3
 pdr_top,period_ns,7.1428
-pdr_top,power_mw,185.446
-pdr_top,setup_slack_ns,0.095056
+pdr_top,power_mw,185.447
+pdr_top,setup_slack_ns,0.107704
 pdr_top,synth_cells,3188
-pdr_top,timed_endpoints,8636
-pdr_top,wire_length_um,1.79034e+06
+pdr_top,timed_endpoints,8634
+pdr_top,wire_length_um,1.7907e+06

@@ -13,19 +13,18 @@ drops PDUs past their deadline, rewrites the header and sends the PDU on a 32-bi
 The picture shows the routed top (4,602 x 2,876 um, north up): the four partitions in a row on
 the south edge, the two table SRAMs at the north edge, the top's own logic around them, and the
 TopMetal1 and TopMetal2 straps. It was drawn by `scripts/layout_picture.py` from the final DEF
-of run record r36. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
+of run record r37. `runs/pictures/pdr_egress_routed.png` shows the routed partition of the same
 run.
 
-**Status: the design of this commit is not signed off.** The requirements call a design signed
-off when one `make signoff` from a clean checkout rebuilds every level to GDS and ends in
-`SIGNOFF PASS` at each, with the project's checks passing, and no such run has been made of
-this design. The last signed-off design is release 1.1 (commit ffe98be, run r29); the reset
-repairs of commit fa11b72 are outside it. The layouts of this design are those of run r36
-(`runs/r36_reset_repairs.rst`), built from the committed inputs in a working checkout: they
-pass `signoff` at the partition (29 checks, setup +0.028 ns, hold +0.052 ns) and at the top
-(30 checks, setup +0.095 ns, hold +0.017 ns), every project check, and `signoff run --release`
-at both levels (30 and 31 checks). `signoff/pending` lists the missing run
-(`clean_checkout_signoff`) with the other misses.
+**Status: the design of this commit is signed off at both levels on run r37, and it is release
+1.2.** Run r37 (`runs/r37_clean_clone.rst`) is `make signoff` from a clean clone of commit
+4fb1d50 on an empty build folder: the partition ends in `SIGNOFF PASS` (28 checks, setup
++0.027 ns, hold +0.052 ns), the top in `SIGNOFF PASS` (29 checks, setup +0.108 ns, hold
++0.017 ns), and every project check passes. `make handoff` built the hand-off views from the
+databases that it judged, and `signoff run --release` ends in `SIGNOFF PASS` at the partition
+(29 checks) and at the top (30 checks). In these runs `signoff`'s `lock` check had no locked
+limits beside the clone to compare and stood as not applicable; `signoff run --only lock` from
+the same clone with them in place passed at both levels.
 
 **RTL freeze** was declared at commit 636c3c8 ("Copy a lone head's successor from the write
 buffer; measure the S5 latency"). After it, the RTL changed only for the two reset cases of
@@ -52,34 +51,34 @@ that then stopped on an error), and the top's lvs on it found an open in a clock
 tree builder (r35: `clk_core` spread 0.304 ns at the tree step, against 0.602 ns), which no
 routed partition has yet. It reads the same RTL and constraints as the default flow, but its
 runs r30 to r35 were made on the RTL before the reset repairs. Without `VARIANT`, every target
-builds and judges the default flow, that of release 1.1 and of r36.
+builds and judges the default flow, that of releases 1.1 and 1.2.
 
 ## Targets and results
 
-The table gives the figures of the design of this commit. Every figure comes from run record r36
-(`make signoff` in a working checkout; summary in `runs/signoff/r36_summary.txt`), unless the row
+The table gives the figures of the design of this commit. Every figure comes from run record r37
+(`make signoff` from a clean clone; summary in `runs/signoff/r37_summary.txt`), unless the row
 names another run. Release 1.1's figures are those of r29 (`runs/signoff/r29_summary.txt`), and
 release 1.0's those of r27 (`runs/signoff/r27_summary.txt`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.028 ns; top setup +0.095 ns (func, slow) | r36 |
-| Hold | met at every corner | partition +0.052 ns; top +0.017 ns (fast) | r36 |
-| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`); sign-off's bench on r36 reads 8.0 |
-| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`); sign-off's bench on r36 reads 7 to 10 |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r36 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r36 |
-| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r36 |
-| Partition utilization | 54% routed | 55.44% (`make utilization`) | r36 |
-| Global routing | no overflow | 0 at both levels | r36 |
-| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels | r36 |
-| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.136% (1.63 mV) | r36 |
-| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 110.96 ps and 0.464 ns; top 75.54 ps and 0.180 ns | r36 |
-| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.274 ns (func) and 4.390 ns (shift) at slow; across partitions at most 0.540 ns (scan_clk, slow); clk_core to clk_half 0.350 ns, to clk_quarter 0.422 ns at slow, fast within budget (`make clock-tree`) | r36 |
-| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.025 ns (func and shift) at fast (`make flat-timing`) | r36 |
-| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r36 |
-| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r36 |
-| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um | `make topmetal2-spacing`, r36 |
+| Core clock | 140 MHz (7.142857 ns), slow corner, 5% OCV, 3% setup uncertainty | partition setup +0.027 ns; top setup +0.108 ns (func, slow) | r37 |
+| Hold | met at every corner | partition +0.052 ns; top +0.017 ns (fast) | r37 |
+| Sustained throughput | at most 8.0 core cycles per 64-byte PDU | 8.0 | r23 (`bench`); sign-off's bench on r37 reads 8.0 |
+| Enqueue latency | at most 10 core cycles, last word to eligible | 7 with an empty queue, 10 when the head ahead leaves in cycle 7 (review case S5) | r23 (`bench`, `+test=short`); sign-off's bench on r37 reads 7 to 10 |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | partition 86.7% and 100%; top 100% and 95% | r37 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | r37 |
+| Partition size | 18,000 cells planned, 36,000 ceiling | 36,302 synthesized; 28,198 logic cells and 5,370 registers after the ECO; passed the size check | r37 |
+| Partition utilization | 54% routed | 55.44% (`make utilization`) | r37 |
+| Global routing | no overflow | 0 at both levels | r37 |
+| DRC, LVS, antennas | the kit's decks | partition: 0 drc faults, lvs and antennas pass; top: 0 drc faults, lvs (with the partition inside) and antennas pass; `--release` passes at both levels | r37 |
+| IR drop | 1% of the supply at the top, 2% in a partition | partition 0.1145% (1.37 mV); top 0.135% (1.62 mV) | r37 |
+| Clock-pin slew, port skew | 150 ps at typical; registers on port paths within 3% of the period of the mean | partition 112.19 ps and 0.468 ns; top 76.28 ps and 0.180 ns | r37 |
+| Insertion delay, skews | at most 5.1 ns; 0.7 ns across partitions; 0.5 ns between clk_core and a divided clock | insertion up to 4.258 ns (func) and 4.373 ns (shift) at slow; across partitions at most 0.551 ns (scan_clk, slow); clk_core to clk_half 0.363 ns, to clk_quarter 0.429 ns at slow, fast within budget (`make clock-tree`) | r37 |
+| Flat timing across the hierarchy | no negative slack | setup +0.040 ns (func, slow); hold +0.025 ns (func and shift) at fast (`make flat-timing`) | r37 |
+| Scan shift | every chain shifts | all 4 partition chains and all 18 top chains shift | `make scan-shift`, r37 |
+| Reset outputs | no control output unknown after reset | 11 control outputs known in the 64 core cycles after reset | `make reset-outputs`, r37 |
+| TopMetal2 spacing | 5 um where a line over 5 um wide runs beside another for over 50 um | every line beside a wide one keeps 5.0 um | `make topmetal2-spacing`, r37 |
 
 ## Using it
 
@@ -118,26 +117,26 @@ flow, and their logs are kept in `build/ci/`. The run holds itself to 14 process
 
 ## Hand-off
 
-The hand-off views of this commit come from the layouts of run record r36, built from the
-design, flows and constraints of commit 74be5f3 (the commits after it change records,
-documents and pending rows only):
+The hand-off views of this commit come from the layouts of run record r37, built from a clean
+clone of commit 4fb1d50 (design, flows and constraints of commit 74be5f3; the commits after it
+change records, documents and pending rows only):
 
 | Item | Where |
 | --- | --- |
 | Hand-off views of both levels: GDS (the top's merged with the partitions and table SRAMs), LEF with antenna areas, Liberty at slow, typical and fast, Verilog with and without supplies, SPEF at each corner, SDC of `func` and `shift` | built by `make handoff`; each file, its generator and its SHA-256 are in the manifest of `doc/integration.rst` |
-| Sign-off | `runs/signoff/r36_pdr_egress.log`, `r36_pdr_top.log`, `r36_release_pdr_egress.log`, `r36_release_pdr_top.log` (all `SIGNOFF PASS`) |
-| Project checks | `runs/signoff/r36_summary.txt` (`make signoff: PASS`) |
+| Sign-off | `runs/signoff/r37_pdr_egress.log`, `r37_pdr_top.log`, `r37_release_pdr_egress.log`, `r37_release_pdr_top.log` (all `SIGNOFF PASS`) |
+| Project checks | `runs/signoff/r37_summary.txt` (`make signoff: PASS`) |
 | Integration notes, interface, specification | `doc/integration.rst`, `doc/interface.rst`, `doc/specification.rst` |
 
-To rebuild from a clean checkout, clone the repository with `build` an empty folder, run `make
-signoff-build NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` and `make handoff`.
-In r36 the partition took 163 minutes, the top about 20 and `make signoff` 131 on eight threads
-(twelve jobs for sign-off). Then run `signoff run --release signoff/pdr_egress.toml --out
+To rebuild it, clone the repository with `build` an empty folder, run `make signoff-build
+NUM_CORES=8`, then `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` and `make handoff`. In r37 the
+partition took 155 minutes and `make signoff` 184 (the top's build included) on eight threads,
+beside the release runs. Then run `signoff run --release signoff/pdr_egress.toml --out
 build/release/pdr_egress` and, once it has passed, the same for `signoff/pdr_top.toml` with
 `--out build/release/pdr_top`: the top takes the partition as a black box only on a passed
-release report of the partition's own, and checks its inside otherwise. On r36 they took 58 and
-50 minutes on twelve jobs each. At both levels the release's drc notes that the kit's extra
-rules were not run (a release of over 10,000 cells) and that density was not checked.
+release report of the partition's own, and checks its inside otherwise. On r37 they took 80 and
+73 minutes on six jobs each. At both levels the release's drc notes that the kit's extra rules
+were not run (a release of over 10,000 cells) and that density was not checked.
 
 No ECO script or metal patch is kept apart from the flow: the partition's ECO round, final pass
 and hold pass and the top's trunk trim are stages of the flow, which each build runs on its own
@@ -145,6 +144,9 @@ layout, and no earlier layout's script or patch has been removed from the tree.
 
 ## Releases
 
+- Release 1.2 is the design of this commit, on the layouts of run record r37 (a clean clone of
+  commit 4fb1d50, with the design, flows and constraints of commit 74be5f3). The status above
+  and `runs/r37_clean_clone.rst` give its figures.
 - Release 1.1 is commit ffe98be, on the layouts of run record r29 (design, flows and constraints
   of commit f900c94), made from a clean clone by the commands above (302 minutes on eight
   threads, then `signoff run --release` in 61 and 49 minutes on six jobs each). Partition:
@@ -164,8 +166,6 @@ layout, and no earlier layout's script or patch has been removed from the tree.
 
 Each miss stands in `signoff/pending` with its figure, and each is still run. What is open:
 
-- No `make signoff` from a clean checkout has been made of this design, so it is not signed off
-  (row `clean_checkout_signoff`). Its layouts (r36) were built in a working checkout.
 - Partition survivor 8 of the sign-off's mutant draw is neither killed nor proved equivalent.
   The head length invariant that its proof assumes (`make formal-invariant-head_length`) times
   out after an hour, which counts as a failure. Two inductions on the flat partition with
@@ -173,17 +173,17 @@ Each miss stands in `signoff/pending` with its figure, and each is still run. Wh
   sequential simplification, on a tighter cut set or with cuts per instance that keep only
   bus 3's queues, the descriptor store and what feeds bus 3's refills, 2,177 latches against
   6,326 (`signoff/pending` gives the figures). Top
-  survivor 98 (design review F6; survivor 99 of r36's draw) is proved equivalent: `make formal-mutant-link_count_zero`
+  survivor 98 (design review F6; survivor 99 of r37's draw) is proved equivalent: `make formal-mutant-link_count_zero`
   proves by induction, with its auxiliary invariants, that no start without a take finds the
   link's count at zero (134 to 143 s). Top survivor 95 of r27's draw is proved equivalent on
   the partition under the top's header spacing (`make formal-mutant-free_slot_low`, 1,323 s on
   one thread).
-- Inside a partition `clk_quarter` reaches its latest register 2.409 ns after the pin at slow
-  (r36's view, as r29's), over the 2.3 ns that the closure plan gives a partition; the whole
-  insertion of `clk_quarter` is at most 4.134 ns (r36), within the specification's 5.1 ns. The tree step
+- Inside a partition `clk_quarter` reaches its latest register 2.414 ns after the pin at slow
+  (r37's view; 2.409 ns on r29's and r36's), over the 2.3 ns that the closure plan gives a partition; the whole
+  insertion of `clk_quarter` is at most 4.144 ns (r37), within the specification's 5.1 ns. The tree step
   delays `clk_quarter` to `clk_core`'s mean latency (run record r17), and the link registers
   then spread over about 0.34 ns behind it.
-- Each partition clocks its `clk_core` registers within 0.519 ns of each other (r36, as r29),
+- Each partition clocks its `clk_core` registers within 0.520 ns of each other (r37; 0.519 ns on r29 and r36),
   against the about 0.3 ns that the closure plan aims at (design review P2, partly closed). On
   r28's partition, read alone at slow, most registers arrive between 1.9 and 2.1 ns after the
   pin and about 380 (dequeue, counters, link and read-data registers) up to 0.33 ns later.
