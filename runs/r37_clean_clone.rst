@@ -115,12 +115,16 @@ caught nor proved; ``clk_quarter`` reaches its latest partition register 2.414 n
 in the partition's slow view (2.409 ns on r36); each partition clocks its ``clk_core`` registers
 within 0.520 ns of each other (0.519 ns on r36).
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit e2e907e (this record's first commit), with an empty
+HOME, ended 9 passed, 0 failed, in 1,470 s.
+
 What was not run
 ----------------
 
-``.ci/run`` was not run again on a clean clone of this record's commit; the commits after
-commit d8f33eb, on which it passed (9 passed, 0 failed, 1,691 s), change records, documents and
-pending rows only. ``make formal-mutant-link_count_zero`` was not run again on r37; top survivor
+``make formal-mutant-link_count_zero`` was not run again on r37; top survivor
 99 is the same mutant of the same RTL that r36's run proved equivalent. The ``lock`` check had
 nothing to compare in the four ``signoff`` runs of the clone and was run on its own afterwards,
 as said above.
